@@ -1,0 +1,623 @@
+.. ==========================================================================
+.. interface.rst -- ports, registers and ordering rules
+.. ==========================================================================
+
+=====================================
+Binturong-QCE interface specification
+=====================================
+
+Binturong-QCE keeps the submission and completion queue state of 2,048 NVMe
+queue pairs and turns doorbells, fetch-done reports and back-end completions
+into fetch requests, completion queue entries and MSI-X requests. This
+document defines what is seen at the ports and registers of the two levels,
+``qce_top`` and ``qce_slice``, in enough detail to verify the design from it.
+Every number that verification needs is given here once.
+
+1 Conventions
+=============
+
+Every stream is a valid/ready handshake. A transfer takes place at a rising
+edge of its clock at which both valid and ready are high. Once valid is high
+it stays high with stable data until the transfer. Ready may change freely.
+Bit fields that are marked reserved are ignored on inputs and driven 0 on
+outputs. A cycle is one period of ``core_clk`` unless stated otherwise.
+
+2 Queue numbering
+=================
+
+A queue pair is named by an 11-bit global queue number ``qid``. Bits 10:5
+hold the function (0 for the physical function, 1 to 63 for virtual
+functions) and bits 4:0 the queue pair within the function (0 is the admin
+queue pair). Submission queue *n* of a function completes into completion
+queue *n* of the same function.
+
+The slice that owns a queue pair and its local index are computed as follows.
+
+=============  ==========================================
+Quantity       Value
+=============  ==========================================
+slice          ``qid[2:0] ^ qid[7:5]``
+local index    ``qid[10:3]``
+qid from both  ``{index[7:0], slice ^ index[2:0]}``
+=============  ==========================================
+
+3 Top-level ports
+=================
+
+The ports of ``qce_top`` are listed below. Edges refer to the floorplan.
+
+==================  =====  ======  ===================================================
+Port                Dir    Width   Function
+==================  =====  ======  ===================================================
+``ref_clk``         in     1       100 MHz PLL reference; scan clock in shift mode
+``rst_n``           in     1       core reset, active low, asynchronous
+``core_clk_out``    out    1       core clock for the neighbours' interface registers
+``test_mode``       in     1       scan test mode (PLL bypass, reset synchronizers held)
+``scan_en``         in     1       scan shift enable
+``scan_in``         in     74      scan chain inputs (section 3.2)
+``scan_out``        out    74      scan chain outputs
+``db_valid``        in     1       doorbell write valid
+``db_ready``        out    1       doorbell write ready
+``db_data``         in     64      doorbell write (section 4.1)
+``fd_valid``        in     1       fetch-done report valid
+``fd_ready``        out    1       fetch-done report ready
+``fd_data``         in     32      fetch-done report (section 4.2)
+``fetch_valid``     out    1       SQ fetch request valid
+``fetch_ready``     in     1       SQ fetch request ready
+``fetch_data``      out    128     SQ fetch request (section 4.3)
+``cqe_valid``       out    1       completion queue entry valid
+``cqe_ready``       in     1       completion queue entry ready
+``cqe_data``        out    256     completion queue entry (section 4.5)
+``msix_valid``      out    1       MSI-X request valid
+``msix_ready``      in     1       MSI-X request ready
+``msix_data``       out    32      MSI-X request (section 4.6)
+``cpl_valid``       in     1       back-end completion valid
+``cpl_ready``       out    1       back-end completion ready
+``cpl_data``        in     128     back-end completion (section 4.4)
+``apb_pclk``        in     1       APB clock, 100 MHz, asynchronous to the core
+``apb_presetn``     in     1       APB reset, active low, asynchronous
+``apb_psel``        in     1       APB select
+``apb_penable``     in     1       APB enable
+``apb_pwrite``      in     1       APB write
+``apb_paddr``       in     12      APB byte address
+``apb_pwdata``      in     32      APB write data
+``apb_prdata``      out    32      APB read data
+``apb_pready``      out    1       APB ready
+``apb_pslverr``     out    1       APB error
+``apb_irq``         out    1       level interrupt
+==================  =====  ======  ===================================================
+
+The ``db_``, ``fd_``, ``fetch_``, ``cqe_`` and ``msix_`` ports, ``ref_clk``,
+``rst_n``, ``core_clk_out`` and the test ports are on the bottom edge. The
+``cpl_`` and ``apb_`` ports are on the top edge.
+
+3.1 Core clock output
+---------------------
+
+``core_clk_out`` is taken from the core clock tree at a point balanced with
+the port registers, so that its edge at the pin follows the mean clock arrival
+at the port registers by a fixed buffer delay. The neighbours clock their
+interface registers from it. The port budgets of the ``db_``, ``fd_``,
+``fetch_``, ``cqe_``, ``msix_`` and ``cpl_`` ports count from the mean clock
+arrival at the port registers. The neighbour adds the output buffer delay of
+``core_clk_out``, which is reported with each layout. ``core_clk_out`` follows
+the PLL divider setting, so the neighbours run at the core frequency.
+
+3.2 Scan ports
+--------------
+
+Chains never mix clock domains. Chain bits are assigned as follows.
+
+==========  =====================================================
+Bits        Chains
+==========  =====================================================
+7:0         core domain of ``qce_top``
+8           APB domain of ``qce_top``
+9           reference clock domain of ``qce_top`` (PLL control)
+73:10       slice *s* chains *c* at bit ``10 + 8*s + c``
+==========  =====================================================
+
+In functional mode ``test_mode`` and ``scan_en`` are 0 and ``scan_out`` is
+driven 0 or by the last flop of each chain. No chain holds more than 1,000
+flops or the first stage of a synchronizer.
+
+4 Payload formats
+=================
+
+4.1 Doorbell write (``db_data``)
+--------------------------------
+
+A doorbell write is one 32-bit register write of the PCIe transaction layer
+into a function's register space.
+
+========  ==================================================================
+Bits      Field
+========  ==================================================================
+31:0      value written
+47:32     byte offset in the function's register space
+53:48     function
+63:54     reserved
+========  ==================================================================
+
+Doorbells lie at offsets 0x1000 to 0x10FC with a stride of 4 bytes
+(doorbell stride 0). Offset ``0x1000 + 8*q`` is the SQ tail doorbell and
+``0x1000 + 8*q + 4`` the CQ head doorbell of queue pair ``q`` (0 to 31). A
+write to any other offset is dropped and logged as ``DB_RANGE``. A value
+above 4095 is dropped and logged as ``DB_VALUE``. Both checks take place at
+ingress, so such writes never enter the merge buffer.
+
+4.2 Fetch-done report (``fd_data``)
+-----------------------------------
+
+A fetch-done report says that the host has delivered the entries of a fetch
+request and frees that many SQ slots.
+
+========  ==================================================================
+Bits      Field
+========  ==================================================================
+10:0      ``qid``
+15:11     reserved
+27:16     number of entries fetched, 1 to 4095
+31:28     reserved
+========  ==================================================================
+
+Reports for one queue must arrive in the order of that queue's fetch
+requests, and each report covers whole requests or a leading part of the
+oldest outstanding one. A fetch engine that completes reads out of order
+holds back the early reports. The report carries no index, so the engine
+cannot see a report out of order. It advances the SQ head by the count if the
+queue is enabled and the count is from 1 to the number of outstanding entries
+(fetch pointer minus head, modulo the size). Otherwise the report is dropped
+and logged as ``FD_COUNT`` or ``FD_DISABLED``.
+
+4.3 Fetch request (``fetch_data``)
+----------------------------------
+
+========  ==================================================================
+Bits      Field
+========  ==================================================================
+63:0      host address of the first entry (SQ base + 64 x first index),
+          bits 63:48 are 0
+74:64     ``qid``
+79:75     reserved
+91:80     first index
+95:92     reserved
+107:96    number of entries, 1 to 4095
+127:108   reserved
+========  ==================================================================
+
+4.4 Back-end completion (``cpl_data``)
+--------------------------------------
+
+========  ==================================================================
+Bits      Field
+========  ==================================================================
+31:0      command specific result, dword 0
+63:32     command specific result, dword 1
+79:64     command identifier
+94:80     status field (NVMe status, without the phase bit)
+95        reserved
+106:96    ``qid`` of the queue pair whose CQ receives the entry
+127:107   reserved
+========  ==================================================================
+
+4.5 Completion queue entry (``cqe_data``)
+-----------------------------------------
+
+Bits 127:0 are the 16-byte NVMe completion queue entry as it is written to
+host memory.
+
+========  ==================================================================
+Bits      Field
+========  ==================================================================
+31:0      dword 0, from the completion
+63:32     dword 1, from the completion
+79:64     SQ head pointer (12 bits used, 79:76 are 0)
+95:80     SQ identifier, the queue pair within the function (0 to 31)
+111:96    command identifier
+112       phase tag
+127:113   status field
+191:128   host address of the entry (CQ base + 16 x CQ tail), 191:176 are 0
+202:192   ``qid``
+255:203   reserved
+========  ==================================================================
+
+4.6 MSI-X request (``msix_data``)
+---------------------------------
+
+========  ==================================================================
+Bits      Field
+========  ==================================================================
+10:0      MSI-X vector from the queue context
+15:11     reserved
+21:16     function
+31:22     reserved
+========  ==================================================================
+
+5 Registers
+===========
+
+Firmware reaches the registers over APB3 with no wait states. ``apb_pready``
+is high in every access phase except during the APB reset. A read of an
+unmapped address returns 0 with ``apb_pslverr``. A write to a read-only or
+unmapped address has no effect and ends with ``apb_pslverr``. The register
+map is as follows.
+
+=======  ===========  =====  ====================================================
+Offset   Name         Type   Function
+=======  ===========  =====  ====================================================
+0x000    ``ID``       RO     0x51CE0001
+0x004    ``STATUS``   RO     engine state (section 5.1)
+0x008    ``PLL_CTRL`` RW     PLL divider and reset (section 5.2)
+0x010    ``CTX0``     RW     context staging word, bits 31:0
+0x014    ``CTX1``     RW     context staging word, bits 63:32
+0x018    ``CTX2``     RW     context staging word, bits 95:64
+0x01C    ``CTX3``     RW     context staging word, bits 127:96
+0x020    ``CMD``      RW     context command (section 5.3)
+0x030    ``RDCTX0``   RO     context word of the last read command, bits 31:0
+0x034    ``RDCTX1``   RO     bits 63:32
+0x038    ``RDCTX2``   RO     bits 95:64
+0x03C    ``RDCTX3``   RO     bits 127:96
+0x040    ``RDPTR0``   RO     pointer word of the last read command, bits 31:0
+0x044    ``RDPTR1``   RO     bits 63:32
+0x050    ``ERR``      W1C    error and event flags (section 5.4)
+0x054    ``ERR_QID``  RO     ``qid`` of the last logged drop in a slice
+0x058    ``IRQ_EN``   RW     interrupt enable for each ``ERR`` bit, reset 0
+=======  ===========  =====  ====================================================
+
+5.1 STATUS
+----------
+
+====  =============  ==========================================================
+Bit   Name           Meaning
+====  =============  ==========================================================
+0     ``CORE_READY`` core reset released and every slice's reset walk done
+1     ``PLL_LOCK``   PLL lock, synchronized to ``apb_pclk``
+2     ``CMD_BUSY``   a context command is in progress
+3     ``PLL_BUSY``   a PLL control change is in progress
+====  =============  ==========================================================
+
+5.2 PLL_CTRL
+------------
+
+=====  ==========  =====  ====================================================
+Bits   Name        Reset  Meaning
+=====  ==========  =====  ====================================================
+5:0    ``FB_DIV``  8      multiply factor, core clock = 100 MHz x ``FB_DIV``
+8      ``RESET``   0      1 holds the PLL in reset
+=====  ==========  =====  ====================================================
+
+A write with ``FB_DIV`` outside 1 to 8, or while ``PLL_BUSY`` is 1, is refused
+with ``apb_pslverr`` and changes nothing, so the core clock never exceeds
+800 MHz. A write that changes either field starts a PLL control change:
+core reset is asserted, the new values are applied to the PLL, and core reset
+is released once the PLL is locked (and not in reset). The reset walks then
+run. ``PLL_BUSY`` is 1 from the write until the new values are applied and
+lock is seen again, or until they are applied while ``RESET`` is 1. A write
+that changes nothing does not disturb the core.
+
+5.3 CMD and the queue context
+-----------------------------
+
+Firmware writes a queue pair's context into ``CTX0`` to ``CTX3`` and then
+writes ``CMD``. The context word has the following fields.
+
+========  ==================================================================
+Bits      Field
+========  ==================================================================
+35:0      SQ base page (host address bits 47:12)
+71:36     CQ base page (host address bits 47:12)
+83:72     SQ size minus one
+95:84     CQ size minus one
+106:96    MSI-X vector
+107       ``EN``, queue pair enabled
+108       ``IEN``, interrupt enable
+127:109   reserved, stored as written
+========  ==================================================================
+
+``CMD`` has these fields.
+
+=====  ============  ======================================================
+Bits   Name          Meaning
+=====  ============  ======================================================
+10:0   ``QID``       queue pair
+12     ``READ``      0 writes the context, 1 reads context and pointers
+=====  ============  ======================================================
+
+A write of ``CMD`` is refused with ``apb_pslverr``, and nothing starts, when
+``CMD_BUSY`` is 1, when ``CORE_READY`` is 0, or when it writes a context with
+``EN`` = 1 and an SQ or CQ size of one entry (size minus one = 0). A write of
+``CTX0`` to ``CTX3`` while ``CMD_BUSY`` is 1 is refused the same way. A read
+of ``CMD`` returns the last command written.
+
+A context write stores the whole context word and sets the queue pair's
+pointer word to its initial value: every pointer 0 and the CQ phase 1. It
+also releases the replay of parked completions of that queue pair (section
+6.5). A context read returns the context word in ``RDCTX0`` to ``RDCTX3`` and
+the pointer word in ``RDPTR0`` and ``RDPTR1``, as they stand at the command's
+place in the order of operations of its slice. The pointer word has these
+fields.
+
+========  ==================================================================
+Bits      Field
+========  ==================================================================
+11:0      SQ tail
+23:12     SQ fetch pointer (next entry to request)
+35:24     SQ head
+47:36     CQ head
+59:48     CQ tail
+60        CQ phase, the phase tag of the next entry
+63:61     0
+========  ==================================================================
+
+A command is done when it has passed the slice's update pipeline and every
+fetch request, completion queue entry and MSI-X request that its slice issued
+before it has been accepted at the ports. ``CMD_BUSY`` then falls and
+``ERR.CMD_DONE`` is set. After a disable is done, nothing more leaves the
+engine for that queue pair, so the host may reuse its memory. After a core
+reset, every queue pair is disabled and firmware programs every context again.
+
+5.4 ERR
+-------
+
+Each bit is set by its event and cleared by writing 1. ``apb_irq`` is the OR
+of ``ERR & IRQ_EN``.
+
+====  ================  ==========================================================
+Bit   Name              Event
+====  ================  ==========================================================
+0     ``DB_RANGE``      doorbell offset outside the doorbell range
+1     ``DB_VALUE``      doorbell value above 4095
+2     ``DB_DISABLED``   doorbell to a disabled queue pair
+3     ``DB_SIZE``       doorbell value not below the queue size
+4     ``FD_DISABLED``   fetch-done report to a disabled queue pair
+5     ``FD_COUNT``      fetch-done count 0 or above the outstanding entries
+6     ``CPL_DISABLED``  completion to a disabled queue pair
+7     ``REPLAY_DROP``   parked completion replayed to a disabled queue pair
+8     ``CMD_ABORT``     context command lost to a core reset
+31    ``CMD_DONE``      context command done
+====  ================  ==========================================================
+
+``ERR_QID`` holds the ``qid`` of the last drop logged by bits 2 to 7. When
+several drops are logged together, which of them it holds is free.
+
+6 Queue operation
+=================
+
+6.1 Pointers and checks
+-----------------------
+
+Each queue pair has a context word and a pointer word. All arithmetic on an
+index is modulo the queue's size. A doorbell or report is applied only if the
+queue pair is enabled, and is otherwise dropped and logged.
+
+=====================  =====================================================
+Operation              Rule
+=====================  =====================================================
+SQ tail doorbell *v*   valid if *v* < SQ size. SQ tail := *v*.
+CQ head doorbell *v*   valid if *v* < CQ size. CQ head := *v*.
+fetch-done *c*         valid if 1 <= *c* <= fetch pointer - head.
+                       SQ head := head + *c*.
+completion             full if CQ head = next tail, where next tail is 0 when
+                       the tail is the size minus one and tail + 1 otherwise.
+                       If not full: entry at CQ tail with the stored phase,
+                       CQ tail := next tail, phase inverted when next tail is 0.
+=====================  =====================================================
+
+6.2 Fetch requests
+------------------
+
+When an SQ tail doorbell moves the tail away from the fetch pointer, the
+slice requests the entries from the fetch pointer up to the entry before the
+tail, and the fetch pointer becomes the tail. A range that wraps past the end
+of the queue is split into two requests: the first covers the entries up to
+the end of the queue and the second starts at index 0. Requests of one queue
+leave in index order. When the slice has no room for a request, the queue is
+marked pending and its request leaves later, covering everything up to the
+tail at that time. A doorbell that leaves the tail equal to the fetch pointer
+issues no request.
+
+6.3 Completion entries and interrupts
+-------------------------------------
+
+Each accepted completion gives one entry, in the order in which completions
+of that CQ were accepted at ``cpl_``. The entry carries the SQ head of the
+same queue pair as it stands when the entry is built. If ``IEN`` is set, an
+MSI-X request with the queue pair's vector follows, and it is presented at
+``msix_`` only after its entry has been accepted at ``cqe_``. MSI-X requests
+of one slice leave in the order of their entries.
+
+6.4 Merged doorbells
+--------------------
+
+The doorbell merge buffer holds up to 16 doorbells keyed by queue pair and
+doorbell (SQ tail or CQ head). Each entry holds a newer value and, after a
+merge, the value that it replaced. The outcome of writes to one doorbell is
+as follows.
+
+=================================================  ==============================
+Case                                               Outcome
+=================================================  ==============================
+write hits a waiting entry holding one value       newer := write, older := the
+                                                   replaced value; the entry
+                                                   keeps its place
+write hits a waiting entry holding two values      the write takes a new entry
+                                                   behind it; later writes merge
+                                                   only into the newest entry
+write hits an entry leaving in the same cycle      the write takes a new entry
+write misses                                       the write takes a new entry
+buffer full and the write does not merge           ``db_ready`` low
+=================================================  ==============================
+
+At the slice an entry applies its newer value if it is valid and otherwise
+its older value. A value that is not applied is logged as ``DB_SIZE`` or
+``DB_DISABLED``. Writes of 5, 16 and 17 to the tail of a 16-entry SQ thus
+apply 5, whatever the timing, and log the other two.
+
+6.5 Full completion queue, park and replay
+------------------------------------------
+
+A completion to a full CQ is not written. It and every later completion to
+that CQ wait in the slice's park queue, in arrival order, while completions
+to other queues go on. The parked completions are retried in order once a CQ
+head doorbell to that queue pair, or a context command to it, has been
+applied. A retried completion that finds the CQ still full waits again, and
+one that finds the queue pair disabled is dropped and logged as
+``REPLAY_DROP``. ``cpl_ready`` falls only while a slice's park queue is full,
+or while a completion to a second full CQ in that slice has to wait behind
+the parked completions of another. CQ head and SQ tail doorbells and
+fetch-done reports never wait for output space, so a full CQ never blocks
+the doorbell that frees it.
+
+6.6 Order between operations
+----------------------------
+
+Each slice applies one operation per cycle. Operations on one queue pair take
+effect in the order in which the slice applies them, with the same result as
+if each were applied alone. Operations reach a slice in the order in which
+they were accepted at one port (doorbells after the merge buffer's reordering
+described above). Between different ports the order is free. The outcomes
+where requests meet are as follows.
+
+========================================================  ==========================================
+Case                                                      Outcome
+========================================================  ==========================================
+back-to-back updates of one queue pair                    as if applied one at a time
+doorbell and completion to one queue pair in one cycle    order free, both applied
+CQ head doorbell and completion to a full CQ together     order free; the entry is written either at
+                                                          once or after the replay
+context write and traffic to the same queue pair          traffic applied before the command sees the
+                                                          old context, after it the new; which one an
+                                                          operation meets is free unless it was
+                                                          accepted after ``CMD_DONE``
+doorbell or report to a queue pair disabled by a command  dropped and logged
+fetch requests of one queue                               in index order
+entries of one CQ                                         in completion order
+entries of different CQs, fetch requests of different     order free
+queues, MSI-X requests of different slices
+MSI-X request and its entry                               MSI-X after the entry is accepted
+========================================================  ==========================================
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The core clock is the PLL output, 100 MHz times ``FB_DIV`` (800 MHz after
+reset). The APB clock is asynchronous to the core and reference clocks. In
+``test_mode`` the PLL is bypassed and the core clock is ``ref_clk``.
+
+7.2 Resets
+----------
+
+The design has two reset inputs. Each is asserted asynchronously and released
+inside the design synchronously to each clock that it resets. The table gives
+each reset's effect and minimum length.
+
+===============  ==========  ==============================================================
+Reset            Minimum     Effect of this reset alone
+===============  ==========  ==============================================================
+``rst_n``        10 ns       core reset: ``db_ready``, ``fd_ready``, ``cpl_ready``,
+                             ``fetch_valid``, ``cqe_valid`` and ``msix_valid`` fall at
+                             once; every doorbell, report, completion, entry and request
+                             inside the engine is lost; a context command in progress is
+                             lost and logged as ``CMD_ABORT``; the applied PLL controls
+                             return to 8 and running, and the values in ``PLL_CTRL`` are
+                             applied again after the reset. The APB registers keep their
+                             values.
+``apb_presetn``  10 ns       the APB registers, ``PLL_CTRL`` included, return to their reset
+                             values; ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and
+                             ``apb_irq`` are 0 during the reset; a command that the core
+                             has already taken runs to its end without being reported;
+                             logged events that arrive during the reset may be logged after
+                             it. If ``PLL_CTRL`` held other than its reset values, the PLL
+                             control change of section 5.2 follows; otherwise the core is
+                             not disturbed.
+===============  ==========  ==============================================================
+
+Core reset is also asserted at once while the raw PLL lock is low, and during
+a PLL control change. It is released two core clock cycles after all its
+causes have ended. Each slice then writes the initial context word (all 0, so
+the queue pair is disabled) and the initial pointer word into all 256 of its
+entries, which takes 256 cycles. The ports ``db_ready``, ``fd_ready`` and
+``cpl_ready`` stay low until every walk is done and ``STATUS.CORE_READY`` is
+1. A transfer offered in the first cycle in which a ready is high is taken.
+
+In ``test_mode`` the reset synchronizers are held released, the raw lock is
+ignored and the PLL is bypassed. Scan shift uses ``scan_en`` with
+``ref_clk`` as the core scan clock and ``apb_pclk`` for the APB chain.
+
+7.3 Modes
+---------
+
+=========  ===============================================================
+Mode       Settings
+=========  ===============================================================
+``func``   ``test_mode`` = 0, ``scan_en`` = 0; ``core_clk``, ``ref_clk``,
+           ``apb_clk``
+``shift``  ``test_mode`` = 1, ``scan_en`` = 1; ``scan_clk`` on ``ref_clk``
+           through the PLL bypass, ``apb_clk``
+=========  ===============================================================
+
+8 Throughput and latency
+========================
+
+Without back-pressure at the outputs, the engine accepts one doorbell and one
+completion per cycle, sustained, when the traffic spreads over the slices.
+Without contention, the time from a doorbell's transfer at ``db_`` to the
+transfer cycle of its fetch request at ``fetch_valid`` (both requests of a
+wrapped range) is at most 14 cycles, and so is the time from a completion's
+transfer at ``cpl_`` to its entry at ``cqe_valid``.
+
+9 Slice ports
+=============
+
+``qce_slice`` holds 256 queue pairs. Its ports carry local indices; the spine
+adds the slice number. Inputs from the spine are broadcast buses with a valid
+per slice and credit returns; outputs are valid/ready streams. Every slice port
+is registered inside the slice. Widths and field positions are defined in the
+RTL package ``qce_pkg``.
+
+================  =====  ======  ===================================================
+Port              Dir    Width   Function
+================  =====  ======  ===================================================
+``clk``           in     1       core clock (``scan_clk`` in shift mode)
+``rst_n``         in     1       synchronous core reset, active low
+``scan_en``       in     1       scan shift enable
+``scan_in``       in     8       scan chain inputs
+``scan_out``      out    8       scan chain outputs
+``ready``         out    1       reset walk done
+``db_valid``      in     1       doorbell valid
+``db_data``       in     34      index, SQ or CQ, newer and older value, older valid
+``db_sq_credit``  out    1       one SQ doorbell slot freed
+``db_cq_credit``  out    1       one CQ doorbell slot freed
+``fd_valid``      in     1       fetch-done report valid
+``fd_data``       in     20      index, count
+``fd_credit``     out    1       one report slot freed
+``cpl_valid``     in     1       completion valid
+``cpl_data``      in     103     index, command identifier, status, result dwords
+``cpl_credit``    out    1       one completion slot freed
+``cmd_valid``     in     1       context command valid (one at a time)
+``cmd_data``      in     137     index, read flag, context word
+``fetch_valid``   out    1       fetch request valid
+``fetch_ready``   in     1       fetch request ready
+``fetch_data``    out    81      marker, address, index, first index, count
+``cqe_valid``     out    1       entry valid
+``cqe_ready``     in     1       entry ready
+``cqe_data``      out    202     marker, interrupt flag, index, entry and address
+``msix_valid``    out    1       MSI-X request valid
+``msix_ready``    in     1       MSI-X request ready
+``msix_data``     out    20      marker, vector, index
+``err_valid``     out    1       drop logged
+``err_data``      out    11      error bit number, index
+================  =====  ======  ===================================================
+
+A context command leaves a marker in each of the three output streams of its
+slice after every item issued before it. The markers are not presented at the
+top-level ports. The entry-stream marker of a read command carries the context
+word in bits 127:0 and the pointer word in bits 191:128. The top reports the
+command done once all three markers have reached the output registers.
+Inside a slice, the SQ identifier and ``qid`` of an entry, and the ``qid`` of a
+fetch request, are left 0; the spine fills them in from the index and the
+slice number.
