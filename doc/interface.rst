@@ -101,7 +101,8 @@ interface registers from it. The port budgets of the ``db_``, ``fd_``,
 ``fetch_``, ``cqe_``, ``msix_`` and ``cpl_`` ports count from the mean clock
 arrival at the port registers. The neighbour adds the output buffer delay of
 ``core_clk_out``, which is reported with each layout. ``core_clk_out`` follows
-the PLL divider setting, so the neighbours run at the core frequency.
+the PLL divider setting, so the neighbours run at the core frequency. In
+shift mode it carries the scan clock.
 
 3.2 Scan ports
 --------------
@@ -243,39 +244,39 @@ unmapped address returns 0 with ``apb_pslverr``. A write to a read-only or
 unmapped address has no effect and ends with ``apb_pslverr``. The register
 map is as follows.
 
-=======  ===========  =====  ====================================================
-Offset   Name         Type   Function
-=======  ===========  =====  ====================================================
-0x000    ``ID``       RO     0x51CE0001
-0x004    ``STATUS``   RO     engine state (section 5.1)
-0x008    ``PLL_CTRL`` RW     PLL divider and reset (section 5.2)
-0x010    ``CTX0``     RW     context staging word, bits 31:0
-0x014    ``CTX1``     RW     context staging word, bits 63:32
-0x018    ``CTX2``     RW     context staging word, bits 95:64
-0x01C    ``CTX3``     RW     context staging word, bits 127:96
-0x020    ``CMD``      RW     context command (section 5.3)
-0x030    ``RDCTX0``   RO     context word of the last read command, bits 31:0
-0x034    ``RDCTX1``   RO     bits 63:32
-0x038    ``RDCTX2``   RO     bits 95:64
-0x03C    ``RDCTX3``   RO     bits 127:96
-0x040    ``RDPTR0``   RO     pointer word of the last read command, bits 31:0
-0x044    ``RDPTR1``   RO     bits 63:32
-0x050    ``ERR``      W1C    error and event flags (section 5.4)
-0x054    ``ERR_QID``  RO     ``qid`` of the last logged drop in a slice
-0x058    ``IRQ_EN``   RW     interrupt enable for each ``ERR`` bit, reset 0
-=======  ===========  =====  ====================================================
+=======  =============  =====  ====================================================
+Offset   Name           Type   Function
+=======  =============  =====  ====================================================
+0x000    ``ID``         RO     0x51CE0001
+0x004    ``STATUS``     RO     engine state (section 5.1)
+0x008    ``PLL_CTRL``   RW     PLL divider and reset (section 5.2)
+0x010    ``CTX0``       RW     context staging word, bits 31:0
+0x014    ``CTX1``       RW     context staging word, bits 63:32
+0x018    ``CTX2``       RW     context staging word, bits 95:64
+0x01C    ``CTX3``       RW     context staging word, bits 127:96
+0x020    ``CMD``        RW     context command (section 5.3)
+0x030    ``RDCTX0``     RO     context word of the last read command, bits 31:0
+0x034    ``RDCTX1``     RO     bits 63:32
+0x038    ``RDCTX2``     RO     bits 95:64
+0x03C    ``RDCTX3``     RO     bits 127:96
+0x040    ``RDPTR0``     RO     pointer word of the last read command, bits 31:0
+0x044    ``RDPTR1``     RO     bits 63:32
+0x050    ``ERR``        W1C    error and event flags (section 5.4)
+0x054    ``ERR_QID``    RO     ``qid`` of the last logged drop in a slice
+0x058    ``IRQ_EN``     RW     interrupt enable for each ``ERR`` bit, reset 0
+=======  =============  =====  ====================================================
 
 5.1 STATUS
 ----------
 
-====  =============  ==========================================================
-Bit   Name           Meaning
-====  =============  ==========================================================
-0     ``CORE_READY`` core reset released and every slice's reset walk done
-1     ``PLL_LOCK``   PLL lock, synchronized to ``apb_pclk``
-2     ``CMD_BUSY``   a context command is in progress
-3     ``PLL_BUSY``   a PLL control change is in progress
-====  =============  ==========================================================
+====  ==============  =========================================================
+Bit   Name            Meaning
+====  ==============  =========================================================
+0     ``CORE_READY``  core reset released and every slice's reset walk done
+1     ``PLL_LOCK``    PLL lock, synchronized to ``apb_pclk``
+2     ``CMD_BUSY``    a context command is in progress
+3     ``PLL_BUSY``    a PLL control change is in progress
+====  ==============  =========================================================
 
 5.2 PLL_CTRL
 ------------
@@ -332,8 +333,9 @@ of ``CMD`` returns the last command written.
 
 A context write stores the whole context word and sets the queue pair's
 pointer word to its initial value: every pointer 0 and the CQ phase 1. It
-also releases the replay of parked completions of that queue pair (section
-6.5). A context read returns the context word in ``RDCTX0`` to ``RDCTX3`` and
+also drops every parked completion of that queue pair, each logged as
+``REPLAY_DROP``, before the command is done, so that no completion of a
+deleted queue reaches a queue created in its place (section 6.5). A context read returns the context word in ``RDCTX0`` to ``RDCTX3`` and
 the pointer word in ``RDPTR0`` and ``RDPTR1``, as they stand at the command's
 place in the order of operations of its slice. The pointer word has these
 fields.
@@ -460,10 +462,10 @@ apply 5, whatever the timing, and log the other two.
 A completion to a full CQ is not written. It and every later completion to
 that CQ wait in the slice's park queue, in arrival order, while completions
 to other queues go on. The parked completions are retried in order once a CQ
-head doorbell to that queue pair, or a context command to it, has been
-applied. A retried completion that finds the CQ still full waits again, and
-one that finds the queue pair disabled is dropped and logged as
-``REPLAY_DROP``. ``cpl_ready`` falls only while a slice's park queue is full,
+head doorbell to that queue pair has been applied. A retried completion that
+finds the CQ still full waits again. A context write to the queue pair drops
+its parked completions, each logged as ``REPLAY_DROP``, and so does a retry
+that finds the queue pair disabled. ``cpl_ready`` falls only while a slice's park queue is full,
 or while a completion to a second full CQ in that slice has to wait behind
 the parked completions of another. CQ head and SQ tail doorbells and
 fetch-done reports never wait for output space, so a full CQ never blocks

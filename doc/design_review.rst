@@ -1,0 +1,187 @@
+.. ==========================================================================
+.. design_review.rst -- plan review findings and their fixes
+.. ==========================================================================
+
+============================
+Binturong-QCE design review
+============================
+
+The plan of Binturong-QCE was reviewed before design work against the
+requirements alone. The review worked concrete cases through the plan, such as
+queue states, reset sequences, budgets and floorplan sizes, and reported only
+faults that it could show. Each row gives the failing case, its severity, the
+fix now in the specification or the reason for none, and the test or run that
+covers it. Bench runs are given as ``+test=NAME`` with what they cover.
+Sections cited as the specification's are those of the Binturong-QCE
+specification, and the others those of the Binturong-QCE interface
+specification.
+
+A finding is high when it loses or corrupts data, hangs traffic or breaks a
+limit of the specification. It is medium when it lowers a rate or makes a
+check measure the wrong figure, and low when a count or estimate was wrong
+without effect on function.
+
+1 Plan review
+=============
+
+The plan review found the following faults.
+
+====  ======================================  ========  ====================================  ==============================
+No.   Failing case                            Severity  Fix                                   Covered by
+====  ======================================  ========  ====================================  ==============================
+1     CQ full check ignores the wrap. A CQ    high      The CQ is full when the head equals   ``+test=NAME``, CQs of 2, 3, 4
+      of 4 entries with head 0 and tail 3 is            the wrapped next tail, which is 0     and 4,096 entries filled to
+      full, but tail plus one gives 4, which            when the tail is the size minus one   full and one past, the extra
+      never equals the head, so a fourth                (interface specification, section     completion waiting.
+      entry overwrites index 0 before the               6.1).
+      host has read it.
+
+2     First pass of every CQ carries phase    high      The stored bit is the tag of the      ``+test=NAME``, first entries
+      0. The reset walk cleared the phase               next entry. A context write sets the  after reset and after delete
+      bit, and NVMe hosts wait for phase 1              pointer word to every pointer 0 and   and re-create, phase 1 from
+      on the first pass, so the first entry             phase 1, and the reset walk writes    index 0.
+      is never seen. A queue deleted and                the same word.
+      created again kept its old pointers.
+
+3     One full CQ stops every completion. A   high      Each slice has a blocked map and a    ``+test=NAME``, one CQ held
+      paused guest leaves its CQ full, the              park FIFO, so only the full CQ's      full while completions to
+      squash stalls the slice, its                      completions wait.                     every other queue keep their
+      completion credits run out, and the                                                     rate.
+      single completion port then stalls all
+      2,048 queues.
+
+4     A squashed completion can wait          high      A context write to the queue drops    ``+test=NAME``, disable of a
+      forever. The host resets a virtual                its parked completions and logs       queue with parked completions.
+      function and firmware disables its                them, a replayed completion to a      ``+test=NAME``, one-entry
+      queues while a completion to its full             disabled queue is dropped and         queue refused.
+      CQ is parked, so no CQ head doorbell              logged, and enabling a queue of one
+      will come. A CQ of one entry is always            entry is refused with
+      full.                                             ``apb_pslverr``.
+
+5     Lock loss and divider changes act only  high      Core reset is asserted                ``+test=NAME``, divider
+      through the failing clock. With                   asynchronously from the raw lock and  change, PLL reset and lock
+      synchronous reset and scan flops                  ``rst_n`` through an unscanned        loss in mid-traffic, ports
+      without reset, the core sees a lock               synchronizer. PLL controls are        closed at once and walk done
+      loss only after several edges of an               applied only under core reset, and    after relock. ``+test=NAME``,
+      unlocked clock, and a stopped clock               only divider values 1 to 8 are        illegal divider refused.
+      never resets it. Divider values 9 to              accepted.
+      63 run the core above 800 MHz.
+
+6     Merging turns an invalid doorbell into  medium    The merge entry keeps the value it    ``+test=NAME``, a valid and
+      a lost valid one. CQ head writes of 10            replaced. The slice applies the       then an invalid write to one
+      and then 70 to a CQ of 64 entries                 newer value if it is valid,           doorbell, merged, for SQ and
+      merge to 70, which the slice drops, so            otherwise the older one, and logs     CQ.
+      the valid 10 is lost too.                         the value not applied.
+
+7     The slice mapping puts common SR-IOV    medium    The slice is the exclusive OR of      ``+test=NAME``, workload of 63
+      traffic on one slice. With the slice              bits 2:0 of the queue pair and of     virtual functions with one I/O
+      taken from the queue pair alone, 63               the function.                         queue each, against the
+      virtual functions with one I/O queue                                                    doorbell and completion rate
+      each all use the same slice, whose                                                      goals.
+      completion rate then falls far below
+      one per cycle.
+
+8     The second part of a wrapped fetch      medium    The range is split in the same        ``+test=NAME``, latency of
+      range leaves late. With size 16, fetch            update, and the second request        both requests of wrapped
+      pointer 14 and a new tail of 2, the               leaves one cycle after the first      ranges, at most 14 cycles.
+      remainder went through the pending map            from a hold register, 13 cycles in
+      and left at edge 15 or 16.                        all.
+
+9     A completion FIFO depth chosen by       medium    The depth is chosen nearest the       ``+test=NAME``, a burst to one
+      cells alone can cap the rate. A slot              planned slice size only among the     CQ at one completion per cycle
+      stays taken for the credit loop of                depths that cover the credit loop     at the chosen depth.
+      about 5 to 6 cycles, so a depth of 4              (specification, section 5.3).
+      allows at most about 0.8 completions
+      per cycle into one slice.
+
+10    The latency table left out the station  low       The broadcast buses have no register  Placed timing of that path.
+      register of the broadcast buses.                  between the launch register and the   ``+test=NAME``, bench latency
+      Counted, the worst path took 13 cycles            station of the target row, a single   figures.
+      instead of the 12 planned.                        wire stage of up to about 420 um
+                                                        that is confirmed at placement.
+
+11    The plan's utilization is not the       medium    The plan's definition, cell area      Floorplan check in CI.
+      figure that the tools print. Sign-off             over the free row area, is measured
+      counts macros and taps over the whole             by the project's own script, and the
+      core, about 62% for the planned slice             README gives both figures.
+      against the planned 54%.
+
+12    The fake macros' Liberty power exceeds  low       Every SRAM clock pin is gated by its  IR drop at sign-off for each
+      the assumed figures. At 800 MHz their             access enable. The drop is then       level, with both power figures
+      models charge 2.2 mW per clock pin,               computed on the safe side.            in the README.
+      and sign-off adds the assumed macro
+      power on top.
+====  ======================================  ========  ====================================  ==============================
+
+2 Not adopted
+=============
+
+Two changes proposed with the review were not adopted, for the reasons below.
+
+====  ========================================  ========================================================================
+No.   Proposal                                  Reason
+====  ========================================  ========================================================================
+A     Locking ``cells`` at the estimates of     Synthesis settings alone move the count by half, so the locked setting
+      22,000 for a slice and 16,000 for the     is twice each estimate. The estimates are met by the sizing parameter.
+      top.
+
+B     Choosing the completion FIFO depth by     The depth is the slice's sizing parameter, set after the first synthesis
+      function alone.                           within 4 to 16 (specification, section 5.3). Finding 9 bounds it from
+                                                below.
+====  ========================================  ========================================================================
+
+3 Second review
+===============
+
+The changed plan was reviewed again in the same way. The cases found, and the
+state of each, are as follows.
+
+====  ==================================  ========  ================================  ==========================  ================
+No.   Failing case                        Severity  Fix                               Covered by                  Status
+====  ==================================  ========  ================================  ==========================  ================
+13    The neighbours had no clock         high      The port ``core_clk_out`` is      Check of its arrival        fixed, check not
+      synchronous to ``core_clk``, so               taken from a balanced point of    against the port registers  built yet
+      their interface registers could               the clock tree (interface         in the clock-tree script.
+      not be timed against the port                 specification, section 3.1).
+      budgets.
+
+14    Core reset cleared the pointers     high      The reset walk also writes every  ``+test=NAME``, core reset  fixed
+      but left the queues enabled, so               context word with ``EN`` = 0.     in mid-traffic, then
+      traffic after a core reset was                Firmware programs the contexts    traffic to queues enabled
+      applied to the old contexts from              again after a core reset.         before it, dropped and
+      index 0.                                                                        logged.
+
+15    Fetch-done reports out of order     high      Reports for one queue must        Bench assertion at the      fixed in the
+      freed unread SQ slots. A report               arrive in request order, and the  fetch-done interface.       specification,
+      for a later request that arrives              fetch engine holds back early                                 weakness remains
+      first advances the SQ head past               ones (interface specification,
+      entries of an earlier request that            section 4.2). A report carries
+      are not read yet, and the host may            no index, so the engine cannot
+      overwrite them.                               detect a reordered report. This
+                                                    weakness remains.
+
+16    A disable could finish with old     high      A command is done only after a    ``+test=NAME``, disable     fixed
+      entries still waiting. The command            marker through each output        under output
+      was done once it passed the                   stream has reached the output     back-pressure, nothing for
+      pipeline while entries of the                 registers.                        the queue after
+      queue still waited in the output                                                ``CMD_DONE``.
+      FIFOs and the return network, so a
+      late entry could reach memory that
+      the host had reused.
+
+17    The top's IR check had no load for  medium    The top's IR analysis must load   First top-level IR run.     to be confirmed
+      the slices, whose current flows               every slice with its own                                      at the first
+      through the top's mesh, so the                signed-off power (specification,                              top-level IR run
+      top's drop was computed too low.              section 8). The sign-off
+                                                    command's documentation states
+                                                    that a hardened block's own
+                                                    run's power is added at the top
+                                                    by default.
+
+18    Two invalid doorbells merged after  medium    A hit on an entry that already    ``+test=NAME``, a valid     fixed
+      a valid one discarded it. Writes              holds two values takes a new      and two invalid writes to
+      of 5, 16 and 17 to the tail of a              entry (interface specification,   one doorbell, merged.
+      16-entry SQ merged so that the                section 6.4).
+      entry held only 17 and 16, and the
+      valid 5 was lost.
+====  ==================================  ========  ================================  ==========================  ================

@@ -1,0 +1,746 @@
+.. ==========================================================================
+.. specification.rst -- design, floorplan, clocking and budgets
+.. ==========================================================================
+
+===========================
+Binturong-QCE specification
+===========================
+
+1 Design
+========
+
+Binturong-QCE is the doorbell and queue-context engine of an NVMe SSD
+controller. It keeps the submission queue (SQ) and completion queue (CQ)
+state of one physical and 63 virtual functions with 32 queue pairs each,
+2,048 queue pairs in all. Doorbell writes from the PCIe transaction layer and
+fetch-done reports from the fetch engine enter at the bottom edge, and
+back-end completions enter at the top edge. The engine returns SQ fetch
+requests, completion queue entries with their phase tag and MSI-X requests,
+which leave at the bottom edge. Firmware programs the queue contexts over
+APB.
+
+The design is built in ASAP7 and runs at 800 MHz from an integrated PLL.
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+The engine has two levels. The hardened slice ``qce_slice`` holds 256 queue
+pairs and is placed eight times, as ``u_slice_0`` to ``u_slice_7``. The top
+level ``qce_top`` holds the doorbell ingress and merge buffer, the spine that
+connects the slices, the return network, the egress registers, the APB block,
+the clock and reset logic and the PLL black box ``qce_pll`` (instance
+``u_pll``).
+
+The ports, payload formats, registers, ordering rules and resets are defined
+in the Binturong-QCE interface specification, which is called the interface
+specification below. This document gives the structure behind them and the
+physical plan.
+
+2 Queue numbering
+=================
+
+The slice and local index of a queue pair are taken from its 11-bit ``qid``
+as given in the interface specification, section 2. The slice number is the
+exclusive OR of the low three bits of the queue pair and of the function, so
+that the common traffic patterns spread evenly over the slices. The 32 queue
+pairs of one function fall four to each slice, so one busy function uses all
+eight slices. Queue pair *n* of the 64 functions falls eight to each slice, so
+63 virtual functions with one I/O queue each also use all eight slices.
+
+The local index ``qid[10:3]`` is unique within a slice, and the spine adds
+the slice number back on every returned item.
+
+3 Units
+=======
+
+3.1 Top level
+-------------
+
+The top level contains the following units.
+
+=====================  ==================================================================
+Unit                   Function
+=====================  ==================================================================
+Doorbell ingress       Skid buffer at the ``db_`` pins, decode of function, offset and
+                       value, and the range and value checks of the interface
+                       specification, section 4.1.
+Merge buffer           16 entries keyed by queue pair and doorbell, each holding a newer
+                       and an older value, with the outcomes of the interface
+                       specification, section 6.4. It drains oldest first, one entry per
+                       cycle, when the target slice has a credit for that doorbell type.
+Fetch-done ingress     Skid buffer at the ``fd_`` pins and routing by ``qid``.
+Completion ingress     Skid buffer at the ``cpl_`` pins in the top band and routing by
+                       ``qid``.
+Spine                  Four stations, one for each slice row. Each station registers the
+                       broadcast buses toward its two slices, with one valid for each
+                       slice, and registers the return streams, credits and error
+                       reports of its two slices. It adds the slice number to every item
+                       that it takes from a slice.
+Return network         Three chains (fetch requests, completion entries, MSI-X requests)
+                       that merge the slices' outputs station by station (section 5.2).
+Egress                 Output registers at the bottom edge. An MSI-X request is released
+                       only after its entry
+                       has been accepted at ``cqe_``, by a count for each slice of
+                       accepted entries with the interrupt flag, which each MSI-X
+                       release decrements.
+APB block              APB3 slave in the APB domain with the registers of the interface
+                       specification, section 5. Context commands cross to the core
+                       domain by a four-phase request and acknowledge handshake with held
+                       data.
+Command tracker        Core-domain side of a context command. It launches the command to
+                       its slice and reports it done once the slice's three markers have
+                       reached the egress registers.
+Error collector        Gathers the drops logged by the ingress and by every slice into the
+                       ``ERR`` flags and ``ERR_QID``, and carries them to the APB domain.
+Clocking and reset     PLL integration, the PLL control sequencer, reset and lock
+                       synchronizers, test-mode controls and the ``core_clk_out`` tap.
+=====================  ==================================================================
+
+3.2 Slice
+---------
+
+A slice contains the following units.
+
+=====================  ==================================================================
+Unit                   Function
+=====================  ==================================================================
+Input queues           Separate queues for SQ tail doorbells, CQ head doorbells,
+                       fetch-done reports and completions, each returning a credit to
+                       the spine when an entry leaves, and a register for the one
+                       context command at a time. Depths are in ``qce_pkg``.
+Update arbiter         Round robin over the input queues, the park FIFO's replay and the
+                       fetch scheduler, one operation per cycle.
+Context RAM            ``qce_ctx_ram``, one fakeram_256x128 single-port macro holding the
+                       context word of each queue pair.
+Pointer RAM            ``qce_ptr_ram``, two fakeregfile_128x64 two-port macros selected by
+                       bit 0 of the local index, holding the pointer word of each queue
+                       pair.
+Update pipeline        Reads both RAMs, registers the read data, computes the update in
+                       one cycle and writes the pointer word back, with forwarding
+                       (section 4).
+Fetch scheduler        256-bit pending map of queues whose fetch pointer trails the tail,
+                       and the hold register for the second request of a wrapped range.
+Completion path        Full check, entry build with phase tag, SQ head, host address and
+                       interrupt flag, the 256-bit blocked map and the park FIFO.
+Output queues          Completion FIFO of depth ``CPL_FIFO_DEPTH``, fetch request FIFO and
+                       MSI-X FIFO, each driving a registered slice output.
+Reset walk             Writes the initial context and pointer words to all 256 entries
+                       after core reset and then raises ``ready``.
+Error output           One registered report of a logged drop per cycle on ``err_``.
+=====================  ==================================================================
+
+4 Update pipeline
+=================
+
+4.1 Stages
+----------
+
+Every operation of a slice passes the same pipeline. An operation is a
+doorbell, a fetch-done report, a completion, a replayed completion, a context
+command, a fetch scheduler request or a reset walk step. The stages are as
+follows.
+
+=====  ===============  ==================================================================
+Edge   Stage            Work
+=====  ===============  ==================================================================
+1      arbitration      One operation is granted, and both RAMs capture its local index
+                        as their address.
+2      RAM read         The context word and the pointer word are captured in read data
+                        registers.
+3      update           Checks and the new pointer word, which is written back at this
+                        edge. A fetch request is written into the fetch FIFO, and a
+                        squashed completion into the park FIFO.
+4      entry build      Completions only. The entry is written into the completion FIFO
+                        and its MSI-X request into the MSI-X FIFO.
+=====  ===============  ==================================================================
+
+The head of each output FIFO is the slice's output register for that stream.
+
+The context RAM has a single port. A context write command writes the context
+word at its arbitration edge in place of a read, since it does not need the
+old word. Every later operation then reads the new context, so no context
+forwarding is needed. Every other operation only reads the context RAM.
+
+4.2 Forwarding
+--------------
+
+The pointer word is read at the arbitration edge and written back at the
+update edge, two edges later. Every result
+is forwarded to each later operation on the same local index that read the
+pointer RAM before the write became visible at the read port. With the write
+port capturing at the update edge, these are the two operations behind it, the
+second of which reads at the same edge as the write and is taken to see the
+old word whatever the macro model does. If the write-back is registered
+instead, the window grows to three operations. The youngest matching result
+wins. Forwarding covers the whole pointer word, so a completion always carries
+the SQ head as the last fetch-done report left it.
+
+4.3 Doorbells, fetch-done reports and fetch requests
+----------------------------------------------------
+
+The update applies the rules of the interface specification, section 6.1. A
+merged doorbell applies its newer value if that is valid and otherwise its
+older value, and logs the value that is not applied.
+
+An SQ tail doorbell that moves the tail away from the fetch pointer issues a
+fetch request in its own update when the fetch FIFO has a free slot, and sets
+the queue's pending bit otherwise. A range that wraps past the end of the
+queue is split in the same update. The first request covers the entries up to
+the end of the queue and is written at the update edge, and the second, from
+index 0, waits one cycle in the hold register, because the FIFO takes one
+write per cycle. A split range therefore needs two free slots. An operation
+whose own request meets the hold register's write in the same cycle sets its
+pending bit instead.
+
+The fetch scheduler picks pending queues in round robin and enters them in
+the arbiter as operations of their own, granted only while two fetch FIFO
+slots are free. Each such operation requests everything from the fetch
+pointer to the tail as it stands at its update and clears the pending bit.
+Because every request starts at the single fetch pointer, the requests of one
+queue leave in index order.
+
+A fetch-done report advances the SQ head. SQ tail doorbells, CQ head
+doorbells and fetch-done reports never wait for output space.
+
+4.4 Completions, squash, park and replay
+----------------------------------------
+
+A completion is granted only while the completion FIFO and the MSI-X FIFO
+each have a free slot for it, and the park FIFO has room for it and for every
+completion already between grant and update. The slots are reserved at the
+grant and released again if the completion is squashed.
+
+The update checks the CQ for full as the interface specification, section 6.1
+gives. If the CQ is not full, the entry is built with the stored phase, the
+SQ head, the host address (CQ base plus 16 times the tail) and the interrupt
+flag (``IEN``), and the tail and phase are updated. A completion to a full CQ
+is squashed at the update and its CQ is marked in the blocked map. Every later
+completion to that CQ that is already in the pipeline is squashed as well,
+and so is every completion that reaches the update while the CQ is marked.
+The squashed completions are written into the park FIFO in arrival order.
+Completions to other queues go on.
+
+Once a CQ head doorbell to the blocked CQ has passed its update, the parked
+completions replay in order through the arbiter. The park
+FIFO keeps a replay pointer apart from its head, and a replayed completion is
+removed only at its update. When a replayed completion finds the CQ still
+full, it and the replays behind it are squashed, the replay pointer returns
+to the head, and the CQ waits for its next CQ head doorbell. A context write
+to the blocked queue pair drops its parked completions, each logged as
+``REPLAY_DROP``, before its markers leave, so that no completion of a deleted
+queue reaches a queue created in its place. A replayed completion to a queue
+that is now disabled is dropped the same way. The blocked bit is cleared when the last parked
+completion of its CQ has been written or dropped.
+
+When a completion to a second CQ is found full while the park FIFO holds
+completions of another, it is parked behind them, and the slice grants no
+completion from its input queue until the parked completions of the first CQ
+are gone. The slice's completion credits then run out, so ``cpl_ready`` falls,
+as the interface specification, section 6.5 allows. CQ head doorbells keep
+flowing, so the CQ that blocks the others can always be freed.
+
+4.5 Context commands and markers
+--------------------------------
+
+A context command is granted only while each of the three output FIFOs has a
+free slot for its marker. A write command writes the context word
+(section 4.1) and, at its update, the initial pointer word (every pointer 0,
+phase 1), and it drops the parked completions of that queue pair. A read
+command captures
+both words. Its markers enter the three output FIFOs behind every item issued
+before it, the entry-stream marker of a read carrying both words. The
+command tracker reports the command done once all three markers have reached
+the egress registers, which means that every earlier item of that slice has
+been accepted at the ports. The markers are removed at the egress.
+
+4.6 Reset walk
+--------------
+
+After core reset is released, each slice steps its local index from 0 to 255
+through the pipeline, writing the context word 0 (``EN`` = 0) and the initial
+pointer word into each entry, one entry per cycle. The slice raises ``ready``
+after the last write, and the top opens its input ports once every slice is
+ready (interface specification, section 7.2).
+
+5 Latency and throughput
+========================
+
+5.1 Latency
+-----------
+
+Latency is counted in edges of ``core_clk`` at which the item is registered.
+The first is the transfer edge at the input port, and the item leaves at the
+edge after it reaches the egress register, so the number of listed stages is
+the number of cycles from transfer to transfer. The broadcast buses toward
+the slices have no register between the launch register and the station of
+the target row, a single wire stage of up to about 420 um (estimate, to be
+confirmed at placement). The worst slice is in row 3, whose items pass the most return
+stages. The stages are as follows.
+
+=====  ===================================  ===================================
+Edge   Doorbell to fetch request            Completion to entry
+=====  ===================================  ===================================
+1      doorbell ingress                     completion ingress
+2      merge buffer write                   launch
+3      merge buffer read and launch         station of row 3
+4      station of row 3                     slice input
+5      slice input                          arbitration and RAM address
+6      arbitration and RAM address          RAM read
+7      RAM read                             update
+8      update and request build             entry build into the FIFO
+9      slice output                         slice output
+10     return register of station 3         return register of station 3
+11     chain register of station 2          chain register of station 2
+12     egress                               egress
+=====  ===================================  ===================================
+
+The latencies without contention are given below against the specification's
+limit of 14 cycles.
+
+==============================================  ======  =====
+Path (slice in row 3)                           Cycles  Limit
+==============================================  ======  =====
+doorbell to fetch request                       12      14
+doorbell to second request of a wrapped range   13      14
+completion to entry                             12      14
+==============================================  ======  =====
+
+Items of slices in rows 1 and 0 skip the chain register of station 2 and
+take one cycle less. The distance to the target row does not change the
+count, because each broadcast bus reaches every station in one wire stage.
+
+5.2 Throughput
+--------------
+
+Each slice applies one operation per cycle, and the engine accepts one
+doorbell, one fetch-done report and one completion per cycle at its ports.
+Spread over eight slices, the average load of a slice is well below one
+operation per cycle. Traffic aimed at one slice is limited by that slice.
+Fetch-done reports into one slice are limited to about 4 in 7 cycles by the
+depth of their queue.
+
+The slice input queues (8 doorbells of each type, 4 fetch-done reports and 8
+completions, from ``qce_pkg``) are the spine's initial credits. A credit
+returns from the arbiter's grant through the slice's credit output and the
+station to the launch register, about 7 cycles (estimate), so doorbells and
+completions can reach one slice at one per cycle.
+
+The return network merges the two slices of each station into the chain from
+above by weighted round robin, so that under saturation every slice gets one
+eighth of each output port. The weights are as follows.
+
+=========  ======================  ==========================
+Station    Weight of each slice    Weight of the chain above
+=========  ======================  ==========================
+3          1                       none
+2          1                       2
+1          1                       4
+0          1                       6
+=========  ======================  ==========================
+
+Each station registers its two slices' outputs, the chain of stations 3 and 2
+is registered again at station 2, and the chain of stations 1 and 0 is
+registered at the egress. Every return register is a two-entry skid buffer, so
+that ready is registered like valid and data.
+
+5.3 Completion FIFO depth
+-------------------------
+
+The completion FIFO sustains one completion per cycle into one slice only if
+its depth covers the FIFO's credit loop, from a grant to the freed slot seen
+again by the arbiter, which is about 6 cycles (estimate, to be counted in the
+RTL). ``CPL_FIFO_DEPTH`` is the slice's sizing parameter. It is planned at 8
+and is set after the first synthesis within 4 to 16, to the depth that brings
+the slice nearest 22,000 cells among the depths not below the credit loop.
+The fetch request FIFO and the park FIFO have depths of their own in
+``qce_pkg``. A fetch FIFO that is full costs only latency, because the
+request waits in the pending map.
+
+6 Floorplan
+===========
+
+6.1 Slice
+---------
+
+The slice size is derived from its cell estimate. The figures in this section
+are estimates, to be recomputed from the first synthesis, and the outline is
+fixed at RTL freeze. The starting utilization is the standard-cell area of the
+scan netlist over the row area outside the macros and their halos, measured by
+the project's own script. The sign-off utilization counts macros and taps over
+the whole core and reads about 8 points higher. The README gives both.
+
+=====================================  ================  ======================================
+Quantity                               Value             Derivation
+=====================================  ================  ======================================
+cell area                              about 3,500 um2   22,000 cells at about 0.16 um2 each
+row area outside macros and halos      about 6,500 um2   cell area at 54% starting utilization
+context RAM (fakeram_256x128)          1,404 um2         16.72 x 84.0 um
+pointer RAMs (2 x fakeregfile_128x64)  562 um2           2 x 8.36 x 33.6 um
+macros with halos of about 1 um        about 2,400 um2   macro outlines grown by the halo
+slice outline                          about 97 x 92 um  6,500 um2 + 2,400 um2
+=====================================  ================  ======================================
+
+Inside a slice, the context RAM stands upright at the outer edge, the two
+pointer macros stand in a second column with their pins toward the update
+pipeline, and the logic lies between them and the ports on the spine-side
+edge. The macros' pins are on M4 at their left edge in R0, so in the slice's
+own frame, whose ports face right, the macros are placed in MY. No macro is
+rotated by 90 degrees.
+
+The slice's ports all lie on its spine-side edge, with ``clk`` at its middle.
+Its 643 pins are counted below from the interface specification, section 9.
+
+================================================  ======  =======
+Group                                             Inputs  Outputs
+================================================  ======  =======
+doorbell, fetch-done, completion and command      298
+buses with their valids
+credit returns and ``ready``                              5
+fetch, entry and MSI-X streams with handshakes    3       306
+error reports                                             12
+clock, reset and scan                             11      8
+total                                             312     331
+================================================  ======  =======
+
+At one pin every four tracks on M4 and M6 the edge holds about 9 pins per um,
+so the pins fill about 70 um of the 92 um edge (estimate).
+
+6.2 Die
+-------
+
+Four mirrored pairs of slices flank a vertical spine. Rows are numbered 0
+(bottom) to 3. Slice ``2r`` is on the left of row *r* in orientation R0 and
+slice ``2r+1`` is on the right in MY, so that every slice has its ports on the
+edge that faces the spine. A bottom band holds the PLL, the doorbell,
+fetch-done and egress logic and the merge buffer. A top band holds the
+completion ingress, the command tracker, the error collector and the APB
+block. The die is derived as follows (estimates).
+
+=======================  =======  ====================================================
+Part                     Size     Derivation
+=======================  =======  ====================================================
+bottom band              72 um    60 um PLL, its 10 um keep-out and 2 um of margin
+four slice rows          368 um   4 x 92 um
+three channels           24 um    8 um between the rows of one column, within the
+                                  specification's 12 um
+top band                 16 um    completion ingress and APB block
+height                   480 um   sum of the above
+slice columns            194 um   2 x 97 um
+spine                    30 um    station logic and the vertical buses
+width                    228 um   194 um + 30 um, with 2 um at each side edge
+=======================  =======  ====================================================
+
+The die is about 228 x 480 um, a ratio of 2.1. The spine carries about 330
+broadcast bits (the slice input buses with their valids) and about 320 return
+bits (one chain of each stream) past each row. Its 30 um width offers about
+1,900 vertical tracks on M3, M5 and M7, so these buses take about a third of
+them and the rest is left to the station logic (estimate). The broadcast wire
+stage from the bottom band to the station of row 3 is about 420 um long.
+
+6.3 PLL corner
+--------------
+
+The PLL sits in the bottom-left corner, beside the reference bump, with its
+pins on its right edge facing the bottom band. Its 10 um keep-out holds no
+cells, and no M1 to M4 wire crosses the PLL, whose LEF obstructs those layers
+over the whole body. ``ref_clk`` and ``rst_n`` enter on the bottom edge next
+to the PLL. The core clock leaves the PLL's right edge into the clock trunk
+(section 9.4).
+
+6.4 Top-level pins
+------------------
+
+The bottom edge holds 675 signal pins (the ``db_``, ``fd_``, ``fetch_``,
+``cqe_`` and ``msix_`` streams, the 74 scan chains each way, ``ref_clk``,
+``rst_n``, ``core_clk_out``, ``test_mode`` and ``scan_en``). At two tracks per
+pin on M5 and M7 they need about 40 um of the 158 um right of the PLL's
+keep-out. The top edge holds the ``cpl_`` and ``apb_`` ports, 214 pins
+(estimates).
+
+7 Layers
+========
+
+The routing layers of each level are as follows.
+
+=======  ==========  =========  ==================================================
+Layer    Direction   Pitch      Use
+=======  ==========  =========  ==================================================
+M1       vertical    36 nm      slice and top signals, standard-cell rails
+M2       horizontal  36 nm      slice and top signals, standard-cell rails
+M3       vertical    36 nm      slice and top signals
+M4       horizontal  48 nm      slice and top signals, macro pins, PLL signal pins
+M5       vertical    48 nm      slice and top signals, straps, PLL supply pins
+M6       horizontal  64 nm      slice and top signals, slice supply straps and pins
+M7       vertical    64 nm      top signals crossing the slices, via landings
+M8       horizontal  80 nm      power only
+M9       vertical    80 nm      power only, bumps
+=======  ==========  =========  ==================================================
+
+Slices route signals on M1 to M6 and the top on M1 to M7, so the top-level
+buses can cross the slices on M7. No M1 to M4 wire crosses the PLL.
+
+8 Power grid and IR drop
+========================
+
+A slice has M1 and M2 rails, M5 straps that also cross the macros' M4 supply
+pins, and M6 straps that are its supply pins. The top has the same rails and
+straps outside the slices, M8 and M9 meshes fed from bumps on M9 in a regular
+array, and M7 only as via landings down to the slices' M6 pins. ``VDDPLL`` and
+``VSSPLL`` come from dedicated bumps over the PLL and have no connection to
+the core mesh.
+
+The static IR drop limit of 2% per rail is shared between the levels,
+because their drops add. The shares and the power assumptions are as follows.
+
+===============================  ================  =========================================
+Item                             Value             Note
+===============================  ================  =========================================
+drop inside a slice              0.6%              4.2 mV at the typical corner's 0.7 V
+drop at the top                  1.4%              9.8 mV, every net, ``VDDPLL`` included
+fakeram_256x128                  1.5 mW each       added to its Liberty power
+fakeregfile_128x64               0.8 mW each       added to its Liberty power
+PLL                              2 mA              1.4 mW at 0.7 V
+===============================  ================  =========================================
+
+The assumed macro power is added to the power that the macros' own Liberty
+gives at the workload's activity, so the drop is computed on the safe side.
+With 2 mA drawn, the ``VDDPLL`` and ``VSSPLL`` paths from their bumps to the
+PLL pins must each stay below 4.9 ohm to keep within 9.8 mV.
+
+The top's IR analysis must load every slice with that slice's own signed-off
+power as well as the top's cells, because a slice's current flows through the
+top's mesh and the two drops add. The sign-off command's documentation states
+that a hardened block's own run's power is added at the top by default. This
+is to be confirmed at the first top-level IR run.
+
+9 Clocking
+==========
+
+9.1 Clocks and modes
+--------------------
+
+The SDC clock names are fixed, because the specification's limits use them.
+
+============  ========  =============================================  ========
+Clock         Mode      Source                                         Period
+============  ========  =============================================  ========
+``core_clk``  func      ``u_pll/clk_out``, the PLL output (x8)         1.25 ns
+``ref_clk``   func      port ``ref_clk``                               10 ns
+``apb_clk``   both      port ``apb_pclk``, asynchronous to the rest    10 ns
+``scan_clk``  shift     port ``ref_clk`` through the PLL bypass arc    10 ns
+============  ========  =============================================  ========
+
+The slice's ``clk`` carries ``core_clk`` in ``func`` and ``scan_clk`` in
+``shift``. Uncertainty is 35 ps for setup and 10 ps for hold on every clock.
+The mode settings are in the interface specification, section 7.3.
+
+9.2 PLL integration
+-------------------
+
+The PLL ``qce_pll`` is a 60 x 60 um black box. Its pins ``ref_clk``,
+``clk_out``, ``lock``, ``fb_div[5:0]``, ``bypass`` and ``reset`` lie on its
+right edge on M4, and its supply pins ``VDDPLL`` and ``VSSPLL`` on M5. The
+project writes its views, which are a LEF with M1 to M4 obstructed over the
+whole body, Liberty at the three corners and a behavioural model. The Liberty
+has a ``ref_clk`` to ``clk_out`` arc that is enabled only when ``bypass`` is
+high, and the control pins are asynchronous and static. ``test_mode`` forces
+``bypass``. ``fb_div`` and ``reset`` are driven by the PLL control sequencer
+(section 10.2) and change only under core reset.
+
+9.3 Core clock output
+---------------------
+
+``core_clk_out`` gives the neighbours a clock synchronous to the port
+registers (interface specification, section 3.1). It is taken from a point of
+the tree balanced with the port registers of the bottom band and driven to its
+pin through a fixed buffer chain. The check of its arrival against the port
+registers belongs to the clock-tree script.
+
+9.4 Clock tree
+--------------
+
+The core clock leaves the PLL's right edge in the bottom-left corner. A routed
+trunk with a non-default rule runs to the bottom of the spine and up to its
+centre. An H-tree then splits to the four rows and to the eight slice clock
+pins at the middle of each slice's spine edge, and to leaf trees for the
+stations, the bottom band and the top band. The top's leaf trees are delayed
+to match a slice's internal insertion, so that the port registers of the
+spine meet skew with the slices' registers.
+
+The limits are as follows.
+
+=============================================  ==========  ==========================
+Quantity                                       Limit       Measured by
+=============================================  ==========  ==========================
+insertion from ``u_pll/clk_out`` to every      600 ps      the project's flat script
+flop and macro clock pin
+skew across both levels                        100 ps      the project's flat script
+=============================================  ==========  ==========================
+
+About 250 ps of the insertion is planned inside a slice, leaving about 350 ps
+from the PLL output to the slice clock pins (estimates). ``scan_clk`` uses the
+same tree through the PLL bypass. The APB and reference domains have small
+trees of their own in the top band and the bottom band.
+
+10 Resets
+=========
+
+What each reset does at the ports and registers, and its minimum length, is
+given in the interface specification, section 7.2. This section gives the
+structure behind it.
+
+10.1 Synchronizers
+------------------
+
+Each reset is asserted asynchronously and released through a synchronizer of
+two unscanned flops with asynchronous reset, which ``test_mode`` holds
+released. The synchronizers and crossings are as follows.
+
+============================  ==========  =========  ============================================
+Signal                        From        To         Method
+============================  ==========  =========  ============================================
+core reset                    ``rst_n``,  core       asserted at once, released two core cycles
+                              raw lock,              after every cause has ended
+                              sequencer
+reference reset               ``rst_n``   reference  reset synchronizer
+APB reset                     APB reset   APB        reset synchronizer
+PLL lock                      PLL         reference  two-flop synchronizer
+PLL lock                      PLL         APB        two-flop synchronizer (``STATUS.PLL_LOCK``)
+``PLL_CTRL`` values           APB         reference  held data, four-phase handshake
+``PLL_BUSY``                  reference   APB        four-phase handshake acknowledge
+context command               APB         core       held data, four-phase handshake
+command done, read words      core        APB        acknowledge with held data
+error flags and ``qid``       core        APB        held data, four-phase handshake
+``CORE_READY``                core        APB        two-flop synchronizer
+============================  ==========  =========  ============================================
+
+Every synchronizer sits behind the wrapper ``qce_sync``. Inside the core
+domain the synchronized core reset clears the top's port logic
+asynchronously, so that the input readies and output valids fall at once. It
+reaches each slice's ``rst_n`` through registers that core reset sets at once
+and that release in step with the clock, so the slice's synchronous flops see
+the reset for at least two edges of a running clock.
+
+10.2 PLL control sequencer
+--------------------------
+
+The sequencer runs on ``ref_clk``, which keeps running while the core clock
+changes. It holds the values applied to the PLL, which return to a multiply
+factor of 8 with the PLL running while ``rst_n`` is low. A change of the
+``PLL_CTRL`` values, from a write or from an APB reset, runs these steps:
+
+1. assert the core reset request,
+2. apply the new ``fb_div`` and ``reset`` values to the PLL,
+3. if the PLL is held in reset, report the change done and keep the core in
+   reset,
+4. otherwise wait for the synchronized lock, release the core reset request
+   and report the change done.
+
+After the release the core reset synchronizer releases core reset, and the
+reset walks run. A loss of lock at any time asserts core reset at once through
+the raw lock.
+
+10.3 Walks
+----------
+
+The reset walk of each slice takes 256 cycles (section 4.6). The walks run
+after every release of core reset, so every queue pair is disabled with its
+initial pointer word and firmware programs every context again.
+
+11 Scan and clock gating
+========================
+
+Full scan replaces every flop except the first stage of each synchronizer.
+Chains hold at most 1,000 flops and never mix clock domains. The top has 8
+core chains, one APB chain and one reference chain, and each slice has 8
+chains of its own with scan ports declared in its RTL (interface
+specification, section 3.2). The slice's 8 chains hold up to 8,000 flops,
+above its estimated 6,500 flops, most of them in the input queues, the output
+FIFOs, the park FIFO and the two maps (estimate). Shift runs at 100 MHz on
+``scan_clk`` through the PLL bypass, and ``scan_en`` is distributed by a
+buffer tree.
+
+Clock gates are ASAP7 ICG cells behind the wrapper ``qce_clock_gate``, with
+the test enable driven from ``scan_en`` or ``test_mode``. Every SRAM clock pin
+(``clk`` of the context RAM, ``rclk`` and ``wclk`` of the pointer RAMs) is
+gated by its access enable, because the fake macros' Liberty charges internal
+power on every clock edge. Spare cells, about 1% of the cells and tied off,
+are placed in every slice and in the spine for later metal-only changes.
+
+12 Port budgets
+===============
+
+12.1 Top level
+--------------
+
+Port budgets are external delays counted from the mean clock arrival at the
+port registers, with ``core_clk_out`` as the neighbours' reference. Minimum
+delays are 0, every input is driven by BUFx4_ASAP7_75t_R and every output has
+a 5 fF load. The time left inside is the period less the 35 ps setup
+uncertainty and the external delay. The budgets are as follows.
+
+=========================================  ============  ======  ======  ==============
+Ports                                      Clock         Input   Output  Left inside
+=========================================  ============  ======  ======  ==============
+``db_``, ``fd_``                           ``core_clk``  450 ps          765 ps
+``fetch_``, ``cqe_``, ``msix_``            ``core_clk``          500 ps  715 ps
+``cpl_`` (the back end is across the die)  ``core_clk``  650 ps  650 ps  565 ps
+``apb_``                                   ``apb_clk``   4 ns    4 ns    5.965 ns
+every other port, in every mode            its clock     40%     40%     60% less 35 ps
+=========================================  ============  ======  ======  ==============
+
+Every top-level stream is registered on both sides of the pin, so the time
+left inside is spent on one wire from the pin to the first register or from
+the last register to the pin.
+
+12.2 Slice
+----------
+
+Every slice port is registered inside the slice, and every spine station
+registers its side of the boundary, so each boundary path is one register to
+register wire. Of the 1,250 ps period, 35 ps go to setup uncertainty and
+100 ps are kept for the skew between a station register and a slice register,
+the whole cross-level skew limit. The remaining 1,115 ps are split evenly and
+rounded down. The slice's own configuration therefore holds these budgets.
+
+======================================  ============  ======  ======
+Ports                                   Clock         Input   Output
+======================================  ============  ======  ======
+every functional port except ``clk``    ``core_clk``  550 ps  550 ps
+scan ports and ``scan_en``              ``scan_clk``  40%     40%
+======================================  ============  ======  ======
+
+The top's side of each boundary path, from a station register to the slice
+pin or from the slice pin to a station register, must fit in the same 550 ps.
+Minimum delays are 0, so each level meets hold on a boundary path by itself.
+The assembly is also timed flat with extracted parasitics across both levels,
+PLL arcs included, by the project's own script.
+
+13 Cell estimates and SLVT limit
+================================
+
+The cell counts are planning estimates. The locked ``cells`` setting of each
+level is twice its estimate, because synthesis settings alone move the count
+by half. A level that stays far from its estimate gets a corrected planned
+size, never padding or cut function.
+
+========================  ===========  ===============
+Quantity                  Estimate     Locked ``cells``
+========================  ===========  ===============
+slice                     22,000       44,000
+top, its own cells        16,000       32,000
+unique (one slice + top)  38,000
+placed (8 slices + top)   192,000
+========================  ===========  ===============
+
+SLVT cells are at most 35% of the cells of each level, counted by the
+project's own script on the final netlist.
+
+14 Protocol models
+==================
+
+The queue protocol (doorbells, fetch, fetch-done, completion with phase, host
+consumption, queue enable and disable) and the update pipeline with its
+forwarding, squash, park and replay are model-checked in Murphi before their
+RTL is written. The models use two queue pairs of two and three entries,
+check ownership, data, order and deadlock, and turn each counterexample into
+a testbench case. They are run by ``make model`` outside CI. What they cover,
+what they leave out and what their writer had to decide are given in the
+document Binturong-QCE protocol models.
