@@ -38,7 +38,7 @@ Quantity       Value
 =============  ==========================================
 slice          ``qid[2:0] ^ qid[7:5]``
 local index    ``qid[10:3]``
-qid from both  ``{index[7:0], slice ^ index[2:0]}``
+qid from both  ``{index[7:0], slice ^ index[4:2]}``
 =============  ==========================================
 
 3 Top-level ports
@@ -144,7 +144,8 @@ Doorbells lie at offsets 0x1000 to 0x10FC with a stride of 4 bytes
 (doorbell stride 0). Offset ``0x1000 + 8*q`` is the SQ tail doorbell and
 ``0x1000 + 8*q + 4`` the CQ head doorbell of queue pair ``q`` (0 to 31). A
 write to any other offset is dropped and logged as ``DB_RANGE``. A value
-above 4095 is dropped and logged as ``DB_VALUE``. Both checks take place at
+above 4095 is dropped and logged as ``DB_VALUE``. A write that fails both
+checks is logged as ``DB_RANGE`` alone. Both checks take place at
 ingress, so such writes never enter the merge buffer.
 
 4.2 Fetch-done report (``fd_data``)
@@ -241,7 +242,8 @@ Bits      Field
 Firmware reaches the registers over APB3 with no wait states. ``apb_pready``
 is high in every access phase except during the APB reset. A read of an
 unmapped address returns 0 with ``apb_pslverr``. A write to a read-only or
-unmapped address has no effect and ends with ``apb_pslverr``. The register
+unmapped address has no effect and ends with ``apb_pslverr``. An address with
+bits 1:0 not 0 is unmapped. The register
 map is as follows.
 
 =======  =============  =====  ====================================================
@@ -329,7 +331,8 @@ A write of ``CMD`` is refused with ``apb_pslverr``, and nothing starts, when
 ``CMD_BUSY`` is 1, when ``CORE_READY`` is 0, or when it writes a context with
 ``EN`` = 1 and an SQ or CQ size of one entry (size minus one = 0). A write of
 ``CTX0`` to ``CTX3`` while ``CMD_BUSY`` is 1 is refused the same way. A read
-of ``CMD`` returns the last command written.
+of ``CMD`` returns the last command accepted. ``CMD_BUSY`` stays 1 through an
+APB reset while the core finishes a command that it had already taken.
 
 A context write stores the whole context word and sets the queue pair's
 pointer word to its initial value: every pointer 0 and the CQ phase 1. It
@@ -619,7 +622,8 @@ A context command leaves a marker in each of the three output streams of its
 slice after every item issued before it. The markers are not presented at the
 top-level ports. The entry-stream marker of a read command carries the context
 word in bits 127:0 and the pointer word in bits 191:128. The top reports the
-command done once all three markers have reached the output registers.
+command done once every item ahead of the three markers has been accepted at
+the ports.
 Inside a slice, the SQ identifier and ``qid`` of an entry, and the ``qid`` of a
 fetch request, are left 0; the spine fills them in from the index and the
 slice number.
