@@ -1,0 +1,169 @@
+# ============================================================================
+# qce_top.func.sdc -- functional mode constraints of the top level
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The core clock starts at the PLL output, the one inner pin that carries a
+# clock, since the PLL's Liberty has no arc from the reference while it runs.
+create_clock -name core_clk -period 1250  [get_pins u_pll/clk_out]
+create_clock -name ref_clk  -period 10000 [get_ports ref_clk]
+create_clock -name apb_clk  -period 10000 [get_ports apb_pclk]
+create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 \
+  [get_ports core_clk_out]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional mode: no test mode, so the PLL runs unbypassed and the reset
+# synchronizers act, and no scan shift.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have only a typical view, so they take a 10% derate. They
+# are loaded only where the slices are read as netlists, in flat timing.
+set srams [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}]
+if {[llength $srams]} {
+  set_timing_derate -early 0.90 -cell_delay $srams
+  set_timing_derate -late  1.10 -cell_delay $srams
+}
+
+# ----------------------------------------------------------------------------
+# Core clock ports
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# Bottom edge streams
+set bottom_inputs  [get_ports -filter "direction == input"  {db_* fd_* fetch_* cqe_* msix_*}]
+set bottom_outputs [get_ports -filter "direction == output" {db_* fd_* fetch_* cqe_* msix_*}]
+set_input_delay  {*}$core -max 450 $bottom_inputs
+set_input_delay  {*}$core -min 0   $bottom_inputs
+set_output_delay {*}$core -max 500 $bottom_outputs
+set_output_delay {*}$core -min 0   $bottom_outputs
+
+# Completions on the top edge
+set_input_delay  {*}$core -max 650 [get_ports {cpl_valid cpl_data*}]
+set_input_delay  {*}$core -min 0   [get_ports {cpl_valid cpl_data*}]
+set_output_delay {*}$core -max 650 [get_ports cpl_ready]
+set_output_delay {*}$core -min 0   [get_ports cpl_ready]
+
+# Scan chains of the core and the slices
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+for {set bit 10} {$bit < 74} {incr bit} {
+  lappend core_scan_in  [get_ports "scan_in\[$bit\]"]
+  lappend core_scan_out [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay  {*}$core -max 500 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
+
+# ----------------------------------------------------------------------------
+# APB clock ports
+# ----------------------------------------------------------------------------
+
+set apb [at_mean_arrival apb_clk]
+
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+set_input_delay  {*}$apb -max 4000 $apb_inputs
+set_input_delay  {*}$apb -min 0    $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0    $apb_outputs
+
+set_input_delay  {*}$apb -max 4000 [get_ports {scan_in[8]}]
+set_input_delay  {*}$apb -min 0    [get_ports {scan_in[8]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb -min 0    [get_ports {scan_out[8]}]
+
+# ----------------------------------------------------------------------------
+# Reference clock ports
+# ----------------------------------------------------------------------------
+
+set reference [at_mean_arrival ref_clk]
+
+set_input_delay  {*}$reference -max 4000 [get_ports {scan_in[9]}]
+set_input_delay  {*}$reference -min 0    [get_ports {scan_in[9]}]
+set_output_delay {*}$reference -max 4000 [get_ports {scan_out[9]}]
+set_output_delay {*}$reference -min 0    [get_ports {scan_out[9]}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous inputs
+# ----------------------------------------------------------------------------
+
+# rst_n clears the core and reference reset synchronizers at any time, so it
+# has no input delay. One core period bounds its wire to the synchronizers
+# beside the PLL, and the synchronizers take care of the release.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1250
+set_false_path -hold -from [get_ports rst_n]
+
+# apb_presetn clears the APB and reference reset synchronizers at any time.
+# The bound is one core period, as for rst_n, since it reaches the same
+# corner of the die and its release is synchronized.
+set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 1250
+set_false_path -hold -from [get_ports apb_presetn]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# APB to core: handshake levels into two-flop synchronizers, and command
+# words that the APB block holds while the handshake is open. One core
+# period bounds their skew well below the synchronizer's two cycles.
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] 1250
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# Core to APB: handshake levels and the read-back word, held the same way.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] 1250
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+
+# Reference to core: the PLL control's hold, which clears the core reset
+# synchronizer at any time and is released through it.
+set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk] 1250
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+
+# Reference to APB: the PLL control's acknowledge and hold into synchronizers.
+set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks apb_clk] 10000
+set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks apb_clk]
+
+# APB to reference: the PLL request into a synchronizer, and the requested
+# divider and reset, which the APB block holds until the acknowledge.
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks ref_clk] 10000
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks ref_clk]
+
+# ----------------------------------------------------------------------------
+# PLL pins
+# ----------------------------------------------------------------------------
+
+# Lock has no arc, since the PLL raises and drops it at any time. It goes
+# to synchronizers in the reference and APB domains and clears the core
+# reset synchronizer, so it is bounded like a crossing into the core. No
+# hold check starts from a pin without an arc, so it needs no hold exception.
+set_max_delay -ignore_clock_latency -from [get_pins u_pll/lock] 1250
+
+# The divider and PLL reset are read asynchronously by the PLL. They change
+# only while the core is held in reset, which lasts until the PLL has locked
+# again, so one reference period bounds them amply.
+set_max_delay -ignore_clock_latency -to [get_pins {u_pll/fb_div[*] u_pll/reset}] 10000
+set_false_path -hold -to [get_pins {u_pll/fb_div[*] u_pll/reset}]

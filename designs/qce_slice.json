@@ -1,0 +1,60 @@
+{
+  "top": "qce_slice",
+  "files": [
+    "rtl/qce_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "qce_tb",
+    "files": [
+      "rtl/top/*.sv",
+      "views/qce_pll_test_pkg.sv",
+      "views/qce_pll.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_slice_0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/qce_ref_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/qce_slice/config.mk",
+    "sdc": [
+      "constraints/qce_slice.func.sdc",
+      "constraints/qce_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,154 @@
+/* ==========================================================================
+ * qce_pll_ff.lib -- timing view of the core clock PLL, fast corner
+ * ========================================================================== */
+
+library (qce_pll_FF_nldm) {
+
+  /* Units and thresholds */
+  delay_model : table_lookup;
+  time_unit : "1ps";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  capacitive_load_unit (1, ff);
+  leakage_power_unit : "1pW";
+  pulling_resistance_unit : "1kohm";
+  input_threshold_pct_rise : 50;
+  input_threshold_pct_fall : 50;
+  output_threshold_pct_rise : 50;
+  output_threshold_pct_fall : 50;
+  slew_lower_threshold_pct_rise : 10;
+  slew_lower_threshold_pct_fall : 10;
+  slew_upper_threshold_pct_rise : 90;
+  slew_upper_threshold_pct_fall : 90;
+  slew_derate_from_library : 1;
+  default_max_transition : 320;
+  default_fanout_load : 1;
+  default_cell_leakage_power : 0;
+
+  /* Operating point */
+  nom_process : 1;
+  nom_temperature : 0;
+  nom_voltage : 0.77;
+  voltage_map (VDDPLL, 0.77);
+  voltage_map (VSSPLL, 0);
+  operating_conditions (PVT_0P77V_0C) {
+    process : 1;
+    temperature : 0;
+    voltage : 0.77;
+  }
+  default_operating_conditions : PVT_0P77V_0C;
+
+  /* Templates */
+  lu_table_template (pll_bypass_3x4) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("10, 80, 320");
+    index_2 ("1, 8, 32, 64");
+  }
+
+  type (fb_div_bus) {
+    base_type : array;
+    data_type : bit;
+    bit_width : 6;
+    bit_from : 5;
+    bit_to : 0;
+    downto : true;
+  }
+
+  cell (qce_pll) {
+    area : 3600;
+    is_macro_cell : true;
+    dont_touch : true;
+    dont_use : true;
+
+    pg_pin (VDDPLL) {
+      voltage_name : VDDPLL;
+      pg_type : primary_power;
+    }
+    pg_pin (VSSPLL) {
+      voltage_name : VSSPLL;
+      pg_type : primary_ground;
+    }
+
+    /* Reference clock */
+    pin (ref_clk) {
+      direction : input;
+      clock : true;
+      capacitance : 1.2;
+      max_transition : 320;
+      related_power_pin : VDDPLL;
+      related_ground_pin : VSSPLL;
+    }
+
+    /* Clock output: the VCO when running, the reference through the bypass mux */
+    pin (clk_out) {
+      direction : output;
+      max_capacitance : 64;
+      related_power_pin : VDDPLL;
+      related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_sense : positive_unate;
+        timing_type : combinational;
+        when : "bypass";
+        sdf_cond : "bypass == 1'b1";
+        cell_rise (pll_bypass_3x4) {
+          values ( \
+            "34.15, 38.7, 54.3, 75.1", \
+            "37.65, 42.2, 57.8, 78.6", \
+            "49.65, 54.2, 69.8, 90.6");
+        }
+        cell_fall (pll_bypass_3x4) {
+          values ( \
+            "34.15, 38.7, 54.3, 75.1", \
+            "37.65, 42.2, 57.8, 78.6", \
+            "49.65, 54.2, 69.8, 90.6");
+        }
+        rise_transition (pll_bypass_3x4) {
+          values ( \
+            "4.4, 12.1, 38.5, 73.7", \
+            "6.5, 14.2, 40.6, 75.8", \
+            "13.7, 21.4, 47.8, 83.0");
+        }
+        fall_transition (pll_bypass_3x4) {
+          values ( \
+            "4.4, 12.1, 38.5, 73.7", \
+            "6.5, 14.2, 40.6, 75.8", \
+            "13.7, 21.4, 47.8, 83.0");
+        }
+      }
+    }
+
+    /* Lock indicator, asynchronous to every clock */
+    pin (lock) {
+      direction : output;
+      max_capacitance : 64;
+      related_power_pin : VDDPLL;
+      related_ground_pin : VSSPLL;
+    }
+
+    /* Static controls, changed only while the core is held in reset */
+    bus (fb_div) {
+      bus_type : fb_div_bus;
+      direction : input;
+      capacitance : 0.6;
+      max_transition : 320;
+      related_power_pin : VDDPLL;
+      related_ground_pin : VSSPLL;
+    }
+    pin (bypass) {
+      direction : input;
+      capacitance : 0.6;
+      max_transition : 320;
+      related_power_pin : VDDPLL;
+      related_ground_pin : VSSPLL;
+    }
+    pin (reset) {
+      direction : input;
+      capacitance : 0.6;
+      max_transition : 320;
+      related_power_pin : VDDPLL;
+      related_ground_pin : VSSPLL;
+    }
+  }
+}
