@@ -1,0 +1,189 @@
+# ============================================================================
+# scan_stitch.tcl -- stitch scan chains by placement
+# ============================================================================
+
+set block      [ord::get_db_block]
+set chains     $::env(SCAN_CHAINS)
+set max_length $::env(SCAN_MAX_LENGTH)
+set dbu        [$block getDbUnitsPerMicron]
+
+# Clock root of a register, through buffers, inverters and clock gates
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[$net getBTermCount] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Removes cells left without loads behind a net, back to the first cell that
+# still drives something else
+proc remove_dead_cone {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [$net getBTermCount] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set block [ord::get_db_block]
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops by clock domain
+# ----------------------------------------------------------------------------
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  dict lappend domains $root $inst
+}
+set total 0
+dict for {root flops} $domains {
+  incr total [llength $flops]
+}
+if {[dict size $domains] > $chains} {
+  utl::error FLW 911 "[dict size $domains] clock domains for $chains chains."
+}
+
+# Chains are shared out by domain size, one at least for each
+set shares [dict create]
+set left   $chains
+set roots  [lsort [dict keys $domains]]
+foreach root $roots {
+  set count [llength [dict get $domains $root]]
+  set share [expr {max(1, int(round(double($chains) * $count / $total)))}]
+  dict set shares $root $share
+}
+while {[tcl::mathop::+ {*}[dict values $shares]] > $chains} {
+  set largest [lindex $roots 0]
+  foreach root $roots {
+    if {[dict get $shares $root] > [dict get $shares $largest]} {
+      set largest $root
+    }
+  }
+  dict incr shares $largest -1
+}
+while {[tcl::mathop::+ {*}[dict values $shares]] < $chains} {
+  dict incr shares [lindex $roots 0]
+}
+
+# ----------------------------------------------------------------------------
+# Order by place and connect
+# ----------------------------------------------------------------------------
+
+# Each chain takes a horizontal strip of its domain's flops. It starts at the
+# spine-side edge, runs outwards through the upper half of the strip and back
+# through the lower half, in columns of alternating direction, so that both
+# ends lie near the scan ports.
+set column [expr {3.0 * $dbu}]
+set chain  0
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+foreach root $roots {
+  set points {}
+  foreach inst [dict get $domains $root] {
+    set box [$inst getBBox]
+    lappend points [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set points [lsort -integer -index 2 $points]
+  set count  [llength $points]
+  set parts  [dict get $shares $root]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last  [expr {($part + 1) * $count / $parts - 1}]
+    set strip [lrange $points $first $last]
+    if {[llength $strip] > $max_length} {
+      utl::error FLW 912 "Chain $chain would hold [llength $strip] flops, over $max_length."
+    }
+    set half  [expr {[llength $strip] / 2}]
+    set order {}
+    foreach {range outward} [list [lrange $strip $half end] 1 [lrange $strip 0 [expr {$half - 1}]] 0] {
+      set bins [dict create]
+      foreach point $range {
+        dict lappend bins [expr {int([lindex $point 1] / $column)}] $point
+      }
+      set keys [lsort -integer [dict keys $bins]]
+      if {$outward} {
+        set keys [lreverse $keys]
+      }
+      set upward [expr {!$outward}]
+      foreach key $keys {
+        set cells [lsort -integer -index 2 [dict get $bins $key]]
+        if {!$upward} {
+          set cells [lreverse $cells]
+        }
+        lappend order {*}$cells
+        set upward [expr {!$upward}]
+      }
+    }
+
+    set scan_in  [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+    set scan_out [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "$::env(SCAN_IN_PORT)\[$chain\]"]
+      $scan_in connect $net
+    }
+    foreach point $order {
+      set inst [lindex $point 0]
+      [$inst findITerm SI] connect $net
+      set net [output_net $inst]
+    }
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    remove_dead_cone $old
+    $scan_out connect $net
+
+    puts $report "chain $chain domain $root length [llength $order] first [[lindex $order 0 0] getName] last [[lindex $order end 0] getName]"
+    incr chain
+  }
+}
+close $report
+utl::info FLW 913 "Scan stitch: $total flops in $chain chains."

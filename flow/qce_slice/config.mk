@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk -- layout settings of the hardened slice
+# ============================================================================
+
+export DESIGN_NAME     = qce_slice
+export DESIGN_NICKNAME = qce_slice
+export PLATFORM        = asap7
+
+PROJECT_DIR           ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SLICE_FLOW             = $(PROJECT_DIR)/flow/qce_slice
+COMMON_FLOW            = $(PROJECT_DIR)/flow/common
+BUILD_DIR             ?= $(PROJECT_DIR)/build
+
+# ----------------------------------------------------------------------------
+# Sources, netlist and constraints
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES       = $(PROJECT_DIR)/rtl/qce_pkg.sv \
+                             $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
+                             $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv)
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/qce_slice/synth/qce_slice.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/qce_slice.func.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries: three flavours, slow and fast corners, memories in both
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+MEMORY_LIBS            = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, SDFL and DFFL are falling-edge flops, and the
+# clock gates stay as the RTL instantiates them. The platform sets this list
+# after the design's settings, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Die and core in um, from the first synthesis: 3,709 um2 of cells in the
+# scan netlist fill 54% of 6,869 um2 of rows beside the memories and their
+# halos. A 1.08 um margin (4 rows, 20 sites) on every side; the core holds
+# 332 rows of 1,944 sites.
+export DIE_AREA          ?= 0 0 107.136 91.800
+export CORE_AREA         ?= 1.080 1.080 106.056 90.720
+export MACRO_ROWS_HALO_X  = 2.160
+export MACRO_ROWS_HALO_Y  = 1.080
+export MACRO_PLACE_HALO   = 2.160 1.080
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export TAPCELL_TCL         = $(COMMON_FLOW)/tapcell.tcl
+export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/wire_rc.tcl
+
+# Signal layers; M6 also carries the supply pins
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+export SCAN_CHAINS      = 8
+export SCAN_MAX_LENGTH  = 1000
+export SCAN_EXCLUDE    ?= *.first_stage*
+
+export POST_FLOORPLAN_TCL            = $(COMMON_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = $(SLICE_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
+export SPARE_SHARE           = 0.01
+export PLACE_DENSITY         = 0.62
+export TNS_END_PERCENT       = 100

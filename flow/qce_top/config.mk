@@ -1,0 +1,80 @@
+# ============================================================================
+# config.mk -- layout settings of qce_top
+# ============================================================================
+
+QCE_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+QCE_TOP    := $(QCE_ROOT)/flow/qce_top
+QCE_COMMON := $(QCE_ROOT)/flow/common
+
+export DESIGN_NAME     = qce_top
+export DESIGN_NICKNAME = qce_top
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Sources and views
+# ----------------------------------------------------------------------------
+export VERILOG_FILES     = $(QCE_ROOT)/rtl/qce_pkg.sv \
+                           $(sort $(wildcard $(QCE_ROOT)/rtl/common/*.sv)) \
+                           $(sort $(wildcard $(QCE_ROOT)/rtl/top/*.sv))
+export SYNTH_BLACKBOXES  = qce_slice qce_pll
+export SDC_FILE          = $(QCE_ROOT)/constraints/qce_top.func.sdc
+
+# The slice views come from the slice's own layout run.
+QCE_SLICE_VIEWS ?= $(QCE_ROOT)/build/qce_slice/views
+QCE_PLL_VIEWS   ?= $(QCE_ROOT)/views
+QCE_SLICE_LEF   ?= $(QCE_SLICE_VIEWS)/qce_slice.lef
+QCE_SLICE_SLOW  ?= $(QCE_SLICE_VIEWS)/qce_slice_slow.lib
+QCE_SLICE_FAST  ?= $(QCE_SLICE_VIEWS)/qce_slice_fast.lib
+QCE_PLL_LEF     ?= $(QCE_PLL_VIEWS)/qce_pll.lef
+QCE_PLL_SLOW    ?= $(QCE_PLL_VIEWS)/qce_pll_ss.lib
+QCE_PLL_FAST    ?= $(QCE_PLL_VIEWS)/qce_pll_ff.lib
+
+export ADDITIONAL_LEFS = $(QCE_SLICE_LEF) $(QCE_PLL_LEF)
+export ADDITIONAL_LIBS = $(QCE_SLICE_SLOW) $(QCE_PLL_SLOW)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(QCE_SLICE_SLOW) $(QCE_PLL_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(QCE_SLICE_FAST) $(QCE_PLL_FAST)
+
+# DFFHQx4 has no scan twin, and SDFL and DFFL are falling-edge flops. The
+# platform sets this list after the design, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Outline derived in floorplan.tcl. Rows fill the die; the slices and the PLL
+# stand flush with its edges.
+export DIE_AREA            = 0 0 244.512 477.36
+export CORE_AREA           = 0 0 244.512 477.36
+export MACRO_PLACEMENT_TCL = $(QCE_TOP)/floorplan.tcl
+# The macro step puts a soft blockage of this halo round every macro. The
+# station registers belong right at the slices' pins, so it is kept small.
+export MACRO_PLACE_HALO    = 1.08 1.08
+export TAPCELL_TCL         = $(QCE_TOP)/tapcell.tcl
+export PDN_TCL             = $(QCE_TOP)/pdn.tcl
+export POST_PDN_TCL        = $(QCE_TOP)/bumps.tcl
+
+# Pins are placed after the first global placement, within the regions that
+# pins.tcl sets.
+export IO_CONSTRAINTS      = $(QCE_TOP)/pins.tcl
+export PLACE_PINS_ARGS     = -min_distance 2 -min_distance_in_tracks -exclude left:* -exclude right:*
+
+export LAYER_PARASITICS_FILE = $(QCE_COMMON)/wire_rc.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.45
+export POST_GLOBAL_PLACE_TCL = $(QCE_COMMON)/spares.tcl
+export SPARE_SHARE           = 0.01
+export PRE_FINAL_REPORT_TCL  = $(QCE_TOP)/layer_rc.tcl
