@@ -10,6 +10,12 @@
 # from the centre. The report lists the tap points and the lengths, on which
 # the buffers of the next step are placed.
 
+# Run alone, the script loads the placed design
+if {[[ord::get_db] getChip] eq "NULL"} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 3_place.odb 3_place.sdc
+}
+
 proc pin_xy {inst_name pin_name} {
   set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
   set dbu   [[ord::get_db_block] getDbUnitsPerMicron]

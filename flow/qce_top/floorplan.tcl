@@ -105,8 +105,8 @@ $pll setPlacementStatus FIRM
 set pll_box [$pll getBBox]
 
 # Keep-out holding no cells
-set keepout [odb::dbBlockage_create $block 0 0 \
-  [expr {[$pll_box xMax] + [um $pll_keepout]}] [expr {[$pll_box yMax] + [um $pll_keepout]}]]
+odb::dbBlockage_create $block 0 0 \
+  [expr {[$pll_box xMax] + [um $pll_keepout]}] [expr {[$pll_box yMax] + [um $pll_keepout]}]
 
 # No M1 to M4 wire over the PLL
 foreach layer {M1 M2 M3 M4} {

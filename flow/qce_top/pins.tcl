@@ -23,14 +23,14 @@ proc pin_group {region patterns} {
 # reference runs a few microns into the PLL. Ingress sits left of the spine
 # and egress under it and to its right, where the return chains end.
 pin_group bottom:60.5-66   {ref_clk rst_n}
-pin_group bottom:70-96     {test_mode scan_en scan_in* scan_out*}
-pin_group bottom:97-112    {db_valid db_ready db_data* fd_valid fd_ready fd_data*}
-pin_group bottom:112.5-114 {core_clk_out}
-pin_group bottom:115-226   {fetch_valid fetch_ready fetch_data* msix_valid msix_ready msix_data* \
+pin_group bottom:70-100    {test_mode scan_en scan_in* scan_out*}
+pin_group bottom:100-118   {db_valid db_ready db_data* fd_valid fd_ready fd_data*}
+pin_group bottom:118.5-120 {core_clk_out}
+pin_group bottom:121-243   {fetch_valid fetch_ready fetch_data* msix_valid msix_ready msix_data* \
                             cqe_valid cqe_ready cqe_data*}
 
 # ----------------------------------------------------------------------------
 # Top edge
 # ----------------------------------------------------------------------------
-pin_group top:60-140  {cpl_valid cpl_ready cpl_data*}
-pin_group top:145-185 {apb_*}
+pin_group top:80-165  {cpl_valid cpl_ready cpl_data*}
+pin_group top:170-210 {apb_*}

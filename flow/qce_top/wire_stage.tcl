@@ -8,6 +8,13 @@
 # path (distance between the two registers, arrival and setup slack) and the
 # longest distance. Run on a placed database with parasitics estimated.
 
+# Run alone, the script loads the placed design
+if {[[ord::get_db] getChip] eq "NULL"} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design 3_place.odb 3_place.sdc
+  estimate_parasitics -placement
+}
+
 proc instance_xy {pin} {
   set inst [sta::sta_to_db_inst [$pin instance]]
   set box  [$inst getBBox]
@@ -24,7 +31,7 @@ proc worst_path_to {pins} {
 set buses {db_valid db_data fd_valid fd_data cpl_valid cpl_data cmd_valid cmd_data}
 set lines {}
 lappend lines [format "%-4s %-10s %6s %-40s %-40s %8s %9s %9s" \
-  row bus paths "launch (worst)" "station (worst)" dist_um delay_ps slack_ps]
+  row bus paths "launch (worst)" "station (worst)" dist_um arrival_ps slack_ps]
 
 foreach row {0 1 2 3} {
   set slice u_slice_[expr {2 * $row}]
