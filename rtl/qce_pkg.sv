@@ -122,6 +122,38 @@ package qce_pkg;
   localparam int SL_CPLQ_DEPTH = 8;
 
   // Completion FIFO depth, set from the first synthesis within 4 to 16
-  localparam int CPL_FIFO_DEPTH = 8;
+  localparam int CPL_FIFO_DEPTH = 9;
+
+  // Top-level internals
+  localparam int SLICE_W      = 3;   // slice number on the return chains
+  localparam int ROWS         = 4;   // spine stations, two slices each
+  localparam int MSIX_COUNT_W = 8;   // accepted entries waiting for their MSI-X
+
+  // ==========================================================================
+  // Slice internals
+  // ==========================================================================
+
+  // Update operations, also the arbiter's request order
+  localparam int SL_OPS       = 7;
+  localparam int SL_OP_CMD    = 0;
+  localparam int SL_OP_CQDB   = 1;
+  localparam int SL_OP_SQDB   = 2;
+  localparam int SL_OP_FD     = 3;
+  localparam int SL_OP_REPLAY = 4;
+  localparam int SL_OP_CPL    = 5;
+  localparam int SL_OP_PICK   = 6;
+
+  // Internal queue depths
+  localparam int SL_FETCH_FIFO_DEPTH = 6;
+  localparam int SL_PARK_DEPTH       = 8;
+
+  // Doorbell queue entry: the doorbell input without its SQ or CQ bit
+  localparam int SL_DBQ_W = SL_DB_W - 1;
+
+  // Completion payload: the completion input without its index
+  localparam int SL_CPL_PAYLOAD_W = SL_CPL_W - IDX_W;
+
+  // Pointer word written by a context write and by the reset walk
+  localparam logic [PWORD_W-1:0] PW_INIT = PWORD_W'(1) << PW_PHASE_BIT;
 
 endpackage

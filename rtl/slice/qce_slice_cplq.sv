@@ -1,0 +1,104 @@
+// ============================================================================
+// qce_slice_cplq.sv -- completion input queue with rewind
+// ============================================================================
+
+module qce_slice_cplq
+  import qce_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        accept,
+
+  // Slice input
+  input  logic                        cpl_valid,
+  input  logic [SL_CPL_W-1:0]         cpl_data,
+  output logic                        cpl_credit,
+
+  // Arbitration side
+  output logic                        pending,
+  output logic [IDX_W-1:0]            head_index,
+  output logic [2:0]                  head_slot,
+  input  logic                        take,
+
+  // Update side
+  input  logic [2:0]                  read_slot,
+  output logic [SL_CPL_PAYLOAD_W-1:0] read_payload,
+  input  logic                        commit,
+  input  logic                        rewind
+);
+
+  localparam int DEPTH = SL_CPLQ_DEPTH;
+  localparam int SLOT_W = $clog2(DEPTH);
+  localparam int CNT_W = $clog2(DEPTH + 1);
+
+  logic [SL_CPL_W-1:0] storage [DEPTH];
+  logic [SLOT_W-1:0]    write_ptr;
+  logic [SLOT_W-1:0]    commit_ptr;
+  logic [SLOT_W-1:0]    read_ptr;
+  logic [CNT_W-1:0]    held;
+  logic [CNT_W-1:0]    unread;
+  logic                push;
+
+  function automatic logic [SLOT_W-1:0] next_ptr(input logic [SLOT_W-1:0] ptr);
+    return (ptr == SLOT_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  assign push = accept & cpl_valid;
+
+  // Storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      storage[write_ptr] <= cpl_data;
+    end
+  end
+
+  // Pointers. An entry is read at grant and freed only once the update
+  // stage has taken it, so a rewind can restart from the oldest entry.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr  <= '0;
+      commit_ptr <= '0;
+      read_ptr   <= '0;
+      held       <= '0;
+      unread     <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= next_ptr(write_ptr);
+      end
+      if (commit) begin
+        commit_ptr <= next_ptr(commit_ptr);
+      end
+      held <= held + CNT_W'(push) - CNT_W'(commit);
+      if (rewind) begin
+        read_ptr <= commit_ptr;
+        unread   <= held + CNT_W'(push);
+      end else begin
+        if (take) begin
+          read_ptr <= next_ptr(read_ptr);
+        end
+        unread <= unread + CNT_W'(push) - CNT_W'(take);
+      end
+    end
+  end
+
+  // Credit return
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_credit <= 1'b0;
+    end else begin
+      cpl_credit <= commit;
+    end
+  end
+
+  assign pending      = (unread != '0);
+  assign head_index   = storage[read_ptr][SL_CPL_IDX_LSB +: IDX_W];
+  assign head_slot    = 3'(read_ptr);
+  assign read_payload = storage[SLOT_W'(read_slot)][SL_CPL_W-1:IDX_W];
+
+  // Checks, quiet until reset has held for two edges
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !$past(rst_n) || !$past(rst_n, 2) || !(push && held == CNT_W'(DEPTH) && !commit));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !$past(rst_n) || !$past(rst_n, 2) || !(commit && rewind));
+
+endmodule
