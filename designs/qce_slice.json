@@ -24,14 +24,30 @@
       "rtl/top/*.sv",
       "views/qce_pll_test_pkg.sv",
       "views/qce_pll.sv",
-      "tb/*.sv"
+      "tb/qce_ref_model.sv",
+      "tb/qce_bench_ifs.sv",
+      "tb/qce_bench.sv",
+      "tb/qce_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "instance": "dut.u_slice_0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=cq_full",
+      "+test=disable",
+      "+test=pll",
+      "+test=merge",
+      "+test=fetch_order +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_sweep",
+      "+test=model_cases",
+      "+test=errors",
+      "+test=random +seed=5"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,7 +11,7 @@ requirements alone. The review worked concrete cases through the plan, such as
 queue states, reset sequences, budgets and floorplan sizes, and reported only
 faults that it could show. Each row gives the failing case, its severity, the
 fix now in the specification or the reason for none, and the test or run that
-covers it. Bench runs are given as ``+test=NAME`` with what they cover.
+covers it. Bench runs are named by their plusargs, with what they cover.
 Sections cited as the specification's are those of the Binturong-QCE
 specification, and the others those of the Binturong-QCE interface
 specification.
@@ -29,51 +29,51 @@ The plan review found the following faults.
 ====  ======================================  ========  ====================================  ==============================
 No.   Failing case                            Severity  Fix                                   Covered by
 ====  ======================================  ========  ====================================  ==============================
-1     CQ full check ignores the wrap. A CQ    high      The CQ is full when the head equals   ``+test=NAME``, CQs of 2, 3, 4
+1     CQ full check ignores the wrap. A CQ    high      The CQ is full when the head equals   ``+test=cq_full``, CQs of 2, 3, 4
       of 4 entries with head 0 and tail 3 is            the wrapped next tail, which is 0     and 4,096 entries filled to
       full, but tail plus one gives 4, which            when the tail is the size minus one   full and one past, the extra
       never equals the head, so a fourth                (interface specification, section     completion waiting.
       entry overwrites index 0 before the               6.1).
       host has read it.
 
-2     First pass of every CQ carries phase    high      The stored bit is the tag of the      ``+test=NAME``, first entries
+2     First pass of every CQ carries phase    high      The stored bit is the tag of the      ``+test=cq_full``, first entries
       0. The reset walk cleared the phase               next entry. A context write sets the  after reset and after delete
       bit, and NVMe hosts wait for phase 1              pointer word to every pointer 0 and   and re-create, phase 1 from
       on the first pass, so the first entry             phase 1, and the reset walk writes    index 0.
       is never seen. A queue deleted and                the same word.
       created again kept its old pointers.
 
-3     One full CQ stops every completion. A   high      Each slice has a blocked map and a    ``+test=NAME``, one CQ held
+3     One full CQ stops every completion. A   high      Each slice has a blocked map and a    ``+test=cq_full``, one CQ held
       paused guest leaves its CQ full, the              park FIFO, so only the full CQ's      full while completions to
       squash stalls the slice, its                      completions wait.                     every other queue keep their
       completion credits run out, and the                                                     rate.
       single completion port then stalls all
       2,048 queues.
 
-4     A squashed completion can wait          high      A context write to the queue drops    ``+test=NAME``, disable of a
+4     A squashed completion can wait          high      A context write to the queue drops    ``+test=disable``, disable of a
       forever. The host resets a virtual                its parked completions and logs       queue with parked completions.
-      function and firmware disables its                them, a replayed completion to a      ``+test=NAME``, one-entry
+      function and firmware disables its                them, a replayed completion to a      ``+test=disable``, one-entry
       queues while a completion to its full             disabled queue is dropped and         queue refused.
       CQ is parked, so no CQ head doorbell              logged, and enabling a queue of one
       will come. A CQ of one entry is always            entry is refused with
       full.                                             ``apb_pslverr``.
 
-5     Lock loss and divider changes act only  high      Core reset is asserted                ``+test=NAME``, divider
+5     Lock loss and divider changes act only  high      Core reset is asserted                ``+test=pll``, divider
       through the failing clock. With                   asynchronously from the raw lock and  change, PLL reset and lock
       synchronous reset and scan flops                  ``rst_n`` through an unscanned        loss in mid-traffic, ports
       without reset, the core sees a lock               synchronizer. PLL controls are        closed at once and walk done
-      loss only after several edges of an               applied only under core reset, and    after relock. ``+test=NAME``,
+      loss only after several edges of an               applied only under core reset, and    after relock. ``+test=pll``,
       unlocked clock, and a stopped clock               only divider values 1 to 8 are        illegal divider refused.
       never resets it. Divider values 9 to              accepted.
       63 run the core above 800 MHz.
 
-6     Merging turns an invalid doorbell into  medium    The merge entry keeps the value it    ``+test=NAME``, a valid and
+6     Merging turns an invalid doorbell into  medium    The merge entry keeps the value it    ``+test=merge``, a valid and
       a lost valid one. CQ head writes of 10            replaced. The slice applies the       then an invalid write to one
       and then 70 to a CQ of 64 entries                 newer value if it is valid,           doorbell, merged, for SQ and
       merge to 70, which the slice drops, so            otherwise the older one, and logs     CQ.
       the valid 10 is lost too.                         the value not applied.
 
-7     The slice mapping puts common SR-IOV    medium    The slice is the exclusive OR of      ``+test=NAME``, workload of 63
+7     The slice mapping puts common SR-IOV    medium    The slice is the exclusive OR of      ``+test=workload``, workload of 63
       traffic on one slice. With the slice              bits 2:0 of the queue pair and of     virtual functions with one I/O
       taken from the queue pair alone, 63               the function.                         queue each, against the
       virtual functions with one I/O queue                                                    doorbell and completion rate
@@ -81,13 +81,13 @@ No.   Failing case                            Severity  Fix                     
       completion rate then falls far below
       one per cycle.
 
-8     The second part of a wrapped fetch      medium    The range is split in the same        ``+test=NAME``, latency of
+8     The second part of a wrapped fetch      medium    The range is split in the same        ``+test=latency``, latency of
       range leaves late. With size 16, fetch            update, and the second request        both requests of wrapped
       pointer 14 and a new tail of 2, the               leaves one cycle after the first      ranges, at most 14 cycles.
       remainder went through the pending map            from a hold register, 13 cycles in
       and left at edge 15 or 16.                        all.
 
-9     A completion FIFO depth chosen by       medium    The depth is chosen nearest the       ``+test=NAME``, a burst to one
+9     A completion FIFO depth chosen by       medium    The depth is chosen nearest the       ``+test=cq_full``, a burst to one
       cells alone can cap the rate. A slot              planned slice size only among the     CQ at one completion per cycle
       stays taken for the credit loop of                depths that cover the credit loop     at the chosen depth.
       about 5 to 6 cycles, so a depth of 4              (specification, section 5.3).
@@ -95,7 +95,7 @@ No.   Failing case                            Severity  Fix                     
       per cycle into one slice.
 
 10    The latency table left out the station  low       The broadcast buses have no register  Placed timing of that path.
-      register of the broadcast buses.                  between the launch register and the   ``+test=NAME``, bench latency
+      register of the broadcast buses.                  between the launch register and the   ``+test=latency``, bench latency
       Counted, the worst path took 13 cycles            station of the target row, a single   figures.
       instead of the 12 planned.                        wire stage of up to about 420 um
                                                         that is confirmed at placement.
@@ -145,8 +145,8 @@ No.   Failing case                        Severity  Fix                         
       not be timed against the port                 specification, section 3.1).
       budgets.
 
-14    Core reset cleared the pointers     high      The reset walk also writes every  ``+test=NAME``, core reset  fixed
-      but left the queues enabled, so               context word with ``EN`` = 0.     in mid-traffic, then
+14    Core reset cleared the pointers     high      The reset walk also writes every  ``+test=disable``, core     fixed
+      but left the queues enabled, so               context word with ``EN`` = 0.     reset in mid-traffic, then
       traffic after a core reset was                Firmware programs the contexts    traffic to queues enabled
       applied to the old contexts from              again after a core reset.         before it, dropped and
       index 0.                                                                        logged.
@@ -160,8 +160,8 @@ No.   Failing case                        Severity  Fix                         
       overwrite them.                               detect a reordered report. This
                                                     weakness remains.
 
-16    A disable could finish with old     high      A command is done only after a    ``+test=NAME``, disable     fixed
-      entries still waiting. The command            marker through each output        under output
+16    A disable could finish with old     high      A command is done only after a    ``+test=disable``,          fixed
+      entries still waiting. The command            marker through each output        disable under output
       was done once it passed the                   stream has reached the output     back-pressure, nothing for
       pipeline while entries of the                 registers.                        the queue after
       queue still waited in the output                                                ``CMD_DONE``.
@@ -178,10 +178,38 @@ No.   Failing case                        Severity  Fix                         
                                                     run's power is added at the top
                                                     by default.
 
-18    Two invalid doorbells merged after  medium    A hit on an entry that already    ``+test=NAME``, a valid     fixed
+18    Two invalid doorbells merged after  medium    A hit on an entry that already    ``+test=merge``, a valid    fixed
       a valid one discarded it. Writes              holds two values takes a new      and two invalid writes to
       of 5, 16 and 17 to the tail of a              entry (interface specification,   one doorbell, merged.
       16-entry SQ merged so that the                section 6.4).
       entry held only 17 and 16, and the
       valid 5 was lost.
 ====  ==================================  ========  ================================  ==========================  ================
+
+4 Protocol models
+=================
+
+The protocol and pipeline models (Binturong-QCE protocol models, section 6)
+found the following faults in the protocol as first written.
+
+====  ==================================  ========  ================================  ==============================  ================
+No.   Failing case                        Severity  Fix                               Covered by                      Status
+====  ==================================  ========  ================================  ==============================  ================
+19    A fetch-done report accepted        high      Doorbells and reports never wait  ``+test=model_cases``, disable  fixed for
+      before a disable was applied after            for output space and are served   swept around a waiting report,  doorbells and
+      the queue pair was enabled again,             in turn, so they are applied      head and fetch pointer of the   reports; open
+      moving the new queue's SQ head.               before a following command        new queue checked.              for a completion
+                                                    reaches the slice (interface                                      held behind a
+                                                    specification, section 6.6). A                                    full park
+                                                    completion held behind another
+                                                    CQ's full park is still exposed.
+
+20    A parked completion was written     high      A context write drops the parked  ``+test=model_cases``,          fixed
+      into the queue created in place of            completions of its queue pair     ``+test=disable``.
+      the deleted one.                              and logs them before it is done.
+
+21    A command's marker found no slot    medium    A command reserves its marker     ``+test=model_cases``, command  fixed
+      in the fetch request FIFO, because            slots at its grant and enters an  swept against waiting and
+      requests of operations ahead in               empty pipeline.                   wrapped requests under
+      the pipeline filled it first.                                                   back-pressure.
+====  ==================================  ========  ================================  ==============================  ================

@@ -163,6 +163,8 @@ Bits      Field
 31:28     reserved
 ========  ==================================================================
 
+The host frees SQ slots only by the SQ head that completion entries report,
+as NVMe requires, so the outstanding entries never exceed the size minus one.
 Reports for one queue must arrive in the order of that queue's fetch
 requests, and each report covers whole requests or a leading part of the
 oldest outstanding one. A fetch engine that completes reads out of order
@@ -240,7 +242,9 @@ Bits      Field
 ===========
 
 Firmware reaches the registers over APB3 with no wait states. ``apb_pready``
-is high in every access phase except during the APB reset. A read of an
+is high in every access phase except during the APB reset and the first three
+``apb_pclk`` cycles after its release, and an access that completes then
+behaves as any other. A read of an
 unmapped address returns 0 with ``apb_pslverr``. A write to a read-only or
 unmapped address has no effect and ends with ``apb_pslverr``. An address with
 bits 1:0 not 0 is unmapped. The register
@@ -366,7 +370,8 @@ reset, every queue pair is disabled and firmware programs every context again.
 -------
 
 Each bit is set by its event and cleared by writing 1. ``apb_irq`` is the OR
-of ``ERR & IRQ_EN``.
+of ``ERR & IRQ_EN``. Bits of ``ERR`` and ``IRQ_EN`` that the table does not
+name read 0.
 
 ====  ================  ==========================================================
 Bit   Name              Event
@@ -455,8 +460,9 @@ buffer full and the write does not merge           ``db_ready`` low
 =================================================  ==============================
 
 At the slice an entry applies its newer value if it is valid and otherwise
-its older value. A value that is not applied is logged as ``DB_SIZE`` or
-``DB_DISABLED``. Writes of 5, 16 and 17 to the tail of a 16-entry SQ thus
+its older value. An invalid value is logged as ``DB_SIZE`` or
+``DB_DISABLED``, once for the entry. A valid older value that a valid newer
+one replaces is not logged. Writes of 5, 16 and 17 to the tail of a 16-entry SQ thus
 apply 5, whatever the timing, and log the other two.
 
 6.5 Full completion queue, park and replay
@@ -502,6 +508,16 @@ entries of different CQs, fetch requests of different     order free
 queues, MSI-X requests of different slices
 MSI-X request and its entry                               MSI-X after the entry is accepted
 ========================================================  ==========================================
+
+An operation accepted before a context command meets either that command's
+context or the one before it, never the context of a later command. Doorbells
+and fetch-done reports never wait for output space, and each slice serves its
+input queues in turn, so they are applied within a few tens of cycles, while
+a command takes longer than that from one ``CMD`` write to the next at its
+slice. A completion can wait longer, in the input queue behind a full park
+that holds another CQ's completions. If firmware disables and enables again
+a queue pair while a completion to it waits there, that completion can reach
+the new queue. This case is open (design review table, second review).
 
 7 Clocks, resets and modes
 ==========================

@@ -76,10 +76,12 @@ Spine                  Four stations, one for each slice row. Each station regis
 Return network         Three chains (fetch requests, completion entries, MSI-X requests)
                        that merge the slices' outputs station by station (section 5.2).
 Egress                 Output registers at the bottom edge. An MSI-X request is released
-                       only after its entry
-                       has been accepted at ``cqe_``, by a count for each slice of
-                       accepted entries with the interrupt flag, which each MSI-X
-                       release decrements.
+                       only after its entry has been accepted at ``cqe_``, by a count
+                       for each slice of accepted entries with the interrupt flag,
+                       which each MSI-X release decrements. Each slice has a 4-entry
+                       MSI-X buffer at the egress, and releases take turns among the
+                       slices that have an accepted entry, so a request still waiting
+                       for its entry never holds back another slice's requests.
 APB block              APB3 slave in the APB domain with the registers of the interface
                        specification, section 5. Context commands cross to the core
                        domain by a four-phase request and acknowledge handshake with held
