@@ -21,16 +21,45 @@ PIN_CPUS     ?= taskset -c 0-$(shell expr $(THREADS) - 1)
 SLOW_LIBS = $(foreach vt,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
               $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))
 
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage depends on a file of checksums of its inputs, which is rewritten
+# only when a checksum changes. A new checkout or a touched file then redoes
+# nothing, while a changed source, constraint, setting or script redoes its
+# stage and every stage after it. Project paths are written relative to the
+# project, so the stamps hold in any checkout folder.
+.PHONY: FORCE
+FORCE:
+
+# $(call write_checksums,FILES,SETTINGS) also records settings that the
+# make include itself passes to the stage.
+define write_checksums
+@mkdir -p $(@D)
+@cd $(PROJECT_DIR) && { sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(1)); echo 'settings: $(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# A result that comes out unchanged keeps its date
+copy_if_changed = cmp -s $(1) $(2) || cp $(1) $(2)
+
 # ============================================================================
 # Slice
 # ============================================================================
 
 SLICE         = $(BUILD_DIR)/qce_slice
+SLICE_STAMPS  = $(SLICE)/stamps
+SLICE_FINAL   = $(SLICE)/final
+SLICE_VIEWS   = $(SLICE)/views
 SLICE_SOURCES = $(PROJECT_DIR)/rtl/qce_pkg.sv \
                 $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
                 $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv)
 SLICE_SDC    ?= $(PROJECT_DIR)/constraints/qce_slice.func.sdc
-SLICE_CONFIG  = $(PROJECT_DIR)/flow/qce_slice/config.mk
+SLICE_FLOW    = $(PROJECT_DIR)/flow/qce_slice
+COMMON_FLOW   = $(PROJECT_DIR)/flow/common
+SLICE_CONFIG  = $(SLICE_FLOW)/config.mk
+SLICE_FLOW_SDC = $(SLICE_FLOW)/qce_slice.flow.sdc
 SLICE_MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                     $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 SLICE_NETLIST = $(SLICE)/synth/qce_slice.v
@@ -39,6 +68,26 @@ SLICE_NETLIST = $(SLICE)/synth/qce_slice.v
 SLICE_WORK    = $(SLICE)/orfs
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/qce_slice/base
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/qce_slice/base
+SLICE_LOGS    = $(SLICE_WORK)/logs/asap7/qce_slice/base
+
+# Inputs of each stage
+SLICE_synth_INPUTS       = $(SLICE_SOURCES) $(SLICE_SDC) $(PROJECT_DIR)/tools/synth.tcl $(SLICE_MEMORY_LIBS)
+SLICE_constraints_INPUTS = $(SLICE_FLOW_SDC) $(SLICE_SDC)
+SLICE_floorplan_INPUTS   = $(SLICE_CONFIG) $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW)/pdn.tcl \
+                           $(addprefix $(COMMON_FLOW)/,tapcell.tcl scan_swap.tcl wire_rc.tcl)
+SLICE_place_INPUTS       = $(SLICE_CONFIG) $(SLICE_FLOW)/pins.tcl \
+                           $(addprefix $(COMMON_FLOW)/,scan_stitch.tcl spares.tcl)
+SLICE_cts_INPUTS         = $(SLICE_CONFIG) $(addprefix $(COMMON_FLOW)/,cts_pre.tcl cts_post.tcl)
+SLICE_grt_INPUTS         = $(SLICE_CONFIG) $(COMMON_FLOW)/grt_judge.tcl
+SLICE_route_INPUTS       = $(SLICE_CONFIG)
+SLICE_finish_INPUTS      = $(SLICE_CONFIG)
+SLICE_views_INPUTS       = $(SLICE_SDC) $(SLICE_FLOW_SDC) $(COMMON_FLOW)/write_views.tcl
+SLICE_reports_INPUTS     = $(addprefix $(COMMON_FLOW)/,report_place.tcl report_stage.tcl picture.tcl)
+
+SLICE_cts_SETTINGS       = $(SLICE_CTS_TOOL_ARGS)
+
+$(SLICE_STAMPS)/%.sha256: FORCE
+	$(call write_checksums,$(SLICE_$*_INPUTS),$(SLICE_$*_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -47,7 +96,7 @@ SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/qce_slice/base
 .PHONY: slice-synth
 slice-synth: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): $(SLICE_SOURCES) $(SLICE_SDC) $(PROJECT_DIR)/tools/synth.tcl
+$(SLICE_NETLIST): $(SLICE_STAMPS)/synth.sha256
 	@mkdir -p $(SLICE)/synth
 	cd $(PROJECT_DIR) && \
 	  SYNTH_TOP=qce_slice \
@@ -67,71 +116,183 @@ $(SLICE_NETLIST): $(SLICE_SOURCES) $(SLICE_SDC) $(PROJECT_DIR)/tools/synth.tcl
 # Layout through the stock flow
 # ----------------------------------------------------------------------------
 
-# The netlist is handed in as the flow's synthesis result. The flow would
-# otherwise remake its synthesis step on every call, so both files are
-# marked as up to date.
+# The netlist is handed in as the flow's synthesis result. Each stage below
+# is started by its do- target, which runs unconditionally: whether a stage
+# is due is decided here, by the stamps and the previous stage's database.
+#
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it,
+# and aims its slew by -max_slew (both in ps); the configuration adds these
+# through CTS_TOOL_ARGS.
+SLICE_CTS_TOOL_ARGS = -max_slew 45 -max_skew 25
+
 SLICE_ORFS = $(PIN_CPUS) $(MAKE) --no-print-directory -C $(SLICE) \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SLICE_CONFIG) \
   WORK_HOME=$(SLICE_WORK) \
   PROJECT_DIR=$(PROJECT_DIR) \
   BUILD_DIR=$(BUILD_DIR) \
-  SDC_FILE=$(SLICE_SDC) \
   OPENROAD_EXE=$(LAYPNR) \
-  NUM_CORES=$(THREADS) \
-  -o $(SLICE_RESULTS)/1_2_yosys.v \
-  -o $(SLICE_RESULTS)/1_2_yosys.sdc
+  CTS_TOOL_ARGS="$(SLICE_CTS_TOOL_ARGS)" \
+  NUM_CORES=$(THREADS)
 
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST) $(SLICE_SDC)
-	@mkdir -p $(SLICE_RESULTS)
-	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
-	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+# The layout runs on its own constraints, which leave the scan enable free
+# (flow/qce_slice/qce_slice.flow.sdc)
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_NETLIST)
+	@mkdir -p $(@D)
+	@$(call copy_if_changed,$<,$@)
 
-# Each stage keeps its database. make slice-clean-from STAGE=3_3_place_gp
-# makes that stage and all after it run again.
-SLICE_STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
-               2_4_floorplan_pdn 2_floorplan 3_1_place_gp_skip_io 3_2_place_iop \
-               3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+$(SLICE_RESULTS)/1_2_yosys.sdc: $(SLICE_STAMPS)/constraints.sha256
+	@mkdir -p $(@D)
+	cp $(SLICE_FLOW_SDC) $@
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_ORFS) do-1_synth
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_STAMPS)/floorplan.sha256
+	$(SLICE_ORFS) do-floorplan
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place.sha256
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts.sha256
+	$(SLICE_ORFS) do-cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/grt.sha256
+	$(SLICE_ORFS) do-5_1_grt
+
+# Detailed routing starts only where global routing left no overflow and
+# timing nearly met (flow/common/grt_judge.tcl)
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route.sha256
+	@grep -q '^verdict route' $(SLICE_REPORTS)/grt_judgement.rpt \
+	  || { cat $(SLICE_REPORTS)/grt_judgement.rpt; echo "Global route not ready for detailed routing"; exit 1; }
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report writes the DEF before extraction, so a failure after it
+# must not leave a DEF that looks current
+$(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/finish.sha256
+	$(SLICE_ORFS) do-finish do-gds || { rm -f $@; exit 1; }
+
+$(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.def
+
+# Results named in the sign-off configuration
+$(addprefix $(SLICE_FINAL)/qce_slice.,def gds v): $(SLICE_FINAL)/qce_slice.%: $(SLICE_RESULTS)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Each stage keeps its database. make slice-clean-from STAGE=4_cts makes
+# that stage and all after it run again.
+SLICE_STAGES = 1_synth 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 6_final
 
 .PHONY: slice-clean-from
 slice-clean-from:
 	@test -n "$(STAGE)" || { echo "STAGE is not set"; exit 1; }
 	@found=0; for stage in $(SLICE_STAGES); do \
 	  if [ $$stage = $(STAGE) ]; then found=1; fi; \
-	  if [ $$found = 1 ]; then rm -fv $(SLICE_RESULTS)/$$stage.odb $(SLICE_RESULTS)/$$stage.sdc; fi; \
+	  if [ $$found = 1 ]; then rm -fv $(SLICE_RESULTS)/$$stage.odb $(SLICE_RESULTS)/$$stage.def; fi; \
 	done; test $$found = 1
 
-.PHONY: slice-floorplan slice-place slice-views slice-picture
-slice-floorplan: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_ORFS) floorplan
+.PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-final
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_RESULTS)/3_place.odb $(SLICE)/place/qce_slice.def $(SLICE)/place/qce_slice.png
+slice-cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE)/cts/timing.rpt
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE)/grt/timing.rpt
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(addprefix $(SLICE_FINAL)/qce_slice.,def gds v) $(SLICE)/final/timing.rpt
 
-slice-place: $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_ORFS) place
-	$(MAKE) -f $(PROJECT_DIR)/tools/flow.mk slice-views slice-picture
+# ----------------------------------------------------------------------------
+# Reports and pictures of the stages
+# ----------------------------------------------------------------------------
 
 # DEF and netlist of the floorplan (scan flops in) and of the placed slice,
 # and setup at the slow corner on estimated wires
-slice-views:
-	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=2_views \
+.PHONY: slice-views
+slice-views: $(SLICE)/place/qce_slice.def
+
+$(SLICE)/place/qce_slice.def: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/reports.sha256
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=2_views \
 	  REPORT_STAGE=2_floorplan REPORT_SDC=2_floorplan.sdc REPORT_OUT=$(SLICE)/place \
 	  REPORT_NAME=qce_slice.floorplan REPORT_TIMING=0
-	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_views \
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_views \
 	  REPORT_STAGE=3_place REPORT_SDC=3_place.sdc REPORT_OUT=$(SLICE)/place \
 	  REPORT_NAME=qce_slice REPORT_TIMING=1
 	@cat $(SLICE)/place/setup_wns.rpt $(SLICE)/place/setup_tns.rpt
 
+# Setup, hold and the clock tree at both corners after the tree, after
+# global routing (estimated wires) and after routing (extracted wires)
+$(SLICE)/cts/timing.rpt: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/reports.sha256
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/report_stage.tcl RUN_LOG_NAME_STEM=4_timing \
+	  REPORT_STAGE=4_cts REPORT_OUT=$(SLICE)/cts REPORT_WIRES=placement
+	@cat $@
+
+$(SLICE)/grt/timing.rpt: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/reports.sha256
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/report_stage.tcl RUN_LOG_NAME_STEM=5_timing \
+	  REPORT_STAGE=5_1_grt REPORT_OUT=$(SLICE)/grt REPORT_WIRES=global_routing
+	@cat $@
+
+# The extracted stage also leaves its SPEF. The kit has one set of
+# extraction rules, so the slow and fast corners name the same file.
+$(SLICE)/final/timing.rpt: $(SLICE_RESULTS)/6_final.def $(SLICE_STAMPS)/reports.sha256
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/report_stage.tcl RUN_LOG_NAME_STEM=6_timing \
+	  REPORT_STAGE=6_final REPORT_OUT=$(SLICE)/final REPORT_WIRES=extracted
+	cd $(SLICE)/final && ln -sf qce_slice.spef qce_slice.slow.spef && ln -sf qce_slice.spef qce_slice.fast.spef
+	@cat $@
+
 # The layout tool draws no pictures: OpenROAD draws one from the DEF
-slice-picture:
+.PHONY: slice-picture slice-picture-final
+slice-picture: $(SLICE)/place/qce_slice.png
+slice-picture-final: $(SLICE)/final/qce_slice.png
+
+# It is drawn at twice the size and reduced to 800 pixels and 32 colours,
+# which keeps it near 100 kB.
+$(SLICE)/%/qce_slice.png: $(SLICE)/%/qce_slice.def $(SLICE_STAMPS)/reports.sha256
 	QT_QPA_PLATFORM=offscreen $(SLICE_ORFS) run OPENROAD_EXE=$(OPENROAD) \
-	  RUN_SCRIPT=$(PROJECT_DIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=3_picture \
-	  PICTURE_DEF=$(SLICE)/place/qce_slice.def PICTURE_OUT=$(SLICE)/place/qce_slice.png
+	  RUN_SCRIPT=$(COMMON_FLOW)/picture.tcl RUN_LOG_NAME_STEM=picture_$* \
+	  PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_WIDTH=1600 PICTURE_LAYERS="M4 M5 M6"
+	magick $@ -resize 800x -colors 32 $@
+	@ls -l $@
+
+# ----------------------------------------------------------------------------
+# Views for the top: abstract and timing models
+# ----------------------------------------------------------------------------
+
+# Each corner's model is written in a session of its own, from constraints
+# without the driving cell on the inputs, which would be counted into every
+# arc. The views keep the scan enable free, so the model holds the shift arcs.
+SLICE_VIEW_CORNERS = ss tt ff
+
+$(SLICE_VIEWS)/qce_slice.views.sdc: $(SLICE_STAMPS)/views.sha256
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $(SLICE_SDC) > $@
+
+$(SLICE_VIEWS)/qce_slice.lef: $(SLICE_RESULTS)/6_final.def $(SLICE_STAMPS)/views.sha256
+	@mkdir -p $(@D)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=7_view_lef \
+	  VIEW_STAGE=6_final VIEW_KIND=lef VIEW_OUT=$@
+
+$(SLICE_VIEWS)/qce_slice_%.lib: $(SLICE_RESULTS)/6_final.def $(SLICE_VIEWS)/qce_slice.views.sdc
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=7_view_$* \
+	  VIEW_STAGE=6_final VIEW_KIND=liberty VIEW_CORNER=$* VIEW_OUT=$@ \
+	  FUNC_SDC=$(SLICE_VIEWS)/qce_slice.views.sdc
+
+.PHONY: slice-views-final slice-views-early
+slice-views-final: $(SLICE_VIEWS)/qce_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/qce_slice_$(corner).lib)
+
+# Abstract of the placed slice, for a first placement of the top; the routed
+# slice's abstract replaces it
+slice-views-early: $(SLICE_RESULTS)/3_place.odb
+	@mkdir -p $(SLICE_VIEWS)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/write_views.tcl RUN_LOG_NAME_STEM=3_view_lef \
+	  VIEW_STAGE=3_place VIEW_KIND=lef VIEW_OUT=$(SLICE_VIEWS)/qce_slice.lef
 
 # ----------------------------------------------------------------------------
 # Checks of the placed slice
 # ----------------------------------------------------------------------------
 
 .PHONY: slice-check-floorplan slice-check-floorplan-bad slice-early
-slice-check-floorplan:
+slice-check-floorplan: $(SLICE)/place/qce_slice.def
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
 	  --floorplan $(SLICE)/place/qce_slice.floorplan.def --def $(SLICE)/place/qce_slice.def \
 	  --lef-dir $(PLATFORM_DIR)/lef
@@ -142,7 +303,7 @@ slice-check-floorplan-bad:
 	  --floorplan $(PROJECT_DIR)/tests/cases/floorplan_bad/qce_slice.def \
 	  --def $(PROJECT_DIR)/tests/cases/floorplan_bad/qce_slice.def --lef-dir $(PLATFORM_DIR)/lef
 
-slice-early:
+slice-early: $(SLICE)/place/qce_slice.def
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/qce_slice.toml -j $(THREADS) \
 	  --early $(SLICE)/place/qce_slice.def --out $(SLICE)/signoff-early
 
@@ -158,7 +319,7 @@ SLICE_EQ         ?= $(SLICE)/eqcheck
 SLICE_EQ_LIBS     = $(SLOW_LIBS) $(SLICE_MEMORY_LIBS)
 
 .PHONY: slice-eqcheck
-slice-eqcheck:
+slice-eqcheck: $(SLICE_EQ_NETLIST)
 	@rm -rf $(SLICE_EQ)
 	@mkdir -p $(SLICE_EQ)/in $(SLICE_EQ)/out
 	cd $(PROJECT_DIR) && $(GATESYN) ref --top qce_slice $(addprefix --lib ,$(SLICE_EQ_LIBS)) \
@@ -177,50 +338,16 @@ slice-eqcheck:
 # checks of constraints, macros and supplies, and equivalence
 # ----------------------------------------------------------------------------
 
-.PHONY: slice-ci
-slice-ci: slice-synth $(SLICE_RESULTS)/1_2_yosys.v
-	$(SLICE_ORFS) $(SLICE_RESULTS)/3_3_place_gp.odb
-	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks \
-	  CHECK_STAGE=3_3_place_gp
-	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_ci_views \
+$(SLICE)/ci/qce_slice_gp.v $(SLICE)/ci/qce_slice_gp.def &: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_STAMPS)/reports.sha256
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_ci_views \
 	  REPORT_STAGE=3_3_place_gp REPORT_SDC=2_floorplan.sdc REPORT_OUT=$(SLICE)/ci \
 	  REPORT_NAME=qce_slice_gp REPORT_TIMING=0
+
+.PHONY: slice-ci
+slice-ci: $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE)/ci/qce_slice_gp.def
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks \
+	  CHECK_STAGE=3_3_place_gp
 	$(MAKE) -f $(PROJECT_DIR)/tools/flow.mk slice-eqcheck \
 	  SLICE_EQ_NETLIST=$(SLICE)/ci/qce_slice_gp.v SLICE_EQ=$(SLICE)/ci/eqcheck
 
-# ============================================================================
-# Top level
-# ============================================================================
-
-# The slices and the PLL are cells of their Liberty views; a block whose view
-# is not there yet stays a black box without timing arcs.
-TOP            = $(BUILD_DIR)/qce_top
-TOP_SDC       ?= $(PROJECT_DIR)/constraints/qce_top.func.sdc
-TOP_PLL_MODEL ?= $(wildcard $(PROJECT_DIR)/views/qce_pll.sv)
-TOP_SOURCES    = $(PROJECT_DIR)/rtl/qce_pkg.sv \
-                 $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
-                 $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv) \
-                 $(wildcard $(PROJECT_DIR)/rtl/top/*.sv) \
-                 $(TOP_PLL_MODEL)
-TOP_BLOCK_LIBS ?= $(wildcard $(SLICE)/views/qce_slice_ss.lib $(PROJECT_DIR)/views/qce_pll_ss.lib)
-TOP_BOXES      = $(filter-out $(patsubst %_ss.lib,%,$(notdir $(TOP_BLOCK_LIBS))),qce_slice qce_pll)
-
-.PHONY: top-synth
-top-synth: $(TOP)/synth/qce_top.v
-
-$(TOP)/synth/qce_top.v: $(TOP_SOURCES) $(TOP_SDC) $(TOP_BLOCK_LIBS) $(PROJECT_DIR)/tools/synth.tcl
-	@mkdir -p $(TOP)/synth
-	cd $(PROJECT_DIR) && \
-	  SYNTH_TOP=qce_top \
-	  SYNTH_SOURCES="$(TOP_SOURCES)" \
-	  SYNTH_SDC="$(TOP_SDC)" \
-	  SYNTH_OUT=$(TOP)/synth \
-	  SYNTH_MACRO_LIBS="$(TOP_BLOCK_LIBS)" \
-	  SYNTH_BLACKBOXES="$(TOP_BOXES)" \
-	  SYNTH_RESETS="rst_n apb_presetn" \
-	  SYNTH_THREADS=$(THREADS) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PIN_CPUS) $(GATESYN) --run-record $(TOP)/synth/run.json \
-	    tools/synth.tcl > $(TOP)/synth/synth.log 2>&1 \
-	  || { tail -20 $(TOP)/synth/synth.log; exit 1; }
-	@grep 'FLOW-040' $(TOP)/synth/synth.log
+include $(PROJECT_DIR)/tools/netsim.mk
