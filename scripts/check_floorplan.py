@@ -247,6 +247,16 @@ def clock_root(design, net_of, inst):
     return net
 
 
+def chain_owners(text):
+    """Scan port bit to clock root, from a map such as 'clk {0 1 2 3}'."""
+    words = re.findall(r"\{[^}]*\}|\S+", text)
+    owners = {}
+    for root, bits in zip(words[0::2], words[1::2]):
+        for bit in bits.strip("{}").split():
+            owners[int(bit)] = root
+    return owners
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -377,9 +387,11 @@ def main():
     above = sorted(layer for layer in placed["special_layers"] | placed["wire_layers"] if LAYERS.index(layer) > LAYERS.index("M6"))
     check(not above, f"no wire above M6 ({' '.join(above) or 'none'})")
 
-    # Scan chains
+    # Scan chains, each on the port bits that the map gives its clock domain
     chains = int(config.get("SCAN_CHAINS", "0"))
     limit = int(config.get("SCAN_MAX_LENGTH", "0"))
+    owner = chain_owners(config.get("SCAN_CHAIN_MAP", ""))
+    check(sorted(owner) == list(range(chains)), f"scan chain map covers bits 0 to {chains - 1}: {sorted(owner)}")
     net_of = pin_index(placed)
     scan_flops = {n for n, c in placed["components"].items() if SCAN_FLOP.match(c["master"]) and not SPARE.match(n)}
     plain_flops = [n for n, c in placed["components"].items() if PLAIN_FLOP.match(c["master"]) and not SPARE.match(n)]
@@ -392,8 +404,9 @@ def main():
             continue
         flops, fault = trace_chain(placed, cells, net_of, placed["pins"][start_pin]["net"], end_pin, limit)
         roots = {clock_root(placed, net_of, flop) for flop in flops}
-        check(fault is None and 0 < len(flops) <= limit and len(roots) == 1,
-              f"chain {chain}: {len(flops)} flops, clocks {' '.join(sorted(str(r) for r in roots)) or 'none'}{', ' + fault if fault else ''}")
+        check(fault is None and 0 < len(flops) <= limit and roots == {owner.get(chain)},
+              f"chain {chain}: {len(flops)} flops, clocks {' '.join(sorted(str(r) for r in roots)) or 'none'}"
+              f" (mapped to {owner.get(chain)}){', ' + fault if fault else ''}")
         stitched.update(flops)
     extra = [p for p in placed["pins"] if re.match(r"scan_in\[(\d+)\]", p) and int(re.match(r"scan_in\[(\d+)\]", p).group(1)) >= chains]
     check(not extra, f"{chains} chains declared, no further scan ports")

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl -- image of a placed layout
+# picture.tcl -- image of a layout
 # ============================================================================
 
 read_lef $::env(TECH_LEF)
@@ -9,9 +9,16 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Layers/M6" visible true
-gui::set_display_controls "Instances/*" visible true
-save_image -resolution 0.05 $::env(PICTURE_OUT)
+# Without a GUI only save_image's display options apply. Cells, macros and
+# pins are drawn, and of the metals only those named in PICTURE_LAYERS.
+set shown [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : ""}]
+set options [list -display_option [list "Layers/*" false]]
+foreach layer $shown {
+  lappend options -display_option [list "Layers/$layer" true]
+}
+lappend options -display_option [list "Instances/Physical/*" false]
+lappend options -display_option [list "Misc/Instances/Names" false]
+
+# Drawn large, so that small cells are resolved; the caller reduces it
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
+save_image {*}$options -width $width $::env(PICTURE_OUT)

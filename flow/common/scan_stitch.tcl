@@ -3,9 +3,13 @@
 # ============================================================================
 
 set block      [ord::get_db_block]
-set chains     $::env(SCAN_CHAINS)
 set max_length $::env(SCAN_MAX_LENGTH)
 set dbu        [$block getDbUnitsPerMicron]
+
+# SCAN_CHAIN_MAP gives each clock domain, by the port or driver pin at the
+# root of its tree, the scan port bits of its chains, for example
+# {clk {0 1 2 3 4 5 6 7}} or {u_pll/clk_out {0 1 2 3 4 5 6 7} apb_pclk 8}.
+set chain_map $::env(SCAN_CHAIN_MAP)
 
 # Clock root of a register, through buffers, inverters and clock gates
 proc clock_root {net} {
@@ -24,7 +28,7 @@ proc clock_root {net} {
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
-      return [$inst getName]
+      return "[$inst getName]/[[$driver getMTerm] getName]"
     }
   }
   return [$net getName]
@@ -89,30 +93,28 @@ set total 0
 dict for {root flops} $domains {
   incr total [llength $flops]
 }
-if {[dict size $domains] > $chains} {
-  utl::error FLW 911 "[dict size $domains] clock domains for $chains chains."
-}
 
-# Chains are shared out by domain size, one at least for each
-set shares [dict create]
-set left   $chains
-set roots  [lsort [dict keys $domains]]
+# Every domain has bits of its own, and every bit listed gets a chain
+set roots [lsort [dict keys $domains]]
+set used  {}
 foreach root $roots {
-  set count [llength [dict get $domains $root]]
-  set share [expr {max(1, int(round(double($chains) * $count / $total)))}]
-  dict set shares $root $share
-}
-while {[tcl::mathop::+ {*}[dict values $shares]] > $chains} {
-  set largest [lindex $roots 0]
-  foreach root $roots {
-    if {[dict get $shares $root] > [dict get $shares $largest]} {
-      set largest $root
-    }
+  if {![dict exists $chain_map $root]} {
+    utl::error FLW 911 "Clock domain $root has no scan port bits in SCAN_CHAIN_MAP."
   }
-  dict incr shares $largest -1
 }
-while {[tcl::mathop::+ {*}[dict values $shares]] < $chains} {
-  dict incr shares [lindex $roots 0]
+dict for {root bits} $chain_map {
+  if {![dict exists $domains $root]} {
+    utl::error FLW 914 "SCAN_CHAIN_MAP names $root, which clocks no scan flop."
+  }
+  foreach bit $bits {
+    if {$bit in $used} {
+      utl::error FLW 915 "Scan port bit $bit is given to two chains."
+    }
+    if {[$block findBTerm "$::env(SCAN_IN_PORT)\[$bit\]"] eq "NULL" || [$block findBTerm "$::env(SCAN_OUT_PORT)\[$bit\]"] eq "NULL"} {
+      utl::error FLW 916 "No scan port bit $bit for $root."
+    }
+    lappend used $bit
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -124,7 +126,7 @@ while {[tcl::mathop::+ {*}[dict values $shares]] < $chains} {
 # through the lower half, in columns of alternating direction, so that both
 # ends lie near the scan ports.
 set column [expr {3.0 * $dbu}]
-set chain  0
+set chains 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach root $roots {
   set points {}
@@ -134,8 +136,10 @@ foreach root $roots {
   }
   set points [lsort -integer -index 2 $points]
   set count  [llength $points]
-  set parts  [dict get $shares $root]
+  set bits   [dict get $chain_map $root]
+  set parts  [llength $bits]
   for {set part 0} {$part < $parts} {incr part} {
+    set chain [lindex $bits $part]
     set first [expr {$part * $count / $parts}]
     set last  [expr {($part + 1) * $count / $parts - 1}]
     set strip [lrange $points $first $last]
@@ -182,8 +186,8 @@ foreach root $roots {
     $scan_out connect $net
 
     puts $report "chain $chain domain $root length [llength $order] first [[lindex $order 0 0] getName] last [[lindex $order end 0] getName]"
-    incr chain
+    incr chains
   }
 }
 close $report
-utl::info FLW 913 "Scan stitch: $total flops in $chain chains."
+utl::info FLW 913 "Scan stitch: $total flops in $chains chains."

@@ -19,7 +19,12 @@ export VERILOG_FILES       = $(PROJECT_DIR)/rtl/qce_pkg.sv \
                              $(wildcard $(PROJECT_DIR)/rtl/common/*.sv) \
                              $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv)
 export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/qce_slice/synth/qce_slice.v
-export SDC_FILE            ?= $(PROJECT_DIR)/constraints/qce_slice.func.sdc
+
+# The layout's own constraints source the functional ones and leave the scan
+# enable free. FLOW_SDC is read again once the clock tree is built.
+export FUNC_SDC            ?= $(PROJECT_DIR)/constraints/qce_slice.func.sdc
+export FLOW_SDC             = $(SLICE_FLOW)/qce_slice.flow.sdc
+export SDC_FILE             = $(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Libraries: three flavours, slow and fast corners, memories in both
@@ -73,6 +78,7 @@ export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT     = scan_in
 export SCAN_OUT_PORT    = scan_out
 export SCAN_CHAINS      = 8
+export SCAN_CHAIN_MAP   = clk {0 1 2 3 4 5 6 7}
 export SCAN_MAX_LENGTH  = 1000
 export SCAN_EXCLUDE    ?= *.first_stage*
 
@@ -88,3 +94,44 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
 export SPARE_SHARE           = 0.01
 export PLACE_DENSITY         = 0.62
 export TNS_END_PERCENT       = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# A tree of BUFx12f in LVT on M5 wires. The memories' clock pins are taken
+# off their gates while the tree is built, so that the gates are leaves of
+# the register tree, and each gate is sized up to MEMORY_CLOCK_GATE to drive
+# its memory's 25 fF clock pin. CTS_TOOL_ARGS adds the tree builder's own
+# bounds on slew and skew (tools/flow.mk), since the port registers must lie
+# within 30 ps of the mean arrival and clock pins within 60 ps of slew.
+export PRE_CTS_TCL       = $(COMMON_FLOW)/cts_pre.tcl
+export POST_CTS_TCL      = $(COMMON_FLOW)/cts_post.tcl
+export MEMORY_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
+export CTS_ARGS          = -buf_list BUFx12f_ASAP7_75t_L \
+                           -root_buf BUFx16f_ASAP7_75t_L \
+                           -repair_clock_nets \
+                           $(CTS_TOOL_ARGS)
+
+# Timing is repaired after the tree in POST_CTS_TCL, once the port budgets
+# count from the built tree, and again at global routing. Hold on the
+# extracted layout reads about 7 ps below the global route's, and hold
+# inside a slice reads a few ps worse in the flat assembly than alone, so
+# the repairs keep 20 ps.
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Detailed routing waits for a global route without overflow whose setup
+# slack is at least GRT_SETUP_FLOOR and hold slack at least GRT_HOLD_FLOOR (ps)
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_judge.tcl
+export GRT_SETUP_FLOOR       = -20
+export GRT_HOLD_FLOOR        = 0
+
+# The stages' own metrics reports are left out; make's stage reports time
+# each stage at both corners (flow/common/report_stage.tcl)
+export SKIP_REPORT_METRICS   = 1

@@ -74,3 +74,45 @@ foreach inst [concat $context $pointer] {
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
+
+# ----------------------------------------------------------------------------
+# Pin edge strips
+# ----------------------------------------------------------------------------
+
+# The pointer macros' M4 obstruction stops 0.1 um short of their edges,
+# where their M4 supply stripes end beside the signal pins. Router wires in
+# that strip, or on a pin next to a stripe end, break the M4 corner,
+# end-of-line and wide-metal spacing rules. A routing obstruction over each
+# such strip keeps the router's own metal out, and it still reaches every
+# pin from outside.
+set m4 [[ord::get_db_tech] findLayer M4]
+foreach inst [concat $context $pointer] {
+  set master [$inst getMaster]
+  set width  [$master getWidth]
+  set low    $width
+  set high   0
+  foreach obstruction [$master getObstructions] {
+    if {[$obstruction getTechLayer] eq $m4} {
+      set low  [expr {min($low, [$obstruction xMin])}]
+      set high [expr {max($high, [$obstruction xMax])}]
+    }
+  }
+  set box    [$inst getBBox]
+  set strips {}
+  if {$low > 0} {
+    lappend strips [list 0 $low]
+  }
+  if {$high < $width} {
+    lappend strips [list $high $width]
+  }
+  foreach strip $strips {
+    lassign $strip from to
+    if {[$inst getOrient] in {MY R180}} {
+      lassign [list [expr {$width - $to}] [expr {$width - $from}]] from to
+    }
+    odb::dbObstruction_create [ord::get_db_block] $m4 \
+      [expr {[$box xMin] + $from}] [$box yMin] [expr {[$box xMin] + $to}] [$box yMax]
+    utl::info FLW 933 [format "%s: M4 kept clear from x %.3f to %.3f" [$inst getName] \
+      [expr {double([$box xMin] + $from) / $dbu}] [expr {double([$box xMin] + $to) / $dbu}]]
+  }
+}
