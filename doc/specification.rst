@@ -695,22 +695,27 @@ the last register to the pin.
 12.2 Slice
 ----------
 
-Every slice port is registered inside the slice, and every spine station
-registers its side of the boundary, so each boundary path is one register to
-register wire. Of the 1,250 ps period, 35 ps go to setup uncertainty and
-100 ps are kept for the skew between a station register and a slice register,
-the whole cross-level skew limit. The remaining 1,115 ps are split evenly and
-rounded down. The slice's own configuration therefore holds these budgets.
+Each station registers its side of the slice boundary. Inside the slice the
+data inputs are registered, while the ready inputs of the three output
+streams and the valid inputs of the broadcast buses drive the output stage
+and queue pointers directly, so these paths are not pure register to
+register wires. The slice's budgets are set from the top's side of a
+boundary path: the station's clock-to-output of about 70 ps, up to 100 ps of
+cross-level skew and about 120 um of wire, about 150 ps, some 320 ps in all.
+An external delay of 60% of the period, 750 ps, covers that with margin and
+leaves the slice 465 ps after setup uncertainty for its own logic behind
+each port. The scan ports run straight to the top's pins without a station,
+so in ``func`` they get the top's 500 ps budget plus about 300 ps of wire up
+to row 3, 800 ps in all. The slice's configuration holds these budgets.
 
-======================================  ============  ======  ======
-Ports                                   Clock         Input   Output
-======================================  ============  ======  ======
-every functional port except ``clk``    ``core_clk``  550 ps  550 ps
-scan ports and ``scan_en``              ``scan_clk``  40%     40%
-======================================  ============  ======  ======
+=======================================  ============  ======  ======
+Ports                                    Clock         Input   Output
+=======================================  ============  ======  ======
+every functional port except ``clk``     ``core_clk``  750 ps  750 ps
+``scan_in``, ``scan_out``, ``scan_en``   ``core_clk``  800 ps  800 ps
+every port in ``shift``                  ``scan_clk``  60%     60%
+=======================================  ============  ======  ======
 
-The top's side of each boundary path, from a station register to the slice
-pin or from the slice pin to a station register, must fit in the same 550 ps.
 Minimum delays are 0, so each level meets hold on a boundary path by itself.
 The assembly is also timed flat with extracted parasitics across both levels,
 PLL arcs included, by the project's own script.

@@ -42,3 +42,9 @@ input_pct  = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5.0
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = ["fetch_data[0]", "fetch_data[1]", "fetch_data[2]", "fetch_data[3]", "fetch_data[4]", "fetch_data[5]"]
+reason = "fetch requests address 64-byte SQ entries, so the low six address bits are always 0"
