@@ -283,8 +283,19 @@ module qce_apb
       irq_enable      <= '0;
       irq_enable_done <= 1'b0;
     end else if (access_write) begin
-      if ((word >= WORD_CTX0) && (word <= WORD_CTX3)) begin
-        command_context[32*word[1:0] +: 32] <= pwdata;
+      // Each staging word is written through a constant slice. An indexed
+      // write becomes a shift in synthesis that the simulator misreads.
+      if (word == WORD_CTX0) begin
+        command_context[31:0] <= pwdata;
+      end
+      if (word == WORD_CTX0 + 10'd1) begin
+        command_context[63:32] <= pwdata;
+      end
+      if (word == WORD_CTX0 + 10'd2) begin
+        command_context[95:64] <= pwdata;
+      end
+      if (word == WORD_CTX3) begin
+        command_context[127:96] <= pwdata;
       end
       if (word == WORD_CMD) begin
         command_qid  <= pwdata[QID_W-1:0];
