@@ -28,6 +28,7 @@ QCE_SLICE_FAST  ?= $(QCE_SLICE_VIEWS)/qce_slice_ff.lib
 QCE_PLL_LEF     ?= $(QCE_PLL_VIEWS)/qce_pll.lef
 QCE_PLL_SLOW    ?= $(QCE_PLL_VIEWS)/qce_pll_ss.lib
 QCE_PLL_FAST    ?= $(QCE_PLL_VIEWS)/qce_pll_ff.lib
+QCE_SLICE_GDS   ?= $(wildcard $(QCE_ROOT)/build/qce_slice/final/qce_slice.gds)
 
 export ADDITIONAL_LEFS = $(QCE_SLICE_LEF) $(QCE_PLL_LEF)
 export ADDITIONAL_LIBS = $(QCE_SLICE_SLOW) $(QCE_PLL_SLOW)
@@ -50,8 +51,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* 
 # ----------------------------------------------------------------------------
 # Outline derived in floorplan.tcl. Rows fill the die; the slices and the PLL
 # stand flush with its edges.
-export DIE_AREA            = 0 0 244.512 477.36
-export CORE_AREA           = 0 0 244.512 477.36
+export DIE_AREA            = 0 0 253.152 477.36
+export CORE_AREA           = 0 0 253.152 477.36
 export MACRO_PLACEMENT_TCL = $(QCE_TOP)/floorplan.tcl
 # The macro step puts a soft blockage of this halo round every macro. The
 # station registers belong right at the slices' pins, so it is kept small.
@@ -59,6 +60,25 @@ export MACRO_PLACE_HALO    = 1.08 1.08
 export TAPCELL_TCL         = $(QCE_TOP)/tapcell.tcl
 export PDN_TCL             = $(QCE_TOP)/pdn.tcl
 export POST_PDN_TCL        = $(QCE_TOP)/bumps.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The top's own flops form chains 7:0 (core), 8 (APB) and 9 (reference);
+# the slices' chains pass through on bits 73:10 as the RTL connects them.
+# Synchronizer first stages stay out, and the reset synchronizers' flops
+# have an asynchronous reset, which no scan flop has. The core clock net
+# still carries the core_clk_out port when the chains are stitched, so the
+# stitch names the core domain by that port.
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+export SCAN_CHAIN_MAP   = core_clk_out {0 1 2 3 4 5 6 7} apb_pclk 8 ref_clk 9
+export SCAN_MAX_LENGTH  = 1000
+export SCAN_EXCLUDE    ?= *.first_stage*
+
+export POST_FLOORPLAN_TCL            = $(QCE_COMMON)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(QCE_COMMON)/scan_stitch.tcl
 
 # Pins are placed after the first global placement, within the regions that
 # pins.tcl sets.
@@ -69,7 +89,8 @@ export LAYER_PARASITICS_FILE = $(QCE_COMMON)/wire_rc.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL         = $(QCE_TOP)/fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -77,4 +98,33 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_TCL = $(QCE_COMMON)/spares.tcl
 export SPARE_SHARE           = 0.01
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# clock_tree.tcl builds the trunk and H-tree and names the leaf nets for the
+# tree builder. clock_balance.tcl reads the constraints again, delays the
+# station and band leaves, the slice branches (by the slices' own insertion)
+# and the reference leaf to the latest of them, and repairs timing on the
+# built tree. SLICE_CLOCK_LATENCY stands in for a slice view that gives no
+# clock tree delay.
+# QCE_SDC_FILE carries the constraints' path, since SDC_FILE is unset there.
+export QCE_SDC_FILE          ?= $(SDC_FILE)
+export QCE_SLICE_SLOW
+export QCE_PLL_SLOW
+export SLICE_CLOCK_LATENCY   = 250
+export PRE_CTS_TCL           = $(QCE_TOP)/clock_tree.tcl
+export POST_CTS_TCL          = $(QCE_TOP)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN     = 8
+export TNS_END_PERCENT       = 100
+
+# ----------------------------------------------------------------------------
+# Routing and hand-off
+# ----------------------------------------------------------------------------
+# The PLL is a black box without a layout, and so are the fake memories
+# inside the slices' layout. The slices' layout is merged when it exists;
+# until then they are left empty too.
+export ADDITIONAL_GDS        = $(QCE_SLICE_GDS)
+export GDS_ALLOW_EMPTY       = qce_pll|fake.*$(if $(strip $(QCE_SLICE_GDS)),,|qce_slice)
 export PRE_FINAL_REPORT_TCL  = $(QCE_TOP)/layer_rc.tcl

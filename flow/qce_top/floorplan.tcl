@@ -5,28 +5,32 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Every vertical offset below is a multiple of 2.16 um, the common multiple of
-# the row height (0.27 um) and the M4 pitch (0.048 um), so that the slices'
-# east-edge pins on M4 fall on the top's tracks in both orientations.
+# Every vertical offset of a slice is a multiple of 0.192 um, the common
+# multiple of the M4 pitch (0.048 um) and the M6 pitch (0.064 um), so that
+# the slices' east-edge pins on M4 and M6 fall on the top's tracks in both
+# orientations.
 #
 # Width: two slice columns and the spine, with no outer margin because the
 # slices have no pins on their outer edges.
-#   2 x 107.136 (slice) + 30.24 (spine)                       = 244.512 um
+#   2 x 107.136 (slice) + 38.88 (spine)                       = 253.152 um
 # The spine holds one station per row (about 1,200 flops and their merge
-# logic, some 750 um2, a quarter of its area beside one row) and the vertical
-# buses (about 700 wires at the row 0 cut, some 22 um at half of the M3, M5
-# and M7 tracks).
+# logic, some 750 um2, a quarter of its area beside one row), the vertical
+# buses (about 750 wires at the row 0 cut) and the wires to both slices'
+# pins, 645 a slice on M4 and M6. Beside row 0 some 3,000 nets cross the
+# spine's edges, which a 30.24 um spine (3,262 tracks) could not route on
+# the slices' real pins; 38.88 um routes without overflow.
 #
 # Height: bottom band, four rows of slices with three channels, top band.
-#   71.28 (bottom band: 60 PLL + 10 keep-out, on the 2.16 grid)
-#   + 3 x 99.36 (slice 91.8 + channel 7.56) + 91.8            = 461.16 um
-#   + 16.2 (top band: completion ingress and APB block)        = 477.36 um
-# The aspect ratio is 1.95. The bottom band is set by the PLL and its
+#   71.04 (bottom band: 60 PLL + 10 keep-out, on the 0.192 grid)
+#   + 3 x 99.264 (slice 91.8 + channel 7.464) + 91.8          = 460.632 um
+#   + 16.728 (top band: completion ingress and APB block)      = 477.36 um
+# The aspect ratio is 1.89. The bottom band is set by the PLL and its
 # keep-out, not by its logic, which fills about a tenth of the band right of
 # the PLL. The top band holds some 700 flops in a fifth of its area.
 
-set bottom_band   71.28
-set row_pitch     99.36
+set track_grid    0.192
+set bottom_band   71.04
+set row_pitch     99.264
 set min_spine     30.0
 set min_top_band  16.0
 set max_channel   12.0
@@ -66,6 +70,11 @@ set spine_w  [expr {$die_w - 2 * $slice_w}]
 set channel  [expr {$row_pitch - $slice_h}]
 set top_band [expr {$die_h - $bottom_band - 3 * $row_pitch - $slice_h}]
 
+foreach offset [list $bottom_band $row_pitch] {
+  if {abs($offset / $track_grid - round($offset / $track_grid)) > 1e-6} {
+    utl::error FLW 907 "slice offset $offset um is off the $track_grid um track grid"
+  }
+}
 if {$spine_w < $min_spine || $channel < 0 || $channel > $max_channel || $top_band < $min_top_band} {
   utl::error FLW 902 [format "slice %.2f x %.2f um leaves spine %.2f, channel %.2f, top band %.2f um" \
     $slice_w $slice_h $spine_w $channel $top_band]
