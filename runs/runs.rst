@@ -1,0 +1,20 @@
+.. ==========================================================================
+.. runs.rst -- table of layout and sign-off runs
+.. ==========================================================================
+
+==================
+Binturong-QCE runs
+==================
+
+Each row is one run that decided something. Setup is the worst slack at the
+slow corner, hold at the fast corner; TNS is the setup total; area is the
+standard-cell area. A record of each run stands beside this file.
+
+===  ============================  ==============  =========  ===  ========  ========  ===  ==========
+Run  Level and stage reached       RTL commit      Setup      TNS  Hold      Overflow  DRC  Area (um2)
+===  ============================  ==============  =========  ===  ========  ========  ===  ==========
+R01  slice, synthesis at 7 depths  before 3d40fe7  n/a        n/a  n/a       n/a       n/a  3,285
+R02  slice, routed and signed off  3d40fe7         +77.7 ps   0    +14.0 ps  0         0    6,240
+R03  top, placed, stand-in slice   3d40fe7         +103.7 ps  0    +39.2 ps  n/a       n/a  4,128
+R04  top, routed, flat timing      7b45c4d         +77.7 ps   0    +4.6 ps   0         0    5,849
+===  ============================  ==============  =========  ===  ========  ========  ===  ==========
