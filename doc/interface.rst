@@ -589,7 +589,12 @@ completion per cycle, sustained, when the traffic spreads over the slices.
 Without contention, the time from a doorbell's transfer at ``db_`` to the
 transfer cycle of its fetch request at ``fetch_valid`` (both requests of a
 wrapped range) is at most 14 cycles, and so is the time from a completion's
-transfer at ``cpl_`` to its entry at ``cqe_valid``.
+transfer at ``cpl_`` to its entry at ``cqe_valid``. Under any mix of traffic
+to a slice, with no full CQ and no back-pressure at the outputs, a
+completion's entry leaves within 80 cycles of its transfer at ``cpl_``: each
+of up to 8 completions ahead of it in the slice's input queue waits at most
+one turn of each of the 7 sources of the slice's arbiter, to which the
+14-cycle latency and the pin buffers add.
 
 9 Slice ports
 =============
