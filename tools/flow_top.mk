@@ -135,7 +135,7 @@ TOP_SETTINGS = $(TOP_CONFIG) $(TOP_VIEWS) $(COMMON_FLOW)/wire_rc.tcl $(TOP_FLOW)
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,floorplan,$(TOP_NETLIST) $(TOP_SDC) $(TOP_SETTINGS) \
-  $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.tcl \
+  $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_post.tcl $(TOP_FLOW)/bumps.tcl \
   $(COMMON_FLOW)/scan_swap.tcl $(PROJECT_DIR)/tools/top_parts.tcl,$(THREADS) $(TOP_TOOL_SETTINGS)))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha1
