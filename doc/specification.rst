@@ -361,23 +361,39 @@ request waits in the pending map.
 6.1 Slice
 ---------
 
-The slice size is derived from its cell estimate. The figures in this section
-are estimates, to be recomputed from the first synthesis, and the outline is
-fixed at RTL freeze. The starting utilization is the standard-cell area of the
-scan netlist over the row area outside the macros and their halos, measured by
-the project's own script. The sign-off utilization counts macros and taps over
-the whole core and reads about 8 points higher. The README gives both.
+The slice outline is derived from the cell area of its scan netlist at a
+starting utilization of 54%. The starting utilization is the standard-cell
+area of the scan netlist over the row area outside the macros and their
+halos, measured by the project's own script. The outline is fixed at RTL
+freeze. The figures below are those of the current RTL.
 
-=====================================  ================  ======================================
-Quantity                               Value             Derivation
-=====================================  ================  ======================================
-cell area                              about 3,500 um2   22,000 cells at about 0.16 um2 each
-row area outside macros and halos      about 6,500 um2   cell area at 54% starting utilization
-context RAM (fakeram_256x128)          1,404 um2         16.72 x 84.0 um
-pointer RAMs (2 x fakeregfile_128x64)  562 um2           2 x 8.36 x 33.6 um
-macros with halos of about 1 um        about 2,400 um2   macro outlines grown by the halo
-slice outline                          about 97 x 92 um  6,500 um2 + 2,400 um2
-=====================================  ================  ======================================
+=====================================  ==================  ===================================
+Quantity                               Value               Derivation
+=====================================  ==================  ===================================
+cell area of the scan netlist          3,824 um2           measured after the scan swap
+row area outside macros and halos      7,082 um2           cell area at 54%
+context RAM (fakeram_256x128)          1,404 um2           16.72 x 84.0 um
+pointer RAMs (2 x fakeregfile_128x64)  562 um2             2 x 8.36 x 33.6 um
+core                                   107.352 x 89.64 um  1,988 sites by 332 rows
+slice outline                          109.512 x 91.8 um   core and a 1.08 um margin all round
+=====================================  ==================  ===================================
+
+The core keeps the kit's row height of 0.27 um and site width of 0.054 um.
+Every one of the 332 rows reaches the spine-side edge, so each site of width
+adds 4.84 um2 of rows. The first outline of 107.136 x 91.8 um gave
+6,869 um2 of rows, 55.7% once the RTL had grown, and 44 sites (2.376 um) of
+width bring the rows to 7,082 um2. The utilization then reads as follows.
+
+===============================================  =========  ======
+Definition                                       Floorplan  Placed
+===============================================  =========  ======
+cells over rows outside macros and halos         54.0%      57.1%
+cells, taps and macros over the core (sign-off)             62.8%
+===============================================  =========  ======
+
+The sign-off figure counts macros and taps over the whole core, so on the
+placed slice it reads about 9 points above the starting utilization. The
+README gives both.
 
 Inside a slice, the context RAM stands upright at the outer edge, the two
 pointer macros stand in a second column with their pins toward the update
@@ -413,28 +429,38 @@ slice ``2r+1`` is on the right in MY, so that every slice has its ports on the
 edge that faces the spine. A bottom band holds the PLL, the doorbell,
 fetch-done and egress logic and the merge buffer. A top band holds the
 completion ingress, the command tracker, the error collector and the APB
-block. The die is derived as follows (estimates).
+block. The die is derived from the slice outline as follows.
 
-=======================  =======  ====================================================
-Part                     Size     Derivation
-=======================  =======  ====================================================
-bottom band              72 um    60 um PLL, its 10 um keep-out and 2 um of margin
-four slice rows          368 um   4 x 92 um
-three channels           24 um    8 um between the rows of one column, within the
-                                  specification's 12 um
-top band                 16 um    completion ingress and APB block
-height                   480 um   sum of the above
-slice columns            194 um   2 x 97 um
-spine                    30 um    station logic and the vertical buses
-width                    228 um   194 um + 30 um, with 2 um at each side edge
-=======================  =======  ====================================================
+=============  ==========  ===============================================================
+Part           Size        Derivation
+=============  ==========  ===============================================================
+bottom band    71.04 um    60 um PLL, 10 um keep-out and about 1 um, on the grid below
+row pitch      99.264 um   91.8 um slice and 7.464 um channel (12 um at most), on the grid
+slice rows     389.592 um  3 x 99.264 um + 91.8 um
+top band       16.728 um   at least 16 um, up to a whole number of cell rows
+height         477.36 um   1,768 rows of 0.27 um
+slice columns  219.024 um  2 x 109.512 um
+spine          38.88 um    wiring across the spine beside row 0 (below)
+width          257.904 um  no side margin, as the slices have no pins on their outer edges
+=============  ==========  ===============================================================
 
-The die is about 228 x 480 um, a ratio of 2.1. The spine carries about 330
-broadcast bits (the slice input buses with their valids) and about 320 return
-bits (one chain of each stream) past each row. Its 30 um width offers about
-1,900 vertical tracks on M3, M5 and M7, so these buses take about a third of
-them and the rest is left to the station logic (estimate). The broadcast wire
-stage from the bottom band to the station of row 3 is about 420 um long.
+The die is 257.904 x 477.36 um, a ratio of 1.85. Rows of cells fill it from
+edge to edge.
+
+Every vertical offset of a slice (the bottom band and the row pitch) is a
+multiple of 0.192 um, the least common multiple of the M4 pitch (48 nm) and
+the M6 pitch (64 nm). The slices' pins on M4 and M6 then lie on the top's
+tracks in both orientations. With offsets off this grid the router stopped
+on slice pins that were off its M6 tracks.
+
+The spine carries about 330 broadcast bits (the slice input buses with their
+valids) and about 320 return bits (one chain of each stream) past each row,
+and the wires between each station and the 643 pins of both its slices.
+Beside row 0 about 3,040 nets cross the spine. A 30.24 um spine overflowed
+at global routing, on 281 to 366 gcell edges, and the spine was widened to
+38.88 um, which routes without overflow. Its width offers about 2,500
+vertical tracks on M3, M5 and M7. The broadcast wire stage from the bottom
+band to the station of row 3 is about 420 um long (estimate).
 
 6.3 PLL corner
 --------------
@@ -452,7 +478,7 @@ to the PLL. The core clock leaves the PLL's right edge into the clock trunk
 The bottom edge holds 675 signal pins (the ``db_``, ``fd_``, ``fetch_``,
 ``cqe_`` and ``msix_`` streams, the 74 scan chains each way, ``ref_clk``,
 ``rst_n``, ``core_clk_out``, ``test_mode`` and ``scan_en``). At two tracks per
-pin on M5 and M7 they need about 40 um of the 158 um right of the PLL's
+pin on M5 and M7 they need about 40 um of the 188 um right of the PLL's
 keep-out. The top edge holds the ``cpl_`` and ``apb_`` ports, 214 pins
 (estimates).
 
@@ -550,36 +576,87 @@ high, and the control pins are asynchronous and static. ``test_mode`` forces
 ---------------------
 
 ``core_clk_out`` gives the neighbours a clock synchronous to the port
-registers (interface specification, section 3.1). It is taken from a point of
-the tree balanced with the port registers of the bottom band and driven to its
-pin through a fixed buffer chain. The check of its arrival against the port
-registers belongs to the clock-tree script.
+registers (interface specification, section 3.1). Its port buffer is tapped
+from the net of the bottom band's leaf tree whose registers lie nearest the
+pin, so that the pin follows the mean clock arrival at the port registers by
+the buffer's own delay. On the placed top at SS the bottom band's registers
+see the clock at 504 ps on average and the pin at 533 ps (estimates on
+placement parasitics). The clock-tree script reports both with each layout.
 
 9.4 Clock tree
 --------------
 
-The core clock leaves the PLL's right edge in the bottom-left corner. A routed
-trunk with a non-default rule runs to the bottom of the spine and up to its
-centre. An H-tree then splits to the four rows and to the eight slice clock
-pins at the middle of each slice's spine edge, and to leaf trees for the
-stations, the bottom band and the top band. The top's leaf trees are delayed
-to match a slice's internal insertion, so that the port registers of the
-spine meet skew with the slices' registers.
+The core clock leaves the PLL's right edge in the bottom-left corner. A
+trunk with a non-default rule of double width and spacing runs along the
+bottom band to the foot of the spine and up its middle to the centre of the
+tree. An H-tree splits there to the two halves of the die and then to the
+four rows. The tap of each row stands in the spine between the row's two
+slice clock pins, which lie at the middle of each slice's spine edge, so
+every slice clock pin is the same wire length from the centre. The trunk
+and the H-tree are built of placed buffers, and the tree builder grows only
+the leaf trees below them. The parts are as follows.
 
-The limits are as follows.
+===================  =================================  ===========================================================================
+Part                 Cells                              Placement
+===================  =================================  ===========================================================================
+trunk                4 x BUFx16f, at most 100 um apart  from the PLL keep-out along the bottom band, then up the spine
+H-tree               7 x BUFx16f                        centre, two half taps and four row taps in the spine's middle
+slice pair branches  4 x BUFx16f                        at each row tap, to the ``clk`` pins of the row's two slices
+station leaves       BUFx4f and a leaf tree             at each row tap, for the spine beside the row and the channel above
+top band leaf        BUFx4f, BUFx16f and a leaf tree    from the tap of row 3, second buffer over the band's registers
+bottom band leaf     BUFx4f, BUFx16f and a leaf tree    from the trunk at the spine's foot, second buffer over the band's registers
+reference and APB    a leaf tree each                   from ``ref_clk`` beside the PLL and from ``apb_pclk``
+===================  =================================  ===========================================================================
 
-=============================================  ==========  ==========================
-Quantity                                       Limit       Measured by
-=============================================  ==========  ==========================
-insertion from ``u_pll/clk_out`` to every      600 ps      the project's flat script
-flop and macro clock pin
-skew across both levels                        100 ps      the project's flat script
-=============================================  ==========  ==========================
+The wire lengths along the tree, as Manhattan distances between its taps,
+are as follows.
 
-About 250 ps of the insertion is planned inside a slice, leaving about 350 ps
-from the PLL output to the slice clock pins (estimates). ``scan_clk`` uses the
-same tree through the PLL bypass. The APB and reference domains have small
-trees of their own in the top band and the bottom band.
+=================  =====================
+Point              Wire from ``clk_out``
+=================  =====================
+foot of the spine  about 70 um
+tree centre        about 310 um
+slice clock pin    about 480 um
+=================  =====================
+
+The slice pair branch of each row holds only the two slice clock pins, so
+it can be delayed apart from the station leaf. Each slice adds its own
+insertion behind its pin, which the top reads from the slice's timing view
+(the clock tree delay at the slew seen at the pin). The balance counts each
+group by the mean clock arrival at its pins, plus the slice insertion for a
+slice pair branch. The latest group sets the target, and every other group
+is delayed to it by buffers at its root, which move all its registers
+alike. The reference leaf is counted from the PLL output less the wire to
+the PLL's reference pin and the bypass arc, since in ``shift`` its
+registers share the scan clock with the core. On the placed top at SS the
+slice view gives an insertion of 180 ps, and the groups stand as follows
+(estimates on placement parasitics).
+
+================================  =====  =============  =============
+Group                             Pins   Clock pins     Registers
+================================  =====  =============  =============
+slice pair branches, rows 0 to 3  8      333 ps         512 to 513 ps
+station leaves, rows 0 to 3       6,386  497 to 524 ps  498 to 523 ps
+top band leaf                     113    502 ps         502 ps
+bottom band leaf                  1,115  503 to 505 ps  504 ps
+target                                                  513 ps
+================================  =====  =============  =============
+
+The insertion and skew are measured flat on both levels' routed netlists
+with extracted parasitics, by the project's own script. The limits and the
+results in ``func`` are as follows.
+
+==================================================================  ======  ======  ======
+Quantity                                                            Limit   SS      FF
+==================================================================  ======  ======  ======
+insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  580 ps  342 ps
+skew across both levels                                             100 ps  78 ps   77 ps
+==================================================================  ======  ======  ======
+
+The insertion limit leaves little margin, because the trunk from the corner
+PLL to the slice clock pins is about 480 um long. ``scan_clk`` uses the same
+tree through the PLL bypass. The APB and reference domains have small trees
+of their own in the top band and the bottom band.
 
 10 Resets
 =========

@@ -6,16 +6,20 @@ set block      [ord::get_db_block]
 set max_length $::env(SCAN_MAX_LENGTH)
 set dbu        [$block getDbUnitsPerMicron]
 
-# SCAN_CHAIN_MAP gives each clock domain, by the port or driver pin at the
-# root of its tree, the scan port bits of its chains, for example
+# SCAN_CHAIN_MAP gives each clock domain, by the input port or driver pin at
+# the root of its tree, the scan port bits of its chains, for example
 # {clk {0 1 2 3 4 5 6 7}} or {u_pll/clk_out {0 1 2 3 4 5 6 7} apb_pclk 8}.
 set chain_map $::env(SCAN_CHAIN_MAP)
 
-# Clock root of a register, through buffers, inverters and clock gates
+# Clock root of a register, through buffers, inverters and clock gates. An
+# output port on a clock net (a forwarded clock) is passed by, so that the
+# domain keeps the name of its source.
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
-    if {[$net getBTermCount] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        return [$bterm getName]
+      }
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {

@@ -51,12 +51,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* 
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die and core in um, from the first synthesis: 3,709 um2 of cells in the
-# scan netlist fill 54% of 6,869 um2 of rows beside the memories and their
-# halos. A 1.08 um margin (4 rows, 20 sites) on every side; the core holds
-# 332 rows of 1,944 sites.
-export DIE_AREA          ?= 0 0 107.136 91.800
-export CORE_AREA         ?= 1.080 1.080 106.056 90.720
+# Die and core in um. The scan netlist holds 3,824 um2 of cells, which at
+# 54% need 7,082 um2 of rows beside the memories and their halos. The
+# 104.976 um core gave 6,869 um2 (55.7%). All 332 rows reach the east edge,
+# so each site of width adds 332 x 0.0146 = 4.84 um2, and the missing
+# 213 um2 take 44 sites (2.376 um):
+#   core  104.976 + 2.376 = 107.352 um (1,988 sites), rows 7,082 um2, 54.0%
+#   die   107.352 + 2 x 1.08          = 109.512 um
+# The height and the 1.08 um margin (4 rows, 20 sites) on every side stay;
+# the core holds 332 rows of 1,988 sites.
+export DIE_AREA          ?= 0 0 109.512 91.800
+export CORE_AREA         ?= 1.080 1.080 108.432 90.720
 export MACRO_ROWS_HALO_X  = 2.160
 export MACRO_ROWS_HALO_Y  = 1.080
 export MACRO_PLACE_HALO   = 2.160 1.080

@@ -51,15 +51,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* 
 # ----------------------------------------------------------------------------
 # Outline derived in floorplan.tcl. Rows fill the die; the slices and the PLL
 # stand flush with its edges.
-export DIE_AREA            = 0 0 253.152 477.36
-export CORE_AREA           = 0 0 253.152 477.36
+export DIE_AREA            = 0 0 257.904 477.36
+export CORE_AREA           = 0 0 257.904 477.36
 export MACRO_PLACEMENT_TCL = $(QCE_TOP)/floorplan.tcl
 # The macro step puts a soft blockage of this halo round every macro. The
 # station registers belong right at the slices' pins, so it is kept small.
 export MACRO_PLACE_HALO    = 1.08 1.08
 export TAPCELL_TCL         = $(QCE_TOP)/tapcell.tcl
 export PDN_TCL             = $(QCE_TOP)/pdn.tcl
-export POST_PDN_TCL        = $(QCE_TOP)/bumps.tcl
+export POST_PDN_TCL        = $(QCE_TOP)/pdn_post.tcl
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -67,13 +67,11 @@ export POST_PDN_TCL        = $(QCE_TOP)/bumps.tcl
 # The top's own flops form chains 7:0 (core), 8 (APB) and 9 (reference);
 # the slices' chains pass through on bits 73:10 as the RTL connects them.
 # Synchronizer first stages stay out, and the reset synchronizers' flops
-# have an asynchronous reset, which no scan flop has. The core clock net
-# still carries the core_clk_out port when the chains are stitched, so the
-# stitch names the core domain by that port.
+# have an asynchronous reset, which no scan flop has.
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT     = scan_in
 export SCAN_OUT_PORT    = scan_out
-export SCAN_CHAIN_MAP   = core_clk_out {0 1 2 3 4 5 6 7} apb_pclk 8 ref_clk 9
+export SCAN_CHAIN_MAP   = u_pll/clk_out {0 1 2 3 4 5 6 7} apb_pclk 8 ref_clk 9
 export SCAN_MAX_LENGTH  = 1000
 export SCAN_EXCLUDE    ?= *.first_stage*
 

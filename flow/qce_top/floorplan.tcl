@@ -11,8 +11,9 @@
 # orientations.
 #
 # Width: two slice columns and the spine, with no outer margin because the
-# slices have no pins on their outer edges.
-#   2 x 107.136 (slice) + 38.88 (spine)                       = 253.152 um
+# slices have no pins on their outer edges. The slice width is read from its
+# abstract, and the configured die must leave exactly the planned spine.
+#   2 x 109.512 (slice) + 38.88 (spine)                       = 257.904 um
 # The spine holds one station per row (about 1,200 flops and their merge
 # logic, some 750 um2, a quarter of its area beside one row), the vertical
 # buses (about 750 wires at the row 0 cut) and the wires to both slices'
@@ -24,14 +25,14 @@
 #   71.04 (bottom band: 60 PLL + 10 keep-out, on the 0.192 grid)
 #   + 3 x 99.264 (slice 91.8 + channel 7.464) + 91.8          = 460.632 um
 #   + 16.728 (top band: completion ingress and APB block)      = 477.36 um
-# The aspect ratio is 1.89. The bottom band is set by the PLL and its
+# The aspect ratio is 1.85. The bottom band is set by the PLL and its
 # keep-out, not by its logic, which fills about a tenth of the band right of
 # the PLL. The top band holds some 700 flops in a fifth of its area.
 
 set track_grid    0.192
 set bottom_band   71.04
 set row_pitch     99.264
-set min_spine     30.0
+set spine_width   38.88
 set min_top_band  16.0
 set max_channel   12.0
 set pll_keepout   10.0
@@ -75,7 +76,7 @@ foreach offset [list $bottom_band $row_pitch] {
     utl::error FLW 907 "slice offset $offset um is off the $track_grid um track grid"
   }
 }
-if {$spine_w < $min_spine || $channel < 0 || $channel > $max_channel || $top_band < $min_top_band} {
+if {abs($spine_w - $spine_width) > 0.001 || $channel < 0 || $channel > $max_channel || $top_band < $min_top_band} {
   utl::error FLW 902 [format "slice %.2f x %.2f um leaves spine %.2f, channel %.2f, top band %.2f um" \
     $slice_w $slice_h $spine_w $channel $top_band]
 }
