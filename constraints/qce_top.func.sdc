@@ -11,6 +11,10 @@
 create_clock -name core_clk -period 1250  [get_pins u_pll/clk_out]
 create_clock -name ref_clk  -period 10000 [get_ports ref_clk]
 create_clock -name apb_clk  -period 10000 [get_ports apb_pclk]
+
+# core_clk_out forwards the core clock to the neighbours' interface registers,
+# so it is a clock at its port and has no output delay. Its edge against the
+# port registers is checked by the clock-tree script.
 create_generated_clock -name core_clk_out -source [get_pins u_pll/clk_out] -divide_by 1 \
   [get_ports core_clk_out]
 
@@ -112,9 +116,13 @@ set_output_delay {*}$reference -min 0    [get_ports {scan_out[9]}]
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# rst_n clears the core and reference reset synchronizers at any time, so it
-# has no input delay. One core period bounds its wire to the synchronizers
-# beside the PLL, and the synchronizers take care of the release.
+# The resets change at any time, so their input delay has no clock and
+# counts from the pin.
+set_input_delay 0 [get_ports {rst_n apb_presetn}]
+
+# rst_n clears the core and reference reset synchronizers at any time. One
+# core period bounds its wire to the synchronizers beside the PLL, and the
+# synchronizers take care of the release.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1250
 set_false_path -hold -from [get_ports rst_n]
 
@@ -138,12 +146,13 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] 1250
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# Reference to core: the PLL control's hold, which clears the core reset
-# synchronizer at any time and is released through it.
+# Reference to core: the PLL control's hold and the PLL's lock, which clear
+# the core reset synchronizers at any time and are released through them.
 set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk] 1250
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 
-# Reference to APB: the PLL control's acknowledge and hold into synchronizers.
+# Reference to APB: the PLL control's acknowledge and hold and the PLL's lock
+# into synchronizers.
 set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks apb_clk] 10000
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks apb_clk]
 
@@ -156,14 +165,9 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks ref_clk]
 # PLL pins
 # ----------------------------------------------------------------------------
 
-# Lock has no arc, since the PLL raises and drops it at any time. It goes
-# to synchronizers in the reference and APB domains and clears the core
-# reset synchronizer, so it is bounded like a crossing into the core. No
-# hold check starts from a pin without an arc, so it needs no hold exception.
-set_max_delay -ignore_clock_latency -from [get_pins u_pll/lock] 1250
-
-# The divider and PLL reset are read asynchronously by the PLL. They change
-# only while the core is held in reset, which lasts until the PLL has locked
-# again, so one reference period bounds them amply.
-set_max_delay -ignore_clock_latency -to [get_pins {u_pll/fb_div[*] u_pll/reset}] 10000
-set_false_path -hold -to [get_pins {u_pll/fb_div[*] u_pll/reset}]
+# Lock is launched by the PLL's lock detector at the PLL's reference pin,
+# ahead of the reference tree, which is delayed to match the core tree for
+# scan, so it races that tree into its reference synchronizer. The
+# synchronizer takes the change in either cycle, so the hold check is false
+# and the setup check keeps the reference period.
+set_false_path -hold -through [get_pins u_pll/lock] -to [get_clocks ref_clk]

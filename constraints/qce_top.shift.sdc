@@ -10,6 +10,9 @@
 # bypass arc, which test_mode enables.
 create_clock -name scan_clk -period 10000 [get_ports ref_clk]
 create_clock -name apb_clk  -period 10000 [get_ports apb_pclk]
+
+# core_clk_out forwards the scan clock as it forwards the core clock in
+# functional mode, so it has no output delay.
 create_generated_clock -name core_clk_out -source [get_ports ref_clk] -master_clock scan_clk \
   -divide_by 1 [get_ports core_clk_out]
 
@@ -96,7 +99,10 @@ set_output_delay {*}$apb -min 0    [get_ports {scan_out[8]}]
 # ----------------------------------------------------------------------------
 
 # rst_n and apb_presetn reach only the reset synchronizers, which test mode
-# holds released, so they have no path in this mode.
+# holds released, so they have no path in this mode. They keep the 40% budget
+# of every other port.
+set_input_delay  {*}$scan -max 4000 [get_ports {rst_n apb_presetn}]
+set_input_delay  {*}$scan -min 0    [get_ports {rst_n apb_presetn}]
 
 # APB to scan clock: the APB block's handshakes into the core and the PLL
 # control, through the same synchronizers as in functional mode. One scan
@@ -112,11 +118,7 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks apb_clk]
 # PLL pins
 # ----------------------------------------------------------------------------
 
-# Lock has no arc and still reaches the synchronizers of the reference and
-# APB domains, so it keeps the bound of a crossing. No hold check starts
-# from a pin without an arc, so it needs no hold exception.
-set_max_delay -ignore_clock_latency -from [get_pins u_pll/lock] 10000
-
-# The divider and PLL reset are read asynchronously by the PLL.
-set_max_delay -ignore_clock_latency -to [get_pins {u_pll/fb_div[*] u_pll/reset}] 10000
-set_false_path -hold -to [get_pins {u_pll/fb_div[*] u_pll/reset}]
+# Lock is launched at the PLL's reference pin, ahead of the delayed reference
+# tree, as in functional mode. Its reference synchronizer takes the change in
+# either cycle, so the hold check is false.
+set_false_path -hold -through [get_pins u_pll/lock] -to [get_clocks scan_clk]

@@ -48,6 +48,77 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "apb_presetn", "u_pll.lock", "u_pll_control.hold"]
+to     = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage",
+          "u_port_reset_sync.first_stage", "u_port_reset_sync.second_stage",
+          "u_ref_core_reset_sync.first_stage", "u_ref_core_reset_sync.second_stage",
+          "u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage",
+          "u_ref_apb_reset_sync.first_stage", "u_ref_apb_reset_sync.second_stage"]
+reason = "the reset ports, the raw lock and the PLL control's hold assert each domain's reset at once through its reset synchronizer, which releases it on that domain's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.command_request", "u_command_core.acknowledge", "u_command_core.busy"]
+reason = "context command request, acknowledge and busy levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_error_core.request", "u_apb.error_acknowledge"]
+reason = "error log request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.pll_request", "u_pll_control.acknowledge", "u_pll_control.hold"]
+to     = ["u_pll_control.u_request_sync.first_stage", "u_apb.u_pll_acknowledge_sync.first_stage",
+          "u_apb.u_pll_hold_sync.first_stage"]
+reason = "PLL control request and acknowledge levels, and the hold level read back as PLL_BUSY"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pll.lock"]
+to     = ["u_apb.u_pll_lock_sync.first_stage"]
+reason = "PLL lock, read back as STATUS.PLL_LOCK"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["walks_done", "u_port_reset_sync.second_stage"]
+to     = ["u_apb.u_core_ready_sync.first_stage"]
+reason = "core-ready level, read back as STATUS.CORE_READY"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.command_context", "u_apb.command_read", "u_apb.command_qid"]
+to     = ["u_command_core.launch_data", "u_command_core.command_slice"]
+reason = "context command words, held by the APB block while its request is open and taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_command_core.readback"]
+to     = ["u_apb.read_context", "u_apb.read_pointers"]
+reason = "read-back words, held by the core until the next command and taken after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.pll_divider", "u_apb.pll_reset"]
+to     = ["u_pll_control.sampled_divider", "u_pll_control.sampled_reset"]
+reason = "requested PLL divider and reset, held by the APB block until the acknowledge and taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_error_core.held_flags", "u_error_core.held_qid", "u_error_core.held_qid_valid"]
+to     = ["u_apb.err_flags", "u_apb.err_qid"]
+reason = "error flags and queue number, held by the core while its request is open and taken after the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_slice_*.fetch_data[0]", "u_slice_*.fetch_data[1]", "u_slice_*.fetch_data[2]",
+          "u_slice_*.fetch_data[3]", "u_slice_*.fetch_data[4]", "u_slice_*.fetch_data[5]"]
+reason = "fetch requests address 64-byte SQ entries, so each slice ties the low six address bits to 0 and its view gives them no arc"
+
 # Supplies
 # Feed points of the bumps: where each 16 um bump pad covers an M9 strap of
 # its net. Written by flow/qce_top/bumps.tcl into the floorplan's reports

@@ -39,7 +39,7 @@ library (qce_pll_FF_nldm) {
   default_operating_conditions : PVT_0P77V_0C;
 
   /* Templates */
-  lu_table_template (pll_bypass_3x4) {
+  lu_table_template (pll_delay_3x4) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1 ("10, 80, 320");
@@ -92,25 +92,25 @@ library (qce_pll_FF_nldm) {
         timing_type : combinational;
         when : "bypass";
         sdf_cond : "bypass == 1'b1";
-        cell_rise (pll_bypass_3x4) {
+        cell_rise (pll_delay_3x4) {
           values ( \
             "34.15, 38.7, 54.3, 75.1", \
             "37.65, 42.2, 57.8, 78.6", \
             "49.65, 54.2, 69.8, 90.6");
         }
-        cell_fall (pll_bypass_3x4) {
+        cell_fall (pll_delay_3x4) {
           values ( \
             "34.15, 38.7, 54.3, 75.1", \
             "37.65, 42.2, 57.8, 78.6", \
             "49.65, 54.2, 69.8, 90.6");
         }
-        rise_transition (pll_bypass_3x4) {
+        rise_transition (pll_delay_3x4) {
           values ( \
             "4.4, 12.1, 38.5, 73.7", \
             "6.5, 14.2, 40.6, 75.8", \
             "13.7, 21.4, 47.8, 83.0");
         }
-        fall_transition (pll_bypass_3x4) {
+        fall_transition (pll_delay_3x4) {
           values ( \
             "4.4, 12.1, 38.5, 73.7", \
             "6.5, 14.2, 40.6, 75.8", \
@@ -119,15 +119,60 @@ library (qce_pll_FF_nldm) {
       }
     }
 
-    /* Lock indicator, asynchronous to every clock */
+    /* Lock detector output, counted on the reference clock and cleared by reset */
     pin (lock) {
       direction : output;
       max_capacitance : 64;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+        cell_rise (pll_delay_3x4) {
+          values ( \
+            "50.15, 54.7, 70.3, 91.1", \
+            "53.65, 58.2, 73.8, 94.6", \
+            "65.65, 70.2, 85.8, 106.6");
+        }
+        cell_fall (pll_delay_3x4) {
+          values ( \
+            "50.15, 54.7, 70.3, 91.1", \
+            "53.65, 58.2, 73.8, 94.6", \
+            "65.65, 70.2, 85.8, 106.6");
+        }
+        rise_transition (pll_delay_3x4) {
+          values ( \
+            "4.4, 12.1, 38.5, 73.7", \
+            "6.5, 14.2, 40.6, 75.8", \
+            "13.7, 21.4, 47.8, 83.0");
+        }
+        fall_transition (pll_delay_3x4) {
+          values ( \
+            "4.4, 12.1, 38.5, 73.7", \
+            "6.5, 14.2, 40.6, 75.8", \
+            "13.7, 21.4, 47.8, 83.0");
+        }
+      }
+      timing () {
+        related_pin : "reset";
+        timing_type : clear;
+        timing_sense : negative_unate;
+        cell_fall (pll_delay_3x4) {
+          values ( \
+            "50.15, 54.7, 70.3, 91.1", \
+            "53.65, 58.2, 73.8, 94.6", \
+            "65.65, 70.2, 85.8, 106.6");
+        }
+        fall_transition (pll_delay_3x4) {
+          values ( \
+            "4.4, 12.1, 38.5, 73.7", \
+            "6.5, 14.2, 40.6, 75.8", \
+            "13.7, 21.4, 47.8, 83.0");
+        }
+      }
     }
 
-    /* Static controls, changed only while the core is held in reset */
+    /* Controls, sampled on the reference clock and changed only under core reset */
     bus (fb_div) {
       bus_type : fb_div_bus;
       direction : input;
@@ -135,6 +180,18 @@ library (qce_pll_FF_nldm) {
       max_transition : 320;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("25"); }
+        fall_constraint (scalar) { values ("25"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("12"); }
+        fall_constraint (scalar) { values ("12"); }
+      }
     }
     pin (bypass) {
       direction : input;
@@ -149,6 +206,16 @@ library (qce_pll_FF_nldm) {
       max_transition : 320;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : recovery_rising;
+        fall_constraint (scalar) { values ("25"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : removal_rising;
+        fall_constraint (scalar) { values ("12"); }
+      }
     }
   }
 }

@@ -39,7 +39,7 @@ library (qce_pll_SS_nldm) {
   default_operating_conditions : PVT_0P63V_100C;
 
   /* Templates */
-  lu_table_template (pll_bypass_3x4) {
+  lu_table_template (pll_delay_3x4) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1 ("10, 80, 320");
@@ -92,25 +92,25 @@ library (qce_pll_SS_nldm) {
         timing_type : combinational;
         when : "bypass";
         sdf_cond : "bypass == 1'b1";
-        cell_rise (pll_bypass_3x4) {
+        cell_rise (pll_delay_3x4) {
           values ( \
             "62.2, 70.6, 99.4, 137.8", \
             "69.2, 77.6, 106.4, 144.8", \
             "93.2, 101.6, 130.4, 168.8");
         }
-        cell_fall (pll_bypass_3x4) {
+        cell_fall (pll_delay_3x4) {
           values ( \
             "62.2, 70.6, 99.4, 137.8", \
             "69.2, 77.6, 106.4, 144.8", \
             "93.2, 101.6, 130.4, 168.8");
         }
-        rise_transition (pll_bypass_3x4) {
+        rise_transition (pll_delay_3x4) {
           values ( \
             "8.5, 22.5, 70.5, 134.5", \
             "12.0, 26.0, 74.0, 138.0", \
             "24.0, 38.0, 86.0, 150.0");
         }
-        fall_transition (pll_bypass_3x4) {
+        fall_transition (pll_delay_3x4) {
           values ( \
             "8.5, 22.5, 70.5, 134.5", \
             "12.0, 26.0, 74.0, 138.0", \
@@ -119,15 +119,60 @@ library (qce_pll_SS_nldm) {
       }
     }
 
-    /* Lock indicator, asynchronous to every clock */
+    /* Lock detector output, counted on the reference clock and cleared by reset */
     pin (lock) {
       direction : output;
       max_capacitance : 64;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+        cell_rise (pll_delay_3x4) {
+          values ( \
+            "92.2, 100.6, 129.4, 167.8", \
+            "99.2, 107.6, 136.4, 174.8", \
+            "123.2, 131.6, 160.4, 198.8");
+        }
+        cell_fall (pll_delay_3x4) {
+          values ( \
+            "92.2, 100.6, 129.4, 167.8", \
+            "99.2, 107.6, 136.4, 174.8", \
+            "123.2, 131.6, 160.4, 198.8");
+        }
+        rise_transition (pll_delay_3x4) {
+          values ( \
+            "8.5, 22.5, 70.5, 134.5", \
+            "12.0, 26.0, 74.0, 138.0", \
+            "24.0, 38.0, 86.0, 150.0");
+        }
+        fall_transition (pll_delay_3x4) {
+          values ( \
+            "8.5, 22.5, 70.5, 134.5", \
+            "12.0, 26.0, 74.0, 138.0", \
+            "24.0, 38.0, 86.0, 150.0");
+        }
+      }
+      timing () {
+        related_pin : "reset";
+        timing_type : clear;
+        timing_sense : negative_unate;
+        cell_fall (pll_delay_3x4) {
+          values ( \
+            "92.2, 100.6, 129.4, 167.8", \
+            "99.2, 107.6, 136.4, 174.8", \
+            "123.2, 131.6, 160.4, 198.8");
+        }
+        fall_transition (pll_delay_3x4) {
+          values ( \
+            "8.5, 22.5, 70.5, 134.5", \
+            "12.0, 26.0, 74.0, 138.0", \
+            "24.0, 38.0, 86.0, 150.0");
+        }
+      }
     }
 
-    /* Static controls, changed only while the core is held in reset */
+    /* Controls, sampled on the reference clock and changed only under core reset */
     bus (fb_div) {
       bus_type : fb_div_bus;
       direction : input;
@@ -135,6 +180,18 @@ library (qce_pll_SS_nldm) {
       max_transition : 320;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("40"); }
+        fall_constraint (scalar) { values ("40"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("20"); }
+        fall_constraint (scalar) { values ("20"); }
+      }
     }
     pin (bypass) {
       direction : input;
@@ -149,6 +206,16 @@ library (qce_pll_SS_nldm) {
       max_transition : 320;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : recovery_rising;
+        fall_constraint (scalar) { values ("40"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : removal_rising;
+        fall_constraint (scalar) { values ("20"); }
+      }
     }
   }
 }

@@ -39,7 +39,7 @@ library (qce_pll_TT_nldm) {
   default_operating_conditions : PVT_0P7V_25C;
 
   /* Templates */
-  lu_table_template (pll_bypass_3x4) {
+  lu_table_template (pll_delay_3x4) {
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1 ("10, 80, 320");
@@ -92,25 +92,25 @@ library (qce_pll_TT_nldm) {
         timing_type : combinational;
         when : "bypass";
         sdf_cond : "bypass == 1'b1";
-        cell_rise (pll_bypass_3x4) {
+        cell_rise (pll_delay_3x4) {
           values ( \
             "43.55, 49.5, 69.9, 97.1", \
             "48.45, 54.4, 74.8, 102.0", \
             "65.25, 71.2, 91.6, 118.8");
         }
-        cell_fall (pll_bypass_3x4) {
+        cell_fall (pll_delay_3x4) {
           values ( \
             "43.55, 49.5, 69.9, 97.1", \
             "48.45, 54.4, 74.8, 102.0", \
             "65.25, 71.2, 91.6, 118.8");
         }
-        rise_transition (pll_bypass_3x4) {
+        rise_transition (pll_delay_3x4) {
           values ( \
             "5.8, 15.6, 49.2, 94.0", \
             "8.6, 18.4, 52.0, 96.8", \
             "18.2, 28.0, 61.6, 106.4");
         }
-        fall_transition (pll_bypass_3x4) {
+        fall_transition (pll_delay_3x4) {
           values ( \
             "5.8, 15.6, 49.2, 94.0", \
             "8.6, 18.4, 52.0, 96.8", \
@@ -119,15 +119,60 @@ library (qce_pll_TT_nldm) {
       }
     }
 
-    /* Lock indicator, asynchronous to every clock */
+    /* Lock detector output, counted on the reference clock and cleared by reset */
     pin (lock) {
       direction : output;
       max_capacitance : 64;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : rising_edge;
+        cell_rise (pll_delay_3x4) {
+          values ( \
+            "64.55, 70.5, 90.9, 118.1", \
+            "69.45, 75.4, 95.8, 123", \
+            "86.25, 92.2, 112.6, 139.8");
+        }
+        cell_fall (pll_delay_3x4) {
+          values ( \
+            "64.55, 70.5, 90.9, 118.1", \
+            "69.45, 75.4, 95.8, 123", \
+            "86.25, 92.2, 112.6, 139.8");
+        }
+        rise_transition (pll_delay_3x4) {
+          values ( \
+            "5.8, 15.6, 49.2, 94.0", \
+            "8.6, 18.4, 52.0, 96.8", \
+            "18.2, 28.0, 61.6, 106.4");
+        }
+        fall_transition (pll_delay_3x4) {
+          values ( \
+            "5.8, 15.6, 49.2, 94.0", \
+            "8.6, 18.4, 52.0, 96.8", \
+            "18.2, 28.0, 61.6, 106.4");
+        }
+      }
+      timing () {
+        related_pin : "reset";
+        timing_type : clear;
+        timing_sense : negative_unate;
+        cell_fall (pll_delay_3x4) {
+          values ( \
+            "64.55, 70.5, 90.9, 118.1", \
+            "69.45, 75.4, 95.8, 123", \
+            "86.25, 92.2, 112.6, 139.8");
+        }
+        fall_transition (pll_delay_3x4) {
+          values ( \
+            "5.8, 15.6, 49.2, 94.0", \
+            "8.6, 18.4, 52.0, 96.8", \
+            "18.2, 28.0, 61.6, 106.4");
+        }
+      }
     }
 
-    /* Static controls, changed only while the core is held in reset */
+    /* Controls, sampled on the reference clock and changed only under core reset */
     bus (fb_div) {
       bus_type : fb_div_bus;
       direction : input;
@@ -135,6 +180,18 @@ library (qce_pll_TT_nldm) {
       max_transition : 320;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("30"); }
+        fall_constraint (scalar) { values ("30"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("15"); }
+        fall_constraint (scalar) { values ("15"); }
+      }
     }
     pin (bypass) {
       direction : input;
@@ -149,6 +206,16 @@ library (qce_pll_TT_nldm) {
       max_transition : 320;
       related_power_pin : VDDPLL;
       related_ground_pin : VSSPLL;
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : recovery_rising;
+        fall_constraint (scalar) { values ("30"); }
+      }
+      timing () {
+        related_pin : "ref_clk";
+        timing_type : removal_rising;
+        fall_constraint (scalar) { values ("15"); }
+      }
     }
   }
 }
