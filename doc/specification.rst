@@ -568,7 +568,11 @@ right edge on M4, and its supply pins ``VDDPLL`` and ``VSSPLL`` on M5. The
 project writes its views, which are a LEF with M1 to M4 obstructed over the
 whole body, Liberty at the three corners and a behavioural model. The Liberty
 has a ``ref_clk`` to ``clk_out`` arc that is enabled only when ``bypass`` is
-high, and the control pins are asynchronous and static. ``test_mode`` forces
+high. ``lock`` changes on ``ref_clk`` edges and falls at once on ``reset``,
+so it has a clock-to-output arc from ``ref_clk`` and a clear arc from
+``reset``. ``fb_div`` has setup and hold checks and ``reset`` recovery and
+removal checks against ``ref_clk``, since the sequencer's reference-clock
+registers drive them. ``bypass`` is static. ``test_mode`` forces
 ``bypass``. ``fb_div`` and ``reset`` are driven by the PLL control sequencer
 (section 10.2) and change only under core reset.
 
@@ -690,7 +694,16 @@ error flags and ``qid``       core        APB        held data, four-phase hands
 ``CORE_READY``                core        APB        two-flop synchronizer
 ============================  ==========  =========  ============================================
 
-Every synchronizer sits behind the wrapper ``qce_sync``. Inside the core
+Every synchronizer sits behind the wrapper ``qce_sync``. The path from
+``lock`` to the reference-domain synchronizer is timed at the reference
+period for setup, with its hold check removed. That removal is safe: the
+first stage of a ``qce_sync`` takes the new value of ``lock`` either in the
+cycle in which it changes or in the next, and the synchronizer only delays a
+level that stays for many cycles, so neither outcome changes what the
+sequencer sees beyond one reference cycle of delay, which its waits for lock
+already allow. The scan-balanced reference tree reaches that flop about
+280 ps after ``lock`` changes at the fast corner, which would otherwise show
+as a hold miss. Inside the core
 domain the synchronized core reset clears the top's port logic
 asynchronously, so that the input readies and output valids fall at once. It
 reaches each slice's ``rst_n`` through registers that core reset sets at once

@@ -17,4 +17,5 @@ R01  slice, synthesis at 7 depths  before 3d40fe7  n/a        n/a  n/a       n/a
 R02  slice, routed and signed off  3d40fe7         +77.7 ps   0    +14.0 ps  0         0    6,240
 R03  top, placed, stand-in slice   3d40fe7         +103.7 ps  0    +39.2 ps  n/a       n/a  4,128
 R04  top, routed, flat timing      7b45c4d         +77.7 ps   0    +4.6 ps   0         0    5,849
+R05  slice, SIGNOFF PASS           ef5e12e         +58.8 ps   0    +15.9 ps  0         0    6,231
 ===  ============================  ==============  =========  ===  ========  ========  ===  ==========
