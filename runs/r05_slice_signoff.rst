@@ -33,7 +33,7 @@ utilization, sign-off's figure   64.7%               n/a
 ===============================  ==================  ==========
 
 Compared with R02, setup slack fell from +77.7 to +58.8 ps on the wider
-outline with the slower RTL of the APB fix elsewhere, and the structure
+outline, where the placer spread the logic further, and the structure
 failure is gone now that the six constant address bits are listed. One
 mutant survives, the write clock gate enable of pointer bank 0 stuck at 1; it
 only lets the clock run while the bank is idle, and the bank still writes
