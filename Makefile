@@ -19,6 +19,7 @@ help:
 	@echo "make model       protocol and pipeline models (not in CI)"
 	@echo "make slice-place slice from RTL through detailed placement"
 	@echo "make signoff     every level from a clean build, then sign-off"
+	@echo "make handoff     hand-off views in build/handoff"
 
 # ============================================================================
 # Continuous integration
@@ -58,3 +59,22 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff
 signoff:
 	bash $(PROJECT_DIR)/scripts/signoff_steps.sh $(BUILD_DIR)/signoff-steps $(SIGNOFF_JOBS)
+
+# ============================================================================
+# Hand-off views: assembled GDS, slice abstract and timing views, PLL views,
+# netlists, parasitics and constraints
+# ============================================================================
+
+HANDOFF = $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff: top-final slice-views-final
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	cp $(TOP_FINAL)/qce_top.gds $(SLICE_FINAL)/qce_slice.gds $(HANDOFF)/gds/
+	cp $(SLICE_VIEWS)/qce_slice.lef views/qce_pll.lef $(HANDOFF)/lef/
+	cp $(SLICE_VIEWS)/qce_slice_*.lib views/qce_pll_*.lib $(HANDOFF)/lib/
+	cp $(TOP_FINAL)/qce_top.v $(SLICE_FINAL)/qce_slice.v $(HANDOFF)/netlist/
+	cp $(TOP_FINAL)/qce_top.spef $(SLICE_FINAL)/qce_slice.spef $(HANDOFF)/spef/
+	cp constraints/*.sdc $(HANDOFF)/sdc/
+	@ls -R $(HANDOFF)
