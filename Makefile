@@ -40,14 +40,14 @@ CI_FUNCTION ?= lock,design,bench,mutants
 
 ci-slice-flow: slice-ci
 
-ci-early:
+# The top's early run reads the slice's timing views, which come from the
+# routed slice; the slice takes about two minutes to route.
+ci-early: slice-views-final
 	$(SIGNOFF) run signoff/qce_slice.toml -j $(THREADS) --early $(SLICE)/ci/qce_slice_gp.def --out $(CI_OUT)/slice-early
 	$(SIGNOFF) run signoff/qce_top.toml -j $(THREADS) --early $(TOP)/synth/qce_top.v --out $(CI_OUT)/top-early
 
-ci-floorplan: slice-check-floorplan-bad
-	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
-	  --floorplan $(SLICE)/place/qce_slice.floorplan.def --def $(SLICE)/ci/qce_slice_gp.def \
-	  --lef-dir $(PLATFORM_DIR)/lef
+# The floorplan and scan targets are held on the placed, stitched slice
+ci-floorplan: slice-check-floorplan slice-check-floorplan-bad
 
 # ============================================================================
 # Sign-off: every level from a clean build, the sign-off command at each
