@@ -73,12 +73,15 @@ set source_late  [get_property $source arrival_max_rise]
 set source_early [get_property $source arrival_min_rise]
 
 # Clock pins of the core clock's flops and memories at both levels. Clock
-# gates are no sinks. The memories' read and write clock pins are added by
-# name, since the timer lists only some of them among the registers.
+# gates are no sinks, and neither is the PLL, whose reference pin the timer
+# lists as a register clock in shift mode because lock is timed from it.
+# The memories' read and write clock pins are added by name, since the timer
+# lists only some of them among the registers.
 set registers {}
 set seen [dict create]
 foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell_type [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $cell_type] && $cell_type ne "qce_pll"} {
     lappend registers $pin
     dict set seen [get_full_name $pin] 1
   }

@@ -8,6 +8,16 @@ set ::clock_tree_built 1
 read_sdc $::env(QCE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Flat timing counts the input budgets from the mean arrival of both levels'
+# registers. At the fast corner that lies about 25 ps ahead of the top's own
+# mean, because the slices' trees are mostly cells and the top's mostly
+# wire, while this repair sees the slices through their views. The
+# core-clock inputs are therefore repaired for hold as if they arrived
+# 40 ps early. Sign-off reads the constraints unchanged.
+set early_inputs [get_ports -filter "direction == input" {db_* fd_* fetch_* cqe_* msix_* cpl_* scan_in*}]
+set early_inputs [lsearch -all -inline -not -regexp [lmap port $early_inputs {get_full_name $port}] {^scan_in\[(8|9)\]$}]
+set_input_delay {*}[at_mean_arrival core_clk] -min -40 [get_ports $early_inputs]
+
 # Delays are balanced on placement estimates. Balanced on global routes
 # instead, one delay buffer read up to 80 ps where detours of the crowded
 # spine took it.
@@ -236,6 +246,40 @@ while {[llength $nets] > 0} {
 [$port_cell findITerm A] connect $best
 set_dont_touch [list [$port_cell getName]]
 utl::info FLW 964 [format "core_clk_out from %s, %.1f um from the port buffer" [$best getName] $best_distance]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Port buffering leaves some inputs on logic gates: the repair merged the
+# buffer of apb_presetn into its first gate. Every input that still meets a
+# cell other than a buffer or inverter gets a buffer beside its pin, kept
+# out of later repair.
+set port_cell BUFx4f_ASAP7_75t_R
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "CORE" && ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+  set box  [$port getBBox]
+  set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell $port_cell -net [$net getName] -buffer_name port_buffer_$name \
+    -net_name ${name}_buffered -location [list $x $y]]
+  set_dont_touch [list [get_full_name $buffer]]
+  utl::info FLW 966 "[$port getName] buffered by [get_full_name $buffer]"
+}
 
 # ----------------------------------------------------------------------------
 # Repair on the built tree

@@ -184,9 +184,6 @@ $net setNonDefaultRule $rule
 set index 0
 foreach point $points {
   set net [clock_buffer clock_trunk_$index $trunk_cell {*}$point $net $rule]
-  if {[lindex $point 0] == $spine_x && [lindex $point 1] == $trunk_y} {
-    set foot_net $net
-  }
   incr index
 }
 
@@ -211,9 +208,14 @@ for {set half 0} {$half < 2} {incr half} {
     }
     dict set ::qce_clock_groups slices$row [$slice_net getName]
 
-    # The station leaf starts at the row tap, and the top band's leaf at the
-    # tap of the upper row
+    # The station leaf starts at the row tap, and each band's leaf at the tap
+    # of the row beside it. The bottom band then shares the H-tree with the
+    # stations, whose routed delay up the spine exceeds its placement
+    # estimate by some 60 ps, which left a leaf taken from the trunk early.
     set regions [list row$row]
+    if {$row == 0} {
+      lappend regions bottom
+    }
     if {$row == 3} {
       lappend regions top
     }
@@ -223,12 +225,6 @@ for {set half 0} {$half < 2} {incr half} {
       }
     }
   }
-}
-
-# The bottom band's leaf starts on the trunk at the foot of the spine, well
-# ahead of the rows, and is delayed later
-if {[dict exists $leaves bottom]} {
-  lappend leaf_starts [list bottom [clock_buffer clock_leaf_bottom $leaf_cell $spine_x $trunk_y $foot_net]]
 }
 
 # A band's second buffer stands over the band's registers
