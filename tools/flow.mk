@@ -77,7 +77,8 @@ SLICE_floorplan_INPUTS   = $(SLICE_CONFIG) $(SLICE_FLOW)/macros.tcl $(SLICE_FLOW
                            $(addprefix $(COMMON_FLOW)/,tapcell.tcl scan_swap.tcl wire_rc.tcl)
 SLICE_place_INPUTS       = $(SLICE_CONFIG) $(SLICE_FLOW)/pins.tcl \
                            $(addprefix $(COMMON_FLOW)/,scan_stitch.tcl spares.tcl)
-SLICE_cts_INPUTS         = $(SLICE_CONFIG) $(addprefix $(COMMON_FLOW)/,cts_pre.tcl cts_post.tcl)
+SLICE_cts_INPUTS         = $(SLICE_CONFIG) $(addprefix $(COMMON_FLOW)/,cts_pre.tcl cts_post.tcl) \
+                           $(addprefix $(PROJECT_DIR)/flow/qce_slice/,pre_cts.tcl port_ties.tcl)
 SLICE_grt_INPUTS         = $(SLICE_CONFIG) $(COMMON_FLOW)/grt_judge.tcl
 SLICE_route_INPUTS       = $(SLICE_CONFIG)
 SLICE_finish_INPUTS      = $(SLICE_CONFIG)
