@@ -584,7 +584,7 @@ registers (interface specification, section 3.1). Its port buffer is tapped
 from the net of the bottom band's leaf tree whose registers lie nearest the
 pin, so that the pin follows the mean clock arrival at the port registers by
 the buffer's own delay. On the placed top at SS the bottom band's registers
-see the clock at 504 ps on average and the pin at 533 ps (estimates on
+see the clock at 511 ps on average and the pin at 541 ps (estimates on
 placement parasitics). The clock-tree script reports both with each layout.
 
 9.4 Clock tree
@@ -608,7 +608,7 @@ H-tree               7 x BUFx16f                        centre, two half taps an
 slice pair branches  4 x BUFx16f                        at each row tap, to the ``clk`` pins of the row's two slices
 station leaves       BUFx4f and a leaf tree             at each row tap, for the spine beside the row and the channel above
 top band leaf        BUFx4f, BUFx16f and a leaf tree    from the tap of row 3, second buffer over the band's registers
-bottom band leaf     BUFx4f, BUFx16f and a leaf tree    from the trunk at the spine's foot, second buffer over the band's registers
+bottom band leaf     BUFx4f, BUFx16f and a leaf tree    from the tap of row 0, second buffer over the band's registers
 reference and APB    a leaf tree each                   from ``ref_clk`` beside the PLL and from ``apb_pclk``
 ===================  =================================  ===========================================================================
 
@@ -642,7 +642,7 @@ Group                             Pins   Clock pins     Registers
 slice pair branches, rows 0 to 3  8      333 ps         512 to 513 ps
 station leaves, rows 0 to 3       6,386  497 to 524 ps  498 to 523 ps
 top band leaf                     113    502 ps         502 ps
-bottom band leaf                  1,115  503 to 505 ps  504 ps
+bottom band leaf                  1,115  510 to 512 ps  511 ps
 target                                                  513 ps
 ================================  =====  =============  =============
 
@@ -653,12 +653,15 @@ results in ``func`` are as follows.
 ==================================================================  ======  ======  ======
 Quantity                                                            Limit   SS      FF
 ==================================================================  ======  ======  ======
-insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  580 ps  342 ps
-skew across both levels                                             100 ps  78 ps   77 ps
+insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  588 ps  348 ps
+skew across both levels                                             100 ps  60 ps   34 ps
 ==================================================================  ======  ======  ======
 
 The insertion limit leaves little margin, because the trunk from the corner
-PLL to the slice clock pins is about 480 um long. ``scan_clk`` uses the same
+PLL to the slice clock pins is about 480 um long. Every leaf, the bottom
+band's included, starts below the H-tree, so that the difference between
+the routed H-tree and its placement estimate, about 65 ps, moves all port
+registers alike. In ``shift`` the skew is 85 ps at SS and 66 ps at FF. ``scan_clk`` uses the same
 tree through the PLL bypass. The APB and reference domains have small trees
 of their own in the top band and the bottom band.
 

@@ -266,3 +266,59 @@ sources.VSSPLL = [
   ["M9", 49.520, 30.000],
   ["M9", 40.880, 30.000]
 ]
+
+# Structure
+[[allow]]
+what   = "constant_output"
+names  = [
+  "cqe_data[176]", "cqe_data[177]", "cqe_data[178]", "cqe_data[179]",
+  "cqe_data[180]", "cqe_data[181]", "cqe_data[182]", "cqe_data[183]",
+  "cqe_data[184]", "cqe_data[185]", "cqe_data[186]", "cqe_data[187]",
+  "cqe_data[188]", "cqe_data[189]", "cqe_data[190]", "cqe_data[191]",
+  "cqe_data[203]", "cqe_data[204]", "cqe_data[205]", "cqe_data[206]",
+  "cqe_data[207]", "cqe_data[208]", "cqe_data[209]", "cqe_data[210]",
+  "cqe_data[211]", "cqe_data[212]", "cqe_data[213]", "cqe_data[214]",
+  "cqe_data[215]", "cqe_data[216]", "cqe_data[217]", "cqe_data[218]",
+  "cqe_data[219]", "cqe_data[220]", "cqe_data[221]", "cqe_data[222]",
+  "cqe_data[223]", "cqe_data[224]", "cqe_data[225]", "cqe_data[226]",
+  "cqe_data[227]", "cqe_data[228]", "cqe_data[229]", "cqe_data[230]",
+  "cqe_data[231]", "cqe_data[232]", "cqe_data[233]", "cqe_data[234]",
+  "cqe_data[235]", "cqe_data[236]", "cqe_data[237]", "cqe_data[238]",
+  "cqe_data[239]", "cqe_data[240]", "cqe_data[241]", "cqe_data[242]",
+  "cqe_data[243]", "cqe_data[244]", "cqe_data[245]", "cqe_data[246]",
+  "cqe_data[247]", "cqe_data[248]", "cqe_data[249]", "cqe_data[250]",
+  "cqe_data[251]", "cqe_data[252]", "cqe_data[253]", "cqe_data[254]",
+  "cqe_data[255]", "fetch_data[48]", "fetch_data[49]", "fetch_data[50]",
+  "fetch_data[51]", "fetch_data[52]", "fetch_data[53]", "fetch_data[54]",
+  "fetch_data[55]", "fetch_data[56]", "fetch_data[57]", "fetch_data[58]",
+  "fetch_data[59]", "fetch_data[60]", "fetch_data[61]", "fetch_data[62]",
+  "fetch_data[63]", "fetch_data[75]", "fetch_data[76]", "fetch_data[77]",
+  "fetch_data[78]", "fetch_data[79]", "fetch_data[92]", "fetch_data[93]",
+  "fetch_data[94]", "fetch_data[95]", "fetch_data[108]", "fetch_data[109]",
+  "fetch_data[110]", "fetch_data[111]", "fetch_data[112]", "fetch_data[113]",
+  "fetch_data[114]", "fetch_data[115]", "fetch_data[116]", "fetch_data[117]",
+  "fetch_data[118]", "fetch_data[119]", "fetch_data[120]", "fetch_data[121]",
+  "fetch_data[122]", "fetch_data[123]", "fetch_data[124]", "fetch_data[125]",
+  "fetch_data[126]", "fetch_data[127]", "msix_data[11]", "msix_data[12]",
+  "msix_data[13]", "msix_data[14]", "msix_data[15]", "msix_data[22]",
+  "msix_data[23]", "msix_data[24]", "msix_data[25]", "msix_data[26]",
+  "msix_data[27]", "msix_data[28]", "msix_data[29]", "msix_data[30]",
+  "msix_data[31]"
+]
+reason = "reserved fields of the fetch request, entry and MSI-X request, and the address bits above 47, are driven 0 as the interface specification requires"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "cpl_data[95]", "cpl_data[107]", "cpl_data[108]", "cpl_data[109]",
+  "cpl_data[110]", "cpl_data[111]", "cpl_data[112]", "cpl_data[113]",
+  "cpl_data[114]", "cpl_data[115]", "cpl_data[116]", "cpl_data[117]",
+  "cpl_data[118]", "cpl_data[119]", "cpl_data[120]", "cpl_data[121]",
+  "cpl_data[122]", "cpl_data[123]", "cpl_data[124]", "cpl_data[125]",
+  "cpl_data[126]", "cpl_data[127]", "db_data[54]", "db_data[55]",
+  "db_data[56]", "db_data[57]", "db_data[58]", "db_data[59]", "db_data[60]",
+  "db_data[61]", "db_data[62]", "db_data[63]", "fd_data[11]", "fd_data[12]",
+  "fd_data[13]", "fd_data[14]", "fd_data[15]", "fd_data[28]", "fd_data[29]",
+  "fd_data[30]", "fd_data[31]"
+]
+reason = "reserved fields of the doorbell, fetch-done report and completion, which the interface specification says are ignored"

@@ -110,7 +110,7 @@ export TNS_END_PERCENT       = 100
 # its memory's 25 fF clock pin. CTS_TOOL_ARGS adds the tree builder's own
 # bounds on slew and skew (tools/flow.mk), since the port registers must lie
 # within 30 ps of the mean arrival and clock pins within 60 ps of slew.
-export PRE_CTS_TCL       = $(COMMON_FLOW)/cts_pre.tcl
+export PRE_CTS_TCL       = $(SLICE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL      = $(COMMON_FLOW)/cts_post.tcl
 export MEMORY_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export CTS_ARGS          = -buf_list BUFx12f_ASAP7_75t_L \
