@@ -46,5 +46,5 @@ load_ff    = 5.0
 # Structure
 [[allow]]
 what   = "constant_output"
-names  = ["fetch_data[1]", "fetch_data[2]", "fetch_data[3]", "fetch_data[4]"]
+names  = ["fetch_data[0]", "fetch_data[1]", "fetch_data[2]", "fetch_data[3]", "fetch_data[4]", "fetch_data[5]"]
 reason = "fetch requests address 64-byte SQ entries, so the low six address bits are always 0"

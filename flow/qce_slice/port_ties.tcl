@@ -29,7 +29,19 @@ foreach net [$block getNets] {
     continue
   }
   set master [$tie getMaster]
-  foreach port [lrange $ports 1 end] {
+
+  # The port that names the net keeps it, so that no port shares its name
+  # with a net on another port
+  set kept [lindex $ports 0]
+  foreach port $ports {
+    if {[$port getName] eq [$net getName]} {
+      set kept $port
+    }
+  }
+  foreach port $ports {
+    if {$port eq $kept} {
+      continue
+    }
     set port_net [odb::dbNet_create $block "port_tie_net_$split"]
     $port disconnect
     $port connect $port_net
