@@ -36,7 +36,7 @@ ci-function:
 	$(SIGNOFF) run signoff/qce_slice.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/slice-function
 	$(SIGNOFF) run signoff/qce_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/top-function
 
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
 ci-slice-flow: slice-ci
 
