@@ -169,10 +169,10 @@ No.   Failing case                        Severity  Fix                         
       late entry could reach memory that
       the host had reused.
 
-17    The top's IR check had no load for  medium    The top's IR analysis must load   First top-level IR run.     to be confirmed
-      the slices, whose current flows               every slice with its own                                      at the first
-      through the top's mesh, so the                signed-off power (specification,                              top-level IR run
-      top's drop was computed too low.              section 8). The sign-off
+17    The top's IR check had no load for  medium    The top's IR analysis must load   First top-level IR run.     confirmed: the
+      the slices, whose current flows               every slice with its own                                      top's run counts
+      through the top's mesh, so the                signed-off power (specification,                              99.2 mW of slice
+      top's drop was computed too low.              section 8). The sign-off                                      and PLL power
                                                     command's documentation states
                                                     that a hardened block's own
                                                     run's power is added at the top
