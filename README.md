@@ -71,6 +71,7 @@ ef833da.
 | doorbell and completion rate | 0.99 per cycle | 1.000 and 1.000 | bench workload |
 | fetch and entry latency | 14 cycles | 12 and 11 cycles | bench latency |
 | cells, slice and top (planned) | 22,000 and 16,000 | 22,121 and 28,712 synthesized | R05, R06 |
+| completion FIFO depth | 4 to 16, nearest 22,000 slice cells | 9 (21,973 cells at first synthesis) | R01 |
 | DRC, LVS | none | slice clean; top 1,827 M6.W.2 markers, 8 LVS shorts | R05, R06 |
 
 ## Using the repository
