@@ -21,7 +21,7 @@ final DEF in the `make signoff` run from a clean checkout.
 ## Status
 
 The slice `qce_slice` is signed off: the sign-off command gave SIGNOFF PASS
-on it (R05). The assembly is not signed off. The top `qce_top` passed every
+on it (R05, and R07 after the tie change). The assembly is not signed off. The top `qce_top` passed every
 check but four in its last whole sign-off run (R06): DRC (1,827 markers of
 the rule M6.W.2, wide M6 shapes that the power grid builds in the spine),
 LVS (8 shorts between slice pins that the slice joined to one tie cell),
@@ -63,7 +63,7 @@ ef833da.
 | clock insertion from the PLL, flat | 600 ps | 588 ps SS | R06 clock script |
 | clock skew, both levels | 100 ps | 60 ps func, 85 ps shift (SS) | R06 clock script |
 | port registers from the mean arrival (sign-off) | 5% of the period | 28.5 ps on core_clk, 68.6 ps worst on the 10 ns clocks | R06 |
-| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.28% slice, 1.22% top, 1.50% sum | R05, R06 |
+| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.26% slice, 1.22% top, 1.48% sum | R07, R06 |
 | SLVT share | 35% | 0.4% slice, 0.1% top | R06 SLVT script |
 | slice starting utilization | 54% | 54.0% (sign-off's figure 64.7%) | R05 |
 | channels between slices | 12 um | 7.464 um | R06 channel script |
