@@ -10,16 +10,17 @@ Each row is one run that decided something. Setup is the worst slack at the
 slow corner, hold at the fast corner; TNS is the setup total; area is the
 standard-cell area. A record of each run stands beside this file.
 
-===  ==============================  ==============  =========  ===  ========  ========  =====  ==========
-Run  Level and stage reached         RTL commit      Setup      TNS  Hold      Overflow  DRC    Area (um2)
-===  ==============================  ==============  =========  ===  ========  ========  =====  ==========
-R01  slice, synthesis at 7 depths    before 3d40fe7  n/a        n/a  n/a       n/a       n/a    3,285
-R02  slice, routed and signed off    3d40fe7         +77.7 ps   0    +14.0 ps  0         0      6,240
-R03  top, placed, stand-in slice     3d40fe7         +103.7 ps  0    +39.2 ps  n/a       n/a    4,128
-R04  top, routed, flat timing        7b45c4d         +77.7 ps   0    +4.6 ps   0         0      5,849
-R05  slice, SIGNOFF PASS             7b45c4d         +58.8 ps   0    +15.9 ps  0         0      6,231
-R06  top, SIGNOFF FAIL               7b45c4d         +28.0 ps   0    +9.8 ps   0         1,827  5,627
-R07  slice, SIGNOFF PASS, port ties  7b45c4d         +55.0 ps   0    +14.5 ps  0         0      6,233
-===  ==============================  ==============  =========  ===  ========  ========  =====  ==========
+===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
+Run  Level and stage reached         RTL commit      Setup       TNS  Hold        Overflow  DRC    Area (um2)
+===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
+R01  slice, synthesis at 7 depths    before 3d40fe7  n/a         n/a  n/a         n/a       n/a    3,285
+R02  slice, routed and signed off    3d40fe7         +77.7 ps    0    +14.0 ps    0         0      6,240
+R03  top, placed, stand-in slice     3d40fe7         +103.7 ps   0    +39.2 ps    n/a       n/a    4,128
+R04  top, routed, flat timing        7b45c4d         +77.7 ps    0    +4.6 ps     0         0      5,849
+R05  slice, SIGNOFF PASS             7b45c4d         +58.8 ps    0    +15.9 ps    0         0      6,231
+R06  top, SIGNOFF FAIL               7b45c4d         +28.0 ps    0    +9.8 ps     0         1,827  5,627
+R07  slice, SIGNOFF PASS, port ties  7b45c4d         +55.0 ps    0    +14.5 ps    0         0      6,233
+R08  top, SIGNOFF FAIL, LVS clean    7b45c4d         see record  0    see record  0         1,888  see record
+===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
 The RTL is frozen at commit 7b45c4d (record R06, section 3).

@@ -16,3 +16,21 @@ qce_slice,setup_slack_ns,0.054978
 qce_slice,synth_cells,22121
 qce_slice,timed_endpoints,25288
 qce_slice,wire_length_um,175597
+qce_top,bench_completion_rate,1
+qce_top,bench_cycles,20139
+qce_top,bench_doorbell_rate,1
+qce_top,bench_entry_latency_cycles,11
+qce_top,bench_fetch_latency_cycles,12
+qce_top,cell_area_um2,5696.26
+qce_top,core_area_um2,123113
+qce_top,die_area_um2,123113
+qce_top,excepted_endpoints,1502
+qce_top,exceptions,24
+qce_top,hold_slack_ns,0.010208
+qce_top,max_delays_ns,11.25
+qce_top,period_ns,10
+qce_top,power_mw,111.725
+qce_top,setup_slack_ns,0.077641
+qce_top,synth_cells,29322
+qce_top,timed_endpoints,38062
+qce_top,wire_length_um,650398

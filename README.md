@@ -25,9 +25,9 @@ on it (R05, and R07 after the tie change). The assembly is not signed off. The t
 check but four in its last whole sign-off run (R06): DRC (1,827 markers of
 the rule M6.W.2, wide M6 shapes that the power grid builds in the spine),
 LVS (8 shorts between slice pins that the slice joined to one tie cell),
-structure (reserved fields not yet listed) and record. The shorts and the
-structure items are fixed in the commits after R06; the DRC markers are
-open. Each open item stands in `signoff/pending` with its figure. The RTL is
+structure (reserved fields not yet listed) and record. In the top's rerun
+on the fixed slice (R08) structure and LVS pass; the DRC markers are open,
+and 9 pins now exceed the slew limit at SS. Each open item stands in `signoff/pending` with its figure. The RTL is
 frozen (runs/runs.rst, RTL freeze): later RTL changes need a reason from a
 report, a review or a failing test.
 
@@ -72,7 +72,7 @@ ef833da.
 | fetch and entry latency | 14 cycles | 12 and 11 cycles | bench latency |
 | cells, slice and top (planned) | 22,000 and 16,000 | 22,121 and 28,712 synthesized | R05, R06 |
 | completion FIFO depth | 4 to 16, nearest 22,000 slice cells | 9 (21,973 cells at first synthesis) | R01 |
-| DRC, LVS | none | slice clean; top 1,827 M6.W.2 markers, 8 LVS shorts | R05, R06 |
+| DRC, LVS | none | slice clean; top LVS clean, 1,888 M6.W.2 markers | R07, R08 |
 
 ## Using the repository
 
