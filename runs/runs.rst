@@ -20,7 +20,7 @@ R04  top, routed, flat timing        7b45c4d         +77.7 ps    0    +4.6 ps   
 R05  slice, SIGNOFF PASS             7b45c4d         +58.8 ps    0    +15.9 ps    0         0      6,231
 R06  top, SIGNOFF FAIL               7b45c4d         +28.0 ps    0    +9.8 ps     0         1,827  5,627
 R07  slice, SIGNOFF PASS, port ties  7b45c4d         +55.0 ps    0    +14.5 ps    0         0      6,233
-R08  top, SIGNOFF FAIL, LVS clean    7b45c4d         see record  0    see record  0         1,888  see record
+R08  top, SIGNOFF FAIL, LVS clean    7b45c4d         +77.6 ps    0    +10.2 ps    0         1,888  5,696
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
 The RTL is frozen at commit 7b45c4d (record R06, section 3).
