@@ -89,6 +89,9 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL         = $(QCE_TOP)/fastroute.tcl
+# After timing repair: slew and load repair on the scan_en and test_mode
+# trees too, which the constraints hold constant
+export POST_GLOBAL_ROUTE_TCL = $(QCE_TOP)/grt_post.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

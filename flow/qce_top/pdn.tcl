@@ -34,7 +34,10 @@ proc patterns_of {master_name} {
 # ----------------------------------------------------------------------------
 # M1 and M2 rails, M5 and M6 straps between the slices, M8 and M9 meshes over
 # the whole die. M5 also reaches M8 directly where the two cross, so the top's
-# own logic needs no M7 strap.
+# own logic needs no M7 strap. The via stack from M5 to M8 leaves an M6 pad
+# as tall as its array of cuts, and M6, drawn along x, takes at most 640 nm
+# across (rule M6.W.2): a full 1.6 um crossing gave 1.57 um pads. Six rows
+# of cuts at 80 nm keep the pad under 0.46 um.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
@@ -45,7 +48,7 @@ add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.72  -pitch 8.64 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
@@ -64,9 +67,10 @@ add_pdn_connect -grid slice -layers {M7 M8}
 # ----------------------------------------------------------------------------
 # VDDPLL and VSSPLL come from their own bumps over the PLL, on M9 straps that
 # join the PLL's M5 pins through M8. The core mesh stays clear of the PLL.
+# The stacks keep six rows of cuts, as in the core grid.
 define_pdn_grid -name pll -macro -instances [patterns_of qce_pll] \
   -voltage_domains CORE -halo {2 2 2 2} -grid_over_boundary
 add_pdn_stripe  -grid pll -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -nets {VDDPLL VSSPLL}
 add_pdn_stripe  -grid pll -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -nets {VDDPLL VSSPLL}
-add_pdn_connect -grid pll -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid pll -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
