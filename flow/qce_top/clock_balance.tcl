@@ -164,6 +164,28 @@ utl::info FLW 962 [format "slice clock pins at %.1f ps, slice insertion %.1f ps,
 # Group delays
 # ----------------------------------------------------------------------------
 
+# The group's net keeps its name, which the report below looks up again.
+# Buffer insertion may leave that name on either side.
+proc take_out_buffer {name net_name} {
+  set block   [ord::get_db_block]
+  set buffer  [$block findInst $name]
+  set input   [[$buffer findITerm A] getNet]
+  set output  [[$buffer findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  if {[$output getName] eq $net_name} {
+    lassign [list $output $input] keep other
+  } else {
+    lassign [list $input $output] keep other
+  }
+  foreach iterm [$other getITerms] {
+    $iterm disconnect
+    $iterm connect $keep
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $other
+}
+
 # Each group is brought to the target by buffers put in at its root, which
 # move all of its registers alike. One buffer is put in first to learn its
 # delay there, then the rest, then single steps while the group is still
@@ -195,6 +217,20 @@ dict for {region net_name} $groups {
       lappend chain [get_full_name $buffer]
     }
     estimate_parasitics -placement
+
+    # A slice pair's net is long and carries two large pins, so one buffer
+    # there can add three times what the group lacks (82 ps for 24 ps). A
+    # first buffer that leaves the group further from the target is taken
+    # out again.
+    set after [group_arrival $region $pins]
+    if {$round == 0 && abs($target - $after) > abs($miss)} {
+      take_out_buffer [lindex $chain 0] $net_name
+      set chain {}
+      estimate_parasitics -placement
+      utl::info FLW 967 [format "group %s: one buffer would take it from %.1f to %.1f ps against %.1f ps, left out" \
+        $region $now $after $target]
+      break
+    }
   }
   if {[llength $chain] > 0} {
     set_dont_touch $chain
@@ -217,7 +253,7 @@ set port_cell [[$port_net getFirstOutput] getInst]
 lassign [iterm_xy [$port_cell findITerm Y]] pin_x pin_y
 set best ""
 set best_distance 1e9
-set nets [list [$block findNet [dict get $groups bottom]]]
+set nets [lmap region {bottom0 bottom1} {$block findNet [dict get $groups $region]}]
 while {[llength $nets] > 0} {
   set net  [lindex $nets 0]
   set nets [lrange $nets 1 end]

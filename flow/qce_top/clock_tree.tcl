@@ -91,13 +91,17 @@ if {$port_buffer eq ""} {
 }
 [$port_buffer findITerm A] disconnect
 
-# Slice clock pins by row, and every other sink by region: the bottom band,
-# the top band, and the spine beside each row with the channel above it
+# Slice clock pins by row, and every other sink by region: the bottom band
+# in two halves, the top band, and the spine beside each row with the
+# channel above it. One tree for the whole bottom band was a level deeper
+# than the station leaves at times (142 ps against 120), and it sets the
+# target to which every other leaf is delayed.
 set slice_ys    [lsort -real -unique [lmap inst [instances_of qce_slice] {expr {[lindex [$inst getLocation] 1] / double($dbu)}}]]
 set bottom_band [lindex $slice_ys 0]
 set row_pitch   [expr {[lindex $slice_ys 1] - [lindex $slice_ys 0]}]
 set slice_h  [expr {[[[lindex [instances_of qce_slice] 0] getMaster] getHeight] / double($dbu)}]
 set top_band [expr {$bottom_band + 3 * $row_pitch + $slice_h}]
+set middle_x [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
 set slice_pins [dict create]
 set leaves     [dict create]
 foreach iterm [$root getITerms] {
@@ -112,7 +116,7 @@ foreach iterm [$root getITerms] {
   }
   lassign [iterm_xy $iterm] x y
   if {$y < $bottom_band} {
-    set region bottom
+    set region bottom[expr {$x < $middle_x ? 0 : 1}]
   } elseif {$y >= $top_band} {
     set region top
   } else {
@@ -214,7 +218,7 @@ for {set half 0} {$half < 2} {incr half} {
     # estimate by some 60 ps, which left a leaf taken from the trunk early.
     set regions [list row$row]
     if {$row == 0} {
-      lappend regions bottom
+      lappend regions bottom0 bottom1
     }
     if {$row == 3} {
       lappend regions top
@@ -231,7 +235,7 @@ for {set half 0} {$half < 2} {incr half} {
 foreach start $leaf_starts {
   lassign $start region leaf_net
   set sinks [dict get $leaves $region]
-  if {$region in {bottom top}} {
+  if {$region in {bottom0 bottom1 top}} {
     set xs [lmap pin $sinks {lindex [iterm_xy $pin] 0}]
     set ys [lmap pin $sinks {lindex [iterm_xy $pin] 1}]
     set mid_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -241,7 +245,7 @@ foreach start $leaf_starts {
   foreach pin $sinks {
     $pin connect $leaf_net
   }
-  if {$region eq "bottom"} {
+  if {$region eq "bottom0"} {
     [$port_buffer findITerm A] connect $leaf_net
   }
   lappend leaf_roots [$leaf_net getName]
