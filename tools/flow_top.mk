@@ -169,7 +169,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha1
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,grt,$(TOP_RESULTS)/4_cts.odb $(TOP_SETTINGS) \
-  $(TOP_FLOW)/stage_report.tcl,$(THREADS) $(TOP_TOOL_SETTINGS)))
+  $(TOP_FLOW)/stage_report.tcl $(TOP_FLOW)/grt_post.tcl,$(THREADS) $(TOP_TOOL_SETTINGS)))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha1
 	$(TOP_ORFS) do-5_1_grt
@@ -312,8 +312,13 @@ top-flat-timing-bad:
 
 CLOCK_LIMIT_INSERTION_PS ?= 600
 CLOCK_LIMIT_SKEW_PS      ?= 100
+# core_clk_out may follow the port registers' mean arrival by at most 5% of
+# the core clock's period
+CLOCK_LIMIT_CLKOUT_PS    ?= 62.5
+CLOCK_LIMITS = CLOCK_LIMIT_INSERTION_PS=$(CLOCK_LIMIT_INSERTION_PS) CLOCK_LIMIT_SKEW_PS=$(CLOCK_LIMIT_SKEW_PS) \
+  CLOCK_LIMIT_CLKOUT_PS=$(CLOCK_LIMIT_CLKOUT_PS)
 
-.PHONY: top-clock-check top-clock-check-bad
+.PHONY: top-clock-check top-clock-check-bad top-clock-out-bad
 top-clock-check:
 	@mkdir -p $(TOP_CHECKS)/clock
 	@for run in $(FLAT_RUNS); do \
@@ -321,12 +326,13 @@ top-clock-check:
 	  if [ $$corner = slow ]; then top_spef=$(TOP_SPEF_SLOW); slice_spef=$(SLICE_SPEF_SLOW); \
 	  else top_spef=$(TOP_SPEF_FAST); slice_spef=$(SLICE_SPEF_FAST); fi; \
 	  $(PIN_CPUS) env $(call FLAT_ENV,$(TOP_FINAL_NETLIST),$(SLICE_FINAL_NETLIST),$$top_spef,$$slice_spef,$$mode,$$corner,$(TOP_CHECKS)/clock) \
-	    CLOCK_LIMIT_INSERTION_PS=$(CLOCK_LIMIT_INSERTION_PS) CLOCK_LIMIT_SKEW_PS=$(CLOCK_LIMIT_SKEW_PS) \
+	    $(CLOCK_LIMITS) \
 	    $(STA) -no_init -exit $(PROJECT_DIR)/scripts/clock_check.tcl > $(TOP_CHECKS)/clock/$$mode.$$corner.log 2>&1 & \
 	done; wait; status=0; for run in $(FLAT_RUNS); do \
 	  log=$(TOP_CHECKS)/clock/$${run%%:*}.$${run##*:}.log; \
 	  grep -h '^CLOCK' $$log || { echo "CLOCK $$run did not finish"; status=1; }; \
 	  grep -q '^CLOCK.* pass$$' $$log || status=1; \
+	  ! grep -q '^CLOCK.*FAIL$$' $$log || status=1; \
 	done; exit $$status
 
 # The same assembly with a slower trunk and H-tree must fail
@@ -334,9 +340,18 @@ top-clock-check-bad:
 	@mkdir -p $(TOP_CHECKS)/clock-bad
 	! $(PIN_CPUS) env $(call FLAT_ENV,$(TOP_FINAL_NETLIST),$(SLICE_FINAL_NETLIST),$(TOP_SPEF_SLOW),$(SLICE_SPEF_SLOW),func,slow,$(TOP_CHECKS)/clock-bad) \
 	    FLAT_EXTRA_SDC=$(TOP_CASES)/clock_bad/slow_tree.sdc \
-	    CLOCK_LIMIT_INSERTION_PS=$(CLOCK_LIMIT_INSERTION_PS) CLOCK_LIMIT_SKEW_PS=$(CLOCK_LIMIT_SKEW_PS) \
+	    $(CLOCK_LIMITS) \
 	    $(STA) -no_init -exit $(PROJECT_DIR)/scripts/clock_check.tcl > $(TOP_CHECKS)/clock-bad/func.slow.log 2>&1
 	@grep -h '^CLOCK' $(TOP_CHECKS)/clock-bad/func.slow.log
+
+# The same assembly with 300 fF on core_clk_out must fail on its offset
+top-clock-out-bad:
+	@mkdir -p $(TOP_CHECKS)/clock-out-bad
+	! $(PIN_CPUS) env $(call FLAT_ENV,$(TOP_FINAL_NETLIST),$(SLICE_FINAL_NETLIST),$(TOP_SPEF_SLOW),$(SLICE_SPEF_SLOW),func,slow,$(TOP_CHECKS)/clock-out-bad) \
+	    FLAT_EXTRA_SDC=$(TOP_CASES)/clock_out_bad/heavy_load.sdc $(CLOCK_LIMITS) \
+	    $(STA) -no_init -exit $(PROJECT_DIR)/scripts/clock_check.tcl > $(TOP_CHECKS)/clock-out-bad/func.slow.log 2>&1
+	@grep -h '^CLOCK' $(TOP_CHECKS)/clock-out-bad/func.slow.log
+	@grep -q '^CLOCK func slow core_clk_out.*FAIL$$' $(TOP_CHECKS)/clock-out-bad/func.slow.log
 
 # ----------------------------------------------------------------------------
 # Netlist and layout targets: SLVT share, channels, routing layers, IR drop
@@ -391,4 +406,4 @@ top-ir-bad:
 
 .PHONY: top-checks top-checks-bad
 top-checks: top-flat-timing top-clock-check top-slvt top-channels top-layers top-ir
-top-checks-bad: top-flat-timing-bad top-clock-check-bad top-slvt-bad top-channels-bad top-layers-bad top-ir-bad
+top-checks-bad: top-flat-timing-bad top-clock-check-bad top-clock-out-bad top-slvt-bad top-channels-bad top-layers-bad top-ir-bad
