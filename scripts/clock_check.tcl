@@ -8,6 +8,7 @@
 # every SRAM: the late arrival of the rising edge less that at clk_out.
 # Skew is the spread of the arrivals midway between early and late, since
 # the 5% derates alone part early from late by some 50 ps at this depth.
+# The arrival of core_clk_out is compared with that of the port registers.
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -210,15 +211,74 @@ if {$slew_limit ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# core_clk_out against the port registers
+# ----------------------------------------------------------------------------
+
+# The port registers are the top's flops that capture from or launch to the
+# core clock's interface ports. The forwarded clock must reach its pin no
+# earlier than their mean arrival and at most the given offset after it.
+set offset_limit [setting CLOCK_LIMIT_CLKOUT_PS]
+set interface {db_* fd_* fetch_* cqe_* msix_* cpl_*}
+set inputs  [get_ports -quiet -filter "direction == input" $interface]
+set outputs [get_ports -quiet -filter "direction == output" $interface]
+# A search frees the path ends of the one before, so each is read at once.
+set port_cells [dict create]
+foreach {side ports} [list -from $inputs -to $outputs] {
+  foreach path_end [find_timing_paths $side $ports -path_delay max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path_end [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![string match u_slice_* [get_full_name $cell]]} {
+      dict set port_cells [get_full_name $cell] $cell
+    }
+  }
+}
+set port_arrivals {}
+dict for {name cell} $port_cells {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $late] && abs($late) < 1e6} {
+      lappend port_arrivals $late
+    }
+  }
+}
+# The timer gives arrivals on the port's pin of the top instance, not on
+# the port itself.
+set clock_out_late ""
+set iterator [[sta::top_instance] pin_iterator]
+while {[$iterator has_next]} {
+  set pin [$iterator next]
+  if {[get_full_name $pin] eq "core_clk_out"} {
+    set clock_out_late [get_property $pin arrival_max_rise]
+  }
+}
+$iterator finish
+if {[llength $port_arrivals] == 0 || ![string is double -strict $clock_out_late] || abs($clock_out_late) > 1e6} {
+  set offset_failed 1
+  set offset_text "core_clk_out or the port registers untimed"
+} else {
+  set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / double([llength $port_arrivals])}]
+  set offset [expr {$clock_out_late - $port_mean}]
+  set offset_failed [expr {$offset < 0 || $offset > $offset_limit}]
+  set offset_text [format "core_clk_out %.1f ps, %d port registers %.1f ps on average (%.1f to %.1f), offset %.1f ps (0 to %s)" \
+    $clock_out_late [llength $port_arrivals] $port_mean [tcl::mathfunc::min {*}$port_arrivals] \
+    [tcl::mathfunc::max {*}$port_arrivals] $offset $offset_limit]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-set failed [expr {$worst_insertion > $insertion_limit || $skew > $skew_limit || $slew_over > 0 || $missing > 0}]
+set failed [expr {$worst_insertion > $insertion_limit || $skew > $skew_limit || $slew_over > 0 || $missing > 0 || $offset_failed}]
 puts "CLOCK $mode $corner detail: [join $level_lines {; }]; latest $late_pin, earliest $early_pin, insertion worst at $worst_pin"
 set line [format "CLOCK %-5s %-4s %d clock pins, insertion %.1f ps (at most %s), skew %.1f ps (at most %s), %d untimed, %s  %s" \
   $mode $corner [llength $registers] $worst_insertion $insertion_limit $skew $skew_limit $missing $slew_text \
   [expr {$failed ? "FAIL" : "pass"}]]
 puts $line
+puts "CLOCK $mode $corner $offset_text  [expr {$offset_failed ? {FAIL} : {pass}}]"
 set channel [open $stem.summary w]
 puts $channel $line
 close $channel

@@ -35,6 +35,7 @@ step slice-floorplan make slice-check-floorplan slice-check-floorplan-bad
 step top-layout make top-final top-picture
 step top-signoff signoff run signoff/qce_top.toml -j "$jobs" --out build/signoff/qce_top
 step top-checks make top-checks top-checks-bad
+step top-scan make top-scan-check top-scan-check-bad
 
 # Four-state run of the control outputs
 step xcheck make xcheck xcheck-bad
