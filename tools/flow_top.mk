@@ -236,7 +236,8 @@ top-report:
 top-picture: $(TOP_FINAL)/qce_top.gds
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OPENROAD_EXE=$(OPENROAD) \
 	  RUN_SCRIPT=$(TOP_FLOW)/picture.tcl RUN_LOG_NAME_STEM=6_picture \
-	  PICTURE_DEF=$(TOP_FINAL)/qce_top.def PICTURE_PNG=$(TOP_FINAL)/qce_top.png
+	  PICTURE_DEF=$(TOP_FINAL)/qce_top.def PICTURE_PNG=$(TOP_FINAL)/qce_top.png \
+	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7"
 
 # ============================================================================
 # Checks of the assembly
