@@ -139,11 +139,11 @@ state of each, are as follows.
 ====  ==================================  ========  ================================  ==========================  ================
 No.   Failing case                        Severity  Fix                               Covered by                  Status
 ====  ==================================  ========  ================================  ==========================  ================
-13    The neighbours had no clock         high      The port ``core_clk_out`` is      Check of its arrival        fixed, check not
-      synchronous to ``core_clk``, so               taken from a balanced point of    against the port registers  built yet
-      their interface registers could               the clock tree (interface         in the clock-tree script.
-      not be timed against the port                 specification, section 3.1).
-      budgets.
+13    The neighbours had no clock         high      The port ``core_clk_out`` is      Check of its arrival        fixed; offset
+      synchronous to ``core_clk``, so               taken from a balanced point of    against the port registers  30.7 ps at SS
+      their interface registers could               the clock tree (interface         in the clock-tree script,   in run R10
+      not be timed against the port                 specification, section 3.1).      flat on the routed
+      budgets.                                                                        assembly, 0 to 62.5 ps.
 
 14    Core reset cleared the pointers     high      The reset walk also writes every  ``+test=disable``, core     fixed
       but left the queues enabled, so               context word with ``EN`` = 0.     reset in mid-traffic, then

@@ -512,7 +512,9 @@ pins, and M6 straps that are its supply pins. The top has the same rails and
 straps outside the slices, M8 and M9 meshes fed from bumps on M9 in a regular
 array, and M7 only as via landings down to the slices' M6 pins. ``VDDPLL`` and
 ``VSSPLL`` come from dedicated bumps over the PLL and have no connection to
-the core mesh.
+the core mesh. Where an M5 strap meets an M8 strap of its net, the via stack
+between them holds at most six rows of cuts, because its M6 pad must stay
+under M6's 640 nm limit across the layer's direction.
 
 The static IR drop limit of 2% per rail is shared between the levels,
 because their drops add. The shares and the power assumptions are as follows.
@@ -583,9 +585,21 @@ registers drive them. ``bypass`` is static. ``test_mode`` forces
 registers (interface specification, section 3.1). Its port buffer is tapped
 from the net of the bottom band's leaf tree whose registers lie nearest the
 pin, so that the pin follows the mean clock arrival at the port registers by
-the buffer's own delay. On the placed top at SS the bottom band's registers
-see the clock at 511 ps on average and the pin at 541 ps (estimates on
-placement parasitics). The clock-tree script reports both with each layout.
+the buffer's own delay. The pin must not lead the port registers' mean
+arrival, and may lag it by at most 62.5 ps (5% of the core clock's period).
+The port registers are the top's flops on timing paths from or to the
+``db_``, ``fd_``, ``fetch_``, ``cqe_``, ``msix_`` and ``cpl_`` ports. The
+project's clock script measures both flat on the routed assembly with
+extracted parasitics, in both modes and at SS and FF, and fails outside
+that window. The results on the assembly of run R10 are as follows.
+
+=====================================  =======  =======
+Quantity (``func``)                    SS       FF
+=====================================  =======  =======
+port registers, 617, mean arrival      565.2    324.0
+``core_clk_out`` at its pin            595.9    341.3
+offset                                 30.7 ps  17.3 ps
+=====================================  =======  =======
 
 9.4 Clock tree
 --------------
@@ -608,7 +622,7 @@ H-tree               7 x BUFx16f                        centre, two half taps an
 slice pair branches  4 x BUFx16f                        at each row tap, to the ``clk`` pins of the row's two slices
 station leaves       BUFx4f and a leaf tree             at each row tap, for the spine beside the row and the channel above
 top band leaf        BUFx4f, BUFx16f and a leaf tree    from the tap of row 3, second buffer over the band's registers
-bottom band leaf     BUFx4f, BUFx16f and a leaf tree    from the tap of row 0, second buffer over the band's registers
+bottom band leaves   2 x (BUFx4f, BUFx16f, leaf tree)   from the tap of row 0, one for each half of the die, over its registers
 reference and APB    a leaf tree each                   from ``ref_clk`` beside the PLL and from ``apb_pclk``
 ===================  =================================  ===========================================================================
 
@@ -630,40 +644,46 @@ insertion behind its pin, which the top reads from the slice's timing view
 group by the mean clock arrival at its pins, plus the slice insertion for a
 slice pair branch. The latest group sets the target, and every other group
 is delayed to it by buffers at its root, which move all its registers
-alike. The reference leaf is counted from the PLL output less the wire to
+alike. A first buffer that would leave a group further from the target is
+taken out again, since one buffer on a slice pair's long branch adds about
+80 ps. The reference leaf is counted from the PLL output less the wire to
 the PLL's reference pin and the bypass arc, since in ``shift`` its
-registers share the scan clock with the core. On the placed top at SS the
-slice view gives an insertion of 180 ps, and the groups stand as follows
-(estimates on placement parasitics).
+registers share the scan clock with the core. On the placed top of run R10
+at SS the slice view gives an insertion of 180 ps, and the groups stand as
+follows (estimates on placement parasitics).
 
 ================================  =====  =============  =============
 Group                             Pins   Clock pins     Registers
 ================================  =====  =============  =============
-slice pair branches, rows 0 to 3  8      333 ps         512 to 513 ps
-station leaves, rows 0 to 3       6,386  497 to 524 ps  498 to 523 ps
-top band leaf                     113    502 ps         502 ps
-bottom band leaf                  1,115  510 to 512 ps  511 ps
-target                                                  513 ps
+slice pair branches, rows 0 to 3  8      331 to 333 ps  511 to 513 ps
+station leaves, rows 0 to 3       6,369  511 to 526 ps  511 to 526 ps
+top band leaf                     122    506 ps         506 ps
+bottom band leaves                1,123  518 to 529 ps  518 to 529 ps
+target                                                  518 ps
 ================================  =====  =============  =============
 
 The insertion and skew are measured flat on both levels' routed netlists
 with extracted parasitics, by the project's own script. The limits and the
-results in ``func`` are as follows.
+results of run R10 are as follows.
 
 ==================================================================  ======  ======  ======
 Quantity                                                            Limit   SS      FF
 ==================================================================  ======  ======  ======
-insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  588 ps  348 ps
-skew across both levels                                             100 ps  60 ps   34 ps
+insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579 ps  336 ps
+skew across both levels, ``func``                                   100 ps  60 ps   28 ps
+skew across both levels, ``shift``                                  100 ps  76 ps   55 ps
 ==================================================================  ======  ======  ======
 
 The insertion limit leaves little margin, because the trunk from the corner
 PLL to the slice clock pins is about 480 um long. Every leaf, the bottom
 band's included, starts below the H-tree, so that the difference between
-the routed H-tree and its placement estimate, about 65 ps, moves all port
-registers alike. In ``shift`` the skew is 85 ps at SS and 66 ps at FF. ``scan_clk`` uses the same
-tree through the PLL bypass. The APB and reference domains have small trees
-of their own in the top band and the bottom band.
+the routed H-tree and its placement estimate, about 60 ps, moves all port
+registers alike. The bottom band has a leaf for each half of the die,
+because a single tree for its 1,123 registers came out a level deeper than
+the station leaves in one layout, which raised the target of every group
+by 22 ps. ``scan_clk`` uses the same tree through the PLL bypass. The APB
+and reference domains have small trees of their own in the top band and
+the bottom band.
 
 10 Resets
 =========
@@ -751,6 +771,22 @@ above its estimated 6,500 flops, most of them in the input queues, the output
 FIFOs, the park FIFO and the two maps (estimate). Shift runs at 100 MHz on
 ``scan_clk`` through the PLL bypass, and ``scan_en`` is distributed by a
 buffer tree.
+
+The chains of the routed layout are as follows. Each is flushed in
+simulation of the routed netlists, the slice alone and the top with the
+routed slice in all eight instances, with ``test_mode`` and ``scan_en``
+high, ``ref_clk`` and ``apb_pclk`` as the scan clocks and the resets
+inactive. Every chain's length and its inversion (``SDFH`` has only an
+inverted output) must match its stitching report.
+
+==============================  ======  =====================
+Chains                          Bits    Flops per chain
+==============================  ======  =====================
+top core, ``u_pll/clk_out``     7:0     951
+top APB, ``apb_pclk``           8       419
+top reference, ``ref_clk``      9       35
+slices, 8 per slice             73:10   751
+==============================  ======  =====================
 
 Clock gates are ASAP7 ICG cells behind the wrapper ``qce_clock_gate``, with
 the test enable driven from ``scan_en`` or ``test_mode``. Every SRAM clock pin

@@ -21,6 +21,9 @@ R05  slice, SIGNOFF PASS             7b45c4d         +58.8 ps    0    +15.9 ps  
 R06  top, SIGNOFF FAIL               7b45c4d         +28.0 ps    0    +9.8 ps     0         1,827  5,627
 R07  slice, SIGNOFF PASS, port ties  7b45c4d         +55.0 ps    0    +14.5 ps    0         0      6,233
 R08  top, SIGNOFF FAIL, LVS clean    7b45c4d         +77.6 ps    0    +10.2 ps    0         1,888  5,696
+R09  top, SIGNOFF FAIL, grid fixed   7b45c4d         +77.3 ps    0    +9.3 ps     0         0      5,648
+R10  top, routed, clock rebalanced   7b45c4d         +54.0 ps    0    +9.9 ps     0         n/a    5,679
+R11  both, SIGNOFF PASS, clean       7b45c4d         +120.4 ps   0    +8.5 ps     0         0      5,679
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
 The RTL is frozen at commit 7b45c4d (record R06, section 3).

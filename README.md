@@ -14,65 +14,74 @@ integrated PLL (`qce_pll`). The core runs at 800 MHz in ASAP7.
 ![Routed top level with its eight slices](doc/images/qce_top.png)
 
 The routed top (left, 257.9 x 477.4 um) and slice (109.5 x 91.8 um, in
-[doc/images/qce_slice.png](doc/images/qce_slice.png)) of commit ef833da,
-drawn by `flow/qce_top/picture.tcl` and `flow/common/picture.tcl` from the
-final DEF in the `make signoff` run from a clean checkout.
+[doc/images/qce_slice.png](doc/images/qce_slice.png)) of commit 540bc34,
+drawn by `flow/qce_top/picture.tcl` (cells and routing layers M2 to M7) and
+`flow/common/picture.tcl` from the final DEFs of the `make signoff` run from
+a clean checkout (R11).
 
 ## Status
 
-The slice `qce_slice` is signed off: the sign-off command gave SIGNOFF PASS
-on it (R05, and R07 after the tie change). The assembly is not signed off. The top `qce_top` passed every
-check but four in its last whole sign-off run (R06): DRC (1,827 markers of
-the rule M6.W.2, wide M6 shapes that the power grid builds in the spine),
-LVS (8 shorts between slice pins that the slice joined to one tie cell),
-structure (reserved fields not yet listed) and record. In the top's rerun
-on the fixed slice (R08) structure and LVS pass; the DRC markers are open,
-and 9 pins now exceed the slew limit at SS. Each open item stands in `signoff/pending` with its figure. The RTL is
-frozen (runs/runs.rst, RTL freeze): later RTL changes need a reason from a
-report, a review or a failing test.
+Both levels are signed off. In `make signoff` from a clean checkout of
+commit 540bc34 (run R11) the sign-off command gave SIGNOFF PASS on the slice
+`qce_slice` (28 checks passed) and on the top `qce_top` (30 checks passed),
+and the pending list is empty. The RTL is frozen (runs/runs.rst, RTL
+freeze): later RTL changes need a reason from a report, a review or a
+failing test.
 
 Closed: the whole RTL at full size with the testbench passing every run at
 both levels, 93% and 97% of mutants caught, 99.6% and 100% line coverage,
-flat timing across both levels in both modes at SS and FF, clock insertion
-and skew, IR drop, SLVT share, channels, layers, the scan shift simulation
-of the slice's chains and the four-state check of the control outputs.
+DRC, LVS, electrical and IR drop at both levels, flat timing across both
+levels in both modes at SS and FF, clock insertion and skew, the arrival of
+`core_clk_out` against the port registers, SLVT share, channels, layers,
+the scan shift simulation of every chain of the slice and of the top (74
+chains), and the four-state check of the control outputs.
 
-Open: the top's M6 width markers and a clean top sign-off; a scan shift
-simulation through the top's own chains (the slice's is done); the arrival
-of `core_clk_out` against the port registers on the routed layout, which is
-reported at placement only; a completion held behind another CQ's full park
-across a disable and re-enable of its queue pair (interface specification,
-section 6.6). The planned size of the top is corrected from 16,000 to about
-28,700 cells: the 202-bit entry chain registered at every station, the three
-return chains and the per-slice MSI-X buffers at the egress account for the
+Open, or judged in part only:
+
+- The sign-off command checks a large die's DRC on a sample of windows:
+  250 of the top's 1,248 in R11 (seed 1), and a second draw is recorded in
+  runs/ where it was run. The rest of the die is not judged by the deck.
+- A completion held behind another CQ's full park across a disable and
+  re-enable of its queue pair can reach the new queue (interface
+  specification, section 6.6).
+- A fetch-done report that arrives out of order cannot be detected by the
+  engine (design review, case 15).
+- The clock insertion margin is 21 ps at SS (579 ps against 600 ps), and the
+  top's core chains hold 951 of the allowed 1,000 flops.
+
+The planned size of the top is corrected from 16,000 to about 29,300 cells:
+the 202-bit entry chain registered at every station, the three return
+chains and the per-slice MSI-X buffers at the egress account for the
 difference.
-
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, recorded in
-[runs/runs.rst](runs/runs.rst): R05 is the slice's sign-off at commit
-ef5e12e and R06 the top's sign-off, flat timing and own checks at commit
-ef833da.
+[runs/runs.rst](runs/runs.rst). R11 is the `make signoff` run from a clean
+checkout of commit 540bc34: both levels' layouts, their sign-off, and the
+project's own checks on the routed assembly. The slice in R11 is identical
+to that of R07 (same netlist), and the top to that of R10.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock, SS, 5% OCV | 800 MHz | setup +28.0 ps top, +58.8 ps slice | R06 top, R05 slice |
-| hold, FF | 0 | +9.8 ps top, +15.9 ps slice | R06, R05 |
-| flat timing, both levels, SS and FF, func and shift | met | setup +61.4 ps, hold +9.9 ps | R06 flat script |
-| clock insertion from the PLL, flat | 600 ps | 588 ps SS | R06 clock script |
-| clock skew, both levels | 100 ps | 60 ps func, 85 ps shift (SS) | R06 clock script |
-| port registers from the mean arrival (sign-off) | 5% of the period | 28.5 ps on core_clk, 68.6 ps worst on the 10 ns clocks | R06 |
-| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.26% slice, 1.22% top, 1.48% sum | R07, R06 |
-| SLVT share | 35% | 0.4% slice, 0.1% top | R06 SLVT script |
-| slice starting utilization | 54% | 54.0% (sign-off's figure 64.7%) | R05 |
-| channels between slices | 12 um | 7.464 um | R06 channel script |
-| routing layers | M1-M6 slice, M1-M7 top | met | R05, R06 |
+| core clock, SS, 5% OCV | 800 MHz | setup +120.4 ps top, +55.0 ps slice | R11 sign-off |
+| hold, FF | 0 | +8.5 ps top, +14.5 ps slice | R11 sign-off |
+| flat timing, both levels, SS and FF, func and shift | met | setup +54.0 ps, hold +9.9 ps | R11 flat script |
+| clock insertion from the PLL, flat | 600 ps | 579 ps SS | R11 clock script |
+| clock skew, both levels | 100 ps | 60 ps func, 76 ps shift (SS) | R11 clock script |
+| core_clk_out after the port registers' mean arrival | 0 to 62.5 ps | 30.7 ps SS, 17.3 ps FF | R11 clock script |
+| port registers from the mean arrival (sign-off) | 5% of the period | 15.6 ps on core_clk, 72.9 ps worst on the 10 ns clocks | R11 sign-off |
+| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.26% slice, 1.23% top, 1.49% sum (VDD) | R11 |
+| SLVT share | 35% | 0.4% slice, 0.7% top | R11 SLVT script |
+| slice starting utilization | 54% | 54.0% (sign-off's figure 64.8%) | R05, R11 |
+| channels between slices | 12 um | 7.464 um | R11 channel script |
+| routing layers | M1-M6 slice, M1-M7 top | met | R11 layer script |
+| scan chains, flushed in simulation | every chain | 8 of 8 slice, 74 of 74 top | R11 scan targets |
 | doorbell and completion rate | 0.99 per cycle | 1.000 and 1.000 | bench workload |
 | fetch and entry latency | 14 cycles | 12 and 11 cycles | bench latency |
-| cells, slice and top (planned) | 22,000 and 16,000 | 22,121 and 28,712 synthesized | R05, R06 |
+| cells, slice and top (planned) | 22,000 and 16,000 | 22,121 and 29,322 synthesized | R11 |
 | completion FIFO depth | 4 to 16, nearest 22,000 slice cells | 9 (21,973 cells at first synthesis) | R01 |
-| DRC, LVS | none | slice clean; top LVS clean, 1,888 M6.W.2 markers | R07, R08 |
+| DRC, LVS | none | clean at both levels (top DRC on 250 of 1,248 windows) | R11 |
 
 ## Using the repository
 
