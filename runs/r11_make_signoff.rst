@@ -26,8 +26,11 @@ Both levels were signed off. The verdict lines are in
    SIGNOFF PASS qce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's DRC was judged, as the command does for a die of this size, on
-250 of its 1,248 windows of 10 um (seed 1). The other windows were not run
-through the deck in R11.
+250 of its 1,248 windows of 10 um. A second draw on the same layout
+(``signoff run --only drc --seed 2``) passed on another 250 windows, with
+207,526 markers in the rules that stock blocks also break, which are not
+judged. How far the two draws overlap was not measured, and the other
+windows were not run through the deck.
 
 =====================================  =============  ===========
 Figure (sign-off)                      ``qce_slice``  ``qce_top``
