@@ -26,11 +26,11 @@ Both levels were signed off. The verdict lines are in
    SIGNOFF PASS qce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's DRC was judged, as the command does for a die of this size, on
-250 of its 1,248 windows of 10 um. A second draw on the same layout
-(``signoff run --only drc --seed 2``) passed on another 250 windows, with
-207,526 markers in the rules that stock blocks also break, which are not
-judged. How far the two draws overlap was not measured, and the other
-windows were not run through the deck.
+250 of its 1,248 windows of 10 um. Three more draws on the same layout
+(``signoff run --only drc --seed N`` for N of 2, 3 and 4) passed on 250
+windows each. The rules that stock blocks also break, which are not judged,
+held 206,000 to 210,000 markers in each draw. How far the draws overlap was
+not measured, and the other windows were not run through the deck.
 
 =====================================  =============  ===========
 Figure (sign-off)                      ``qce_slice``  ``qce_top``

@@ -39,10 +39,10 @@ chains), and the four-state check of the control outputs.
 Open, or judged in part only:
 
 - The sign-off command checks a large die's DRC on a sample of windows:
-  250 of the top's 1,248 in R11, and another draw of 250 (`--seed 2`,
-  DRC only) on the same layout, both clean. How far the two draws overlap
-  was not measured, and the windows outside them are not judged by the
-  deck.
+  250 of the top's 1,248 in R11, and three more draws of 250 (`--seed 2`
+  to `4`, DRC only) on the same layout, all clean. How far the draws
+  overlap was not measured, and the windows outside them are not judged
+  by the deck.
 - A completion held behind another CQ's full park across a disable and
   re-enable of its queue pair can reach the new queue (interface
   specification, section 6.6).
