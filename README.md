@@ -48,6 +48,13 @@ Open, or judged in part only:
   specification, section 6.6).
 - A fetch-done report that arrives out of order cannot be detected by the
   engine (design review, case 15).
+- Two of the top's 30 mutants survive the bench in R11 (93.3% caught,
+  limit 85%): `release_age[1]` stuck at 1, which ends the wait on the
+  stations' ready levels one cycle early after a reset, and the bank-0
+  read enable of slice 5's pointer RAM stuck on when bank 1 is read, an
+  unused read. Both were judged by reading the RTL to change no port,
+  which was not proved, and no test tells them apart yet. The slice's one
+  survivor (R05) is of the same kind.
 - The clock insertion margin is 21 ps at SS (579 ps against 600 ps), and the
   top's core chains hold 951 of the allowed 1,000 flops.
 
