@@ -72,13 +72,14 @@ package qce_pkg;
   localparam int SL_FD_IDX_LSB    = 0;
   localparam int SL_FD_COUNT_LSB  = 8;
 
-  // Slice completion input: {result1, result0, status, cid, index}
-  localparam int SL_CPL_W          = 103;
+  // Slice completion input: {seen, result1, result0, status, cid, index}
+  localparam int SL_CPL_W          = 105;
   localparam int SL_CPL_IDX_LSB    = 0;
   localparam int SL_CPL_CID_LSB    = 8;
   localparam int SL_CPL_STATUS_LSB = 24;
   localparam int SL_CPL_RES0_LSB   = 39;
   localparam int SL_CPL_RES1_LSB   = 71;
+  localparam int SL_CPL_SEEN_LSB   = 103;
 
   // Slice command input: {context, read, index}
   localparam int SL_CMD_W         = 137;
@@ -150,8 +151,8 @@ package qce_pkg;
   // Doorbell queue entry: the doorbell input without its SQ or CQ bit
   localparam int SL_DBQ_W = SL_DB_W - 1;
 
-  // Completion payload: the completion input without its index
-  localparam int SL_CPL_PAYLOAD_W = SL_CPL_W - IDX_W;
+  // Completion payload: the completion input without its index and count
+  localparam int SL_CPL_PAYLOAD_W = SL_CPL_SEEN_LSB - IDX_W;
 
   // Pointer word written by a context write and by the reset walk
   localparam logic [PWORD_W-1:0] PW_INIT = PWORD_W'(1) << PW_PHASE_BIT;

@@ -17,7 +17,7 @@ proc bus {name width} {
 }
 
 set upper [concat \
-  cpl_valid  [bus cpl_data 103]  cpl_credit \
+  cpl_valid  [bus cpl_data 105]  cpl_credit \
   cmd_valid  [bus cmd_data 137] \
   db_valid   [bus db_data 34]    db_sq_credit db_cq_credit \
   fd_valid   [bus fd_data 20]    fd_credit \

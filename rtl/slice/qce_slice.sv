@@ -80,6 +80,8 @@ module qce_slice
   logic [SL_CPL_PAYLOAD_W-1:0] cplq_payload;
   logic                        cplq_commit;
   logic                        cplq_rewind;
+  logic                        cplq_stale;
+  logic                        write_arrive;
 
   qce_slice_inq u_inq (
     .clk          (clk),
@@ -108,7 +110,11 @@ module qce_slice
     .cmd_take     (grant[SL_OP_CMD])
   );
 
-  logic [2:0] u_slot;
+  logic [2:0]       u_slot;
+  logic [IDX_W-1:0] u_index;
+  logic             u_cmd_write;
+
+  assign write_arrive = ready & cmd_valid & ~cmd_data[SL_CMD_READ_BIT];
 
   qce_slice_cplq u_cplq (
     .clk          (clk),
@@ -124,7 +130,11 @@ module qce_slice
     .read_slot    (u_slot),
     .read_payload (cplq_payload),
     .commit       (cplq_commit),
-    .rewind       (cplq_rewind)
+    .rewind       (cplq_rewind),
+    .read_stale   (cplq_stale),
+    .write_arrive (write_arrive),
+    .write_apply  (u_cmd_write),
+    .write_index  (u_index)
   );
 
   // ==========================================================================
@@ -208,7 +218,6 @@ module qce_slice
   logic                    kill_replay;
   logic                    u_live;
   logic [2:0]              u_kind;
-  logic [IDX_W-1:0]        u_index;
   logic                    u_enabled;
   logic                    u_full;
   logic                    u_cq_applied;
@@ -218,7 +227,6 @@ module qce_slice
   logic [PAGE_W-1:0]       u_cq_page;
   logic [VEC_W-1:0]        u_vector;
   logic                    u_ien;
-  logic                    u_cmd_write;
   logic                    entry_write;
   logic [IDX_W-1:0]        replay_index;
   logic [2:0]              replay_slot;
@@ -358,6 +366,7 @@ module qce_slice
     .u_ien          (u_ien),
     .u_cmd_write    (u_cmd_write),
     .cplq_payload   (cplq_payload),
+    .cplq_stale     (cplq_stale),
     .entry_write    (entry_write),
     .cplq_commit    (cplq_commit),
     .cplq_rewind    (cplq_rewind),

@@ -26,6 +26,7 @@ module qce_slice_cpl
   input  logic                        u_ien,
   input  logic                        u_cmd_write,
   input  logic [SL_CPL_PAYLOAD_W-1:0] cplq_payload,
+  input  logic                        cplq_stale,
 
   // Decisions
   output logic                        entry_write,
@@ -108,7 +109,10 @@ module qce_slice_cpl
     err_valid    = 1'b0;
     err_code     = '0;
     if (is_cpl) begin
-      if (owner_hit) begin
+      if (cplq_stale) begin
+        err_valid = 1'b1;
+        err_code  = 3'(ERR_CPL_DISABLED);
+      end else if (owner_hit) begin
         park_push   = ~park_full & ~discard;
         cplq_rewind = park_full | discard;
       end else if (~u_enabled) begin

@@ -24,7 +24,13 @@ module qce_slice_cplq
   input  logic [2:0]                  read_slot,
   output logic [SL_CPL_PAYLOAD_W-1:0] read_payload,
   input  logic                        commit,
-  input  logic                        rewind
+  input  logic                        rewind,
+  output logic                        read_stale,
+
+  // Context writes, as taken in and as applied
+  input  logic                        write_arrive,
+  input  logic                        write_apply,
+  input  logic [IDX_W-1:0]            write_index
 );
 
   localparam int DEPTH = SL_CPLQ_DEPTH;
@@ -81,6 +87,60 @@ module qce_slice_cplq
     end
   end
 
+  // Context writes passed
+  //
+  // A completion accepted before two context writes to its queue pair must
+  // not meet the second one's context. Each entry counts, up to two, the
+  // writes to its queue pair that it has waited through: the count from the
+  // spine, and each write applied here that found the entry in the queue
+  // when it arrived. An entry with a count of two is dropped.
+  logic [DEPTH-1:0] occupied;
+  logic [DEPTH-1:0] occupied_next;
+  logic [DEPTH-1:0] pushed;
+  logic [DEPTH-1:0] covered;
+  logic [1:0]       seen [DEPTH];
+
+  always_comb begin
+    pushed        = '0;
+    occupied_next = occupied;
+    if (commit) begin
+      occupied_next[commit_ptr] = 1'b0;
+    end
+    if (push) begin
+      pushed[write_ptr]        = 1'b1;
+      occupied_next[write_ptr] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupied <= '0;
+      covered  <= '0;
+    end else begin
+      occupied <= occupied_next;
+      if (write_arrive) begin
+        covered <= occupied_next;
+      end else if (write_apply) begin
+        covered <= '0;
+      end else begin
+        covered <= covered & ~pushed;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (pushed[slot]) begin
+        seen[slot] <= cpl_data[SL_CPL_SEEN_LSB +: 2];
+      end else if (write_apply && covered[slot] && occupied[slot] && !seen[slot][1] &&
+                   (storage[slot][SL_CPL_IDX_LSB +: IDX_W] == write_index)) begin
+        seen[slot] <= seen[slot] + 1'b1;
+      end
+    end
+  end
+
+  assign read_stale = seen[SLOT_W'(read_slot)][1];
+
   // Credit return
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,12 +153,14 @@ module qce_slice_cplq
   assign pending      = (unread != '0);
   assign head_index   = storage[read_ptr][SL_CPL_IDX_LSB +: IDX_W];
   assign head_slot    = 3'(read_ptr);
-  assign read_payload = storage[SLOT_W'(read_slot)][SL_CPL_W-1:IDX_W];
+  assign read_payload = storage[SLOT_W'(read_slot)][SL_CPL_SEEN_LSB-1:IDX_W];
 
   // Checks, quiet until reset has held for two edges
   assert property (@(posedge clk) disable iff (!rst_n)
                    !$past(rst_n) || !$past(rst_n, 2) || !(push && held == CNT_W'(DEPTH) && !commit));
   assert property (@(posedge clk) disable iff (!rst_n)
                    !$past(rst_n) || !$past(rst_n, 2) || !(commit && rewind));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !$past(rst_n) || !$past(rst_n, 2) || !(write_arrive && write_apply));
 
 endmodule

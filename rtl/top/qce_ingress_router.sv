@@ -6,7 +6,8 @@ module qce_ingress_router
   import qce_pkg::*;
 #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter bit MARK  = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -17,7 +18,12 @@ module qce_ingress_router
   input  logic [WIDTH-1:0]   in_data,
   input  logic [SLICES-1:0]  credit,
   output logic [SLICES-1:0]  launch_valid,
-  output logic [WIDTH-1:0]   launch_data
+  output logic [WIDTH-1:0]   launch_data,
+
+  // Context writes launched to the slices, counted against waiting items
+  input  logic [SLICES-1:0]  mark_valid,
+  input  logic [IDX_W-1:0]   mark_index,
+  output logic [1:0]         launch_seen
 );
 
   localparam int CREDIT_W = $clog2(DEPTH + 1);
@@ -68,6 +74,56 @@ module qce_ingress_router
     if (|take) begin
       launch_data <= head_data;
     end
+  end
+
+  // Write count of the waiting items
+  //
+  // An item that waits here for a slot of its slice can be passed by
+  // context writes to its own queue pair. Each write launched while the
+  // item waits is counted, up to two, and the count travels with the item,
+  // so the slice can drop an item that two writes have passed. Writes
+  // launched before the item's own launch reach the slice no later than
+  // the item and are counted there.
+  if (MARK) begin : gen_mark
+    logic                     tail_valid;
+    logic [SLICE_W-1:0]       tail_slice;
+    logic [IDX_W-1:0]         tail_index;
+    logic [1:0]               head_seen;
+    logic [1:0]               tail_seen;
+    logic                     head_hit;
+    logic                     tail_hit;
+    logic [1:0]               head_next;
+    logic [1:0]               tail_next;
+
+    assign tail_valid = !skid_in_ready;
+    assign head_hit   = head_valid && mark_valid[head_slice] && (head_data[IDX_W-1:0] == mark_index);
+    assign tail_hit   = tail_valid && mark_valid[tail_slice] && (tail_index == mark_index);
+    assign head_next  = head_seen + 2'(head_hit && !head_seen[1]);
+    assign tail_next  = tail_seen + 2'(tail_hit && !tail_seen[1]);
+
+    // The counts move with the skid buffer's head and tail
+    always_ff @(posedge clk) begin
+      if (head_ready || !head_valid) begin
+        head_seen <= tail_valid ? tail_next : 2'd0;
+      end else begin
+        head_seen <= head_next;
+      end
+      if (head_valid && !tail_valid) begin
+        tail_seen  <= 2'd0;
+        tail_slice <= in_slice;
+        tail_index <= in_data[IDX_W-1:0];
+      end else begin
+        tail_seen  <= tail_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|take) begin
+        launch_seen <= head_next;
+      end
+    end
+  end else begin : gen_no_mark
+    assign launch_seen = 2'd0;
   end
 
   // Slice credits

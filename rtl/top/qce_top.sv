@@ -73,7 +73,9 @@ module qce_top
   logic [SLICES-1:0]        fd_launch_valid;
   logic [SL_FD_W-1:0]       fd_launch_data;
   logic [SLICES-1:0]        cpl_launch_valid;
-  logic [SL_CPL_W-1:0]      cpl_launch_data;
+  logic [SL_CPL_SEEN_LSB-1:0] cpl_launch_data;
+  logic [1:0]               cpl_launch_seen;
+  logic [SLICES-1:0]        cpl_mark_valid;
   logic [SLICES-1:0]        cmd_launch_valid;
   logic [SL_CMD_W-1:0]      cmd_launch_data;
   logic [QID_W-1:0]         fd_qid;
@@ -284,12 +286,19 @@ module qce_top
     .in_data      ({fd_data[16 +: PTR_W], fd_qid[QID_W-1:SLICE_W]}),
     .credit       (fd_credit),
     .launch_valid (fd_launch_valid),
-    .launch_data  (fd_launch_data)
+    .launch_data  (fd_launch_data),
+    .mark_valid   ('0),
+    .mark_index   ('0),
+    .launch_seen  ()
   );
 
+  // Context writes as they are launched, for the completions still waiting
+  assign cpl_mark_valid = cmd_launch_valid & {SLICES{~cmd_launch_data[SL_CMD_READ_BIT]}};
+
   qce_ingress_router #(
-    .WIDTH (SL_CPL_W),
-    .DEPTH (SL_CPLQ_DEPTH)
+    .WIDTH (SL_CPL_SEEN_LSB),
+    .DEPTH (SL_CPLQ_DEPTH),
+    .MARK  (1'b1)
   ) u_cpl_ingress (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
@@ -300,7 +309,10 @@ module qce_top
     .in_data      ({cpl_data[63:32], cpl_data[31:0], cpl_data[94:80], cpl_data[79:64], cpl_qid[QID_W-1:SLICE_W]}),
     .credit       (cpl_credit),
     .launch_valid (cpl_launch_valid),
-    .launch_data  (cpl_launch_data)
+    .launch_data  (cpl_launch_data),
+    .mark_valid   (cpl_mark_valid),
+    .mark_index   (cmd_launch_data[SL_CMD_IDX_LSB +: IDX_W]),
+    .launch_seen  (cpl_launch_seen)
   );
 
   // ==========================================================================
@@ -407,7 +419,7 @@ module qce_top
       .fd_valid           (fd_launch_valid[2*r +: 2]),
       .fd_data            (fd_launch_data),
       .cpl_valid          (cpl_launch_valid[2*r +: 2]),
-      .cpl_data           (cpl_launch_data),
+      .cpl_data           ({cpl_launch_seen, cpl_launch_data}),
       .cmd_valid          (cmd_launch_valid[2*r +: 2]),
       .cmd_data           (cmd_launch_data),
       .slice_db_valid     (slice_db_valid[2*r +: 2]),
