@@ -514,10 +514,12 @@ context or the one before it, never the context of a later command. Doorbells
 and fetch-done reports never wait for output space, and each slice serves its
 input queues in turn, so they are applied within a few tens of cycles, while
 a command takes longer than that from one ``CMD`` write to the next at its
-slice. A completion can wait longer, in the input queue behind a full park
-that holds another CQ's completions. If firmware disables and enables again
-a queue pair while a completion to it waits there, that completion can reach
-the new queue. This case is open (design review table, second review).
+slice. A completion can wait longer, at the completion port or in the
+slice's input queue, behind a full park that holds another CQ's completions.
+Such a completion counts the context writes to its own queue pair that pass
+it while it waits. A completion that two context writes have passed, such as
+a disable and a re-enable of its queue pair, is dropped and logged as
+``CPL_DISABLED``, so it never reaches the queue created by the second write.
 
 7 Clocks, resets and modes
 ==========================
@@ -622,7 +624,8 @@ Port              Dir    Width   Function
 ``fd_data``       in     20      index, count
 ``fd_credit``     out    1       one report slot freed
 ``cpl_valid``     in     1       completion valid
-``cpl_data``      in     103     index, command identifier, status, result dwords
+``cpl_data``      in     105     index, command identifier, status, result dwords,
+                                 context writes passed (0 to 2)
 ``cpl_credit``    out    1       one completion slot freed
 ``cmd_valid``     in     1       context command valid (one at a time)
 ``cmd_data``      in     137     index, read flag, context word

@@ -238,6 +238,19 @@ are gone. The slice's completion credits then run out, so ``cpl_ready`` falls,
 as the interface specification, section 6.5 allows. CQ head doorbells keep
 flowing, so the CQ that blocks the others can always be freed.
 
+A completion held this way can wait through context writes to its own queue
+pair. Each waiting completion therefore counts, up to two, the writes to its
+queue pair that pass it. While it waits in the spine's skid buffer for a
+slice credit, the spine counts each write launched to that slice and queue
+pair, and hands the count to the slice in the top two bits of the completion
+input. In the slice's input queue, a write counts for each entry that was in
+the queue when the write arrived, once the write is applied at the update.
+Writes and completions take the same number of stages from their launch
+registers to the slice, so each write is counted exactly once. A completion
+that reaches the update with a count of two is dropped and logged as
+``CPL_DISABLED``. With a count of one it meets the context of the one write
+that passed it, which the interface specification, section 6.6 allows.
+
 4.5 Context commands and markers
 --------------------------------
 
