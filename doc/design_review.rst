@@ -195,14 +195,14 @@ found the following faults in the protocol as first written.
 ====  ==================================  ========  ================================  ==============================  ================
 No.   Failing case                        Severity  Fix                               Covered by                      Status
 ====  ==================================  ========  ================================  ==============================  ================
-19    A fetch-done report accepted        high      Doorbells and reports never wait  ``+test=model_cases``, disable  fixed for
-      before a disable was applied after            for output space and are served   swept around a waiting report,  doorbells and
-      the queue pair was enabled again,             in turn, so they are applied      head and fetch pointer of the   reports; open
-      moving the new queue's SQ head.               before a following command        new queue checked.              for a completion
-                                                    reaches the slice (interface                                      held behind a
-                                                    specification, section 6.6). A                                    full park
+19    A fetch-done report accepted        high      Doorbells and reports never wait  ``+test=model_cases``, disable  fixed; the
+      before a disable was applied after            for output space and are served   swept around a waiting report,  completion held
+      the queue pair was enabled again,             in turn, so they are applied      head and fetch pointer of the   behind a full
+      moving the new queue's SQ head.               before a following command        new queue checked.              park by row 22
+                                                    reaches the slice (interface
+                                                    specification, section 6.6). A
                                                     completion held behind another
-                                                    CQ's full park is still exposed.
+                                                    CQ's full park stayed exposed.  
 
 20    A parked completion was written     high      A context write drops the parked  ``+test=model_cases``,          fixed
       into the queue created in place of            completions of its queue pair     ``+test=disable``.
@@ -213,3 +213,80 @@ No.   Failing case                        Severity  Fix                         
       requests of operations ahead in               empty pipeline.                   wrapped requests under
       the pipeline filled it first.                                                   back-pressure.
 ====  ==================================  ========  ================================  ==============================  ================
+
+5 Change after the RTL freeze
+=============================
+
+The case left open by row 19 was shown by a directed test on the frozen RTL
+(run R12) and fixed in the RTL. The change was then read against the two
+specifications alone, in the same way as the plan, and the cases found are
+listed below with the change's own row.
+
+====  ==================================  ========  ================================  ==============================  ================
+No.   Failing case                        Severity  Fix                               Covered by                      Status
+====  ==================================  ========  ================================  ==============================  ================
+22    A completion to queue pair A waits  high      Each waiting completion counts,   ``+test=model_cases``, held     fixed
+      in a slice's input queue behind               up to two, the context writes to  completions in the slice's
+      another CQ's full park, and a                 its own queue pair that pass it,  input queue and the skid
+      second at the completion skid                 in the spine's skid buffer and    buffer across a disable and a
+      buffer. Firmware disables A and               in the slice's input queue. One   re-enable, both dropped and
+      enables it again with a new base.             with a count of two is dropped    logged, and the new queue
+      Once the park drains, both old                and logged as ``CPL_DISABLED``    starting at index 0, phase 1.
+      completions are written into the              (specification, section 4.4).     Each half of the count turned
+      new CQ at index 0 with phase 1.                                                 off alone fails it.
+
+23    A dropped completion to an          low       The bit's description also        Interface specification,        fixed
+      enabled queue pair was logged                 names a completion that two       section 5.4.
+      under a bit described only as a               writes have passed.
+      completion to a disabled queue
+      pair.
+
+24    The slice's pin and bus counts      low       The counts give the completion    Specification, section 6.1.     fixed
+      still gave the 103-bit completion             bus with its two added bits.
+      input.
+
+25    The order rule spoke of any         low       The rule names a context write    Interface specification,        fixed
+      context command, while only                   to the operation's queue pair.    section 6.6.
+      writes to the same queue pair are
+      counted, so a read or a write to
+      another queue pair in between
+      broke the literal rule.
+
+26    The spine's comment and the         low       Both now say which boundary       Reading.                        fixed
+      specification placed the                      cycle is counted where.
+      boundary cycle's count on the
+      wrong side.
+
+27    The assertion held only against a   low       A flag from a write's arrival to  Assertions in every bench       fixed
+      write arriving in the cycle of                its update, with assertions that  run.
+      another's update, not against a               no write arrives while it is set
+      second arrival before the first               and none is applied while it is
+      update, which would double one                clear, and at the spine, one
+      count and miss another.                       launched write at a time.
+
+28    The slice's input queue stored      low       The queue stores the completion   Synthesis.                      fixed
+      the count twice, in its storage               without the count.
+      and beside it.
+====  ==================================  ========  ================================  ==============================  ================
+
+The reading also relied on the following facts of the unchanged RTL, which
+were checked there. Commands and completions pass one station register
+between their launch registers and the slice, in every row. A command's
+launch valid is a one-cycle pulse to one slice, and the next command is
+launched only after the previous one is done. The skid buffer's input ready
+is its registered tail-empty flag. The update stage's write flag is high for
+one cycle at the update of a live write and never for a read.
+
+The spine counts writes as they are launched. A completion that is granted
+after a second write has reached the slice but before that write's update
+is therefore dropped, although it would meet the first write's context.
+Because every context write also sets the pointer word to its initial
+value, the queue that the completion would have reached is replaced a few
+cycles later, and the drop is kept. The directed cases proposed with the
+reading for the boundary cycles (a write launched in the cycle of a take,
+with the completion at the skid buffer's head and in its tail, a write and
+a completion in their launch registers together, a slot committed and
+pushed again between a write's arrival and its update, interleaved reads
+and writes to other queue pairs, and a core reset with counts held) were
+not added as separate tests.
+

@@ -382,7 +382,8 @@ Bit   Name              Event
 3     ``DB_SIZE``       doorbell value not below the queue size
 4     ``FD_DISABLED``   fetch-done report to a disabled queue pair
 5     ``FD_COUNT``      fetch-done count 0 or above the outstanding entries
-6     ``CPL_DISABLED``  completion to a disabled queue pair
+6     ``CPL_DISABLED``  completion to a disabled queue pair, or one that two
+                        context writes to its queue pair have passed
 7     ``REPLAY_DROP``   parked completion replayed to a disabled queue pair
 8     ``CMD_ABORT``     context command lost to a core reset
 31    ``CMD_DONE``      context command done
@@ -509,13 +510,14 @@ queues, MSI-X requests of different slices
 MSI-X request and its entry                               MSI-X after the entry is accepted
 ========================================================  ==========================================
 
-An operation accepted before a context command meets either that command's
-context or the one before it, never the context of a later command. Doorbells
+An operation accepted before a context write to its queue pair meets either
+that write's context or the one before it, never the context of a later
+write. Doorbells
 and fetch-done reports never wait for output space, and each slice serves its
 input queues in turn, so they are applied within a few tens of cycles, while
 a command takes longer than that from one ``CMD`` write to the next at its
-slice. A completion can wait longer, at the completion port or in the
-slice's input queue, behind a full park that holds another CQ's completions.
+slice. A completion can wait longer, in the skid buffer behind the
+completion port or in the slice's input queue, behind a full park that holds another CQ's completions.
 Such a completion counts the context writes to its own queue pair that pass
 it while it waits. A completion that two context writes have passed, such as
 a disable and a re-enable of its queue pair, is dropped and logged as

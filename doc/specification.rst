@@ -244,7 +244,8 @@ queue pair that pass it. While it waits in the spine's skid buffer for a
 slice credit, the spine counts each write launched to that slice and queue
 pair, and hands the count to the slice in the top two bits of the completion
 input. In the slice's input queue, a write counts for each entry that was in
-the queue when the write arrived, once the write is applied at the update.
+the queue when the write arrived, or entered it in that cycle, once the
+write is applied at the update.
 Writes and completions take the same number of stages from their launch
 registers to the slice, so each write is counted exactly once. A completion
 that reaches the update with a count of two is dropped and logged as
@@ -416,18 +417,18 @@ own frame, whose ports face right, the macros are placed in MY. No macro is
 rotated by 90 degrees.
 
 The slice's ports all lie on its spine-side edge, with ``clk`` at its middle.
-Its 643 pins are counted below from the interface specification, section 9.
+Its 645 pins are counted below from the interface specification, section 9.
 
 ================================================  ======  =======
 Group                                             Inputs  Outputs
 ================================================  ======  =======
-doorbell, fetch-done, completion and command      298
+doorbell, fetch-done, completion and command      300
 buses with their valids
 credit returns and ``ready``                              5
 fetch, entry and MSI-X streams with handshakes    3       306
 error reports                                             12
 clock, reset and scan                             11      8
-total                                             312     331
+total                                             314     331
 ================================================  ======  =======
 
 At one pin every four tracks on M4 and M6 the edge holds about 9 pins per um,
@@ -468,7 +469,7 @@ on slice pins that were off its M6 tracks.
 
 The spine carries about 330 broadcast bits (the slice input buses with their
 valids) and about 320 return bits (one chain of each stream) past each row,
-and the wires between each station and the 643 pins of both its slices.
+and the wires between each station and the 645 pins of both its slices.
 Beside row 0 about 3,040 nets cross the spine. A 30.24 um spine overflowed
 at global routing, on 281 to 366 gcell edges, and the spine was widened to
 38.88 um, which routes without overflow. Its width offers about 2,500

@@ -37,7 +37,7 @@ module qce_slice_cplq
   localparam int SLOT_W = $clog2(DEPTH);
   localparam int CNT_W = $clog2(DEPTH + 1);
 
-  logic [SL_CPL_W-1:0] storage [DEPTH];
+  logic [SL_CPL_SEEN_LSB-1:0] storage [DEPTH];
   logic [SLOT_W-1:0]    write_ptr;
   logic [SLOT_W-1:0]    commit_ptr;
   logic [SLOT_W-1:0]    read_ptr;
@@ -54,7 +54,7 @@ module qce_slice_cplq
   // Storage
   always_ff @(posedge clk) begin
     if (push) begin
-      storage[write_ptr] <= cpl_data;
+      storage[write_ptr] <= cpl_data[SL_CPL_SEEN_LSB-1:0];
     end
   end
 
@@ -160,7 +160,23 @@ module qce_slice_cplq
                    !$past(rst_n) || !$past(rst_n, 2) || !(push && held == CNT_W'(DEPTH) && !commit));
   assert property (@(posedge clk) disable iff (!rst_n)
                    !$past(rst_n) || !$past(rst_n, 2) || !(commit && rewind));
+
+  // One write at a time between its arrival and its update
+  logic write_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_open <= 1'b0;
+    end else if (write_arrive) begin
+      write_open <= 1'b1;
+    end else if (write_apply) begin
+      write_open <= 1'b0;
+    end
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !$past(rst_n) || !$past(rst_n, 2) || !(write_arrive && write_apply));
+                   !$past(rst_n) || !$past(rst_n, 2) || !(write_arrive && (write_open || write_apply)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !$past(rst_n) || !$past(rst_n, 2) || !(write_apply && !write_open));
 
 endmodule

@@ -80,10 +80,11 @@ module qce_ingress_router
   //
   // An item that waits here for a slot of its slice can be passed by
   // context writes to its own queue pair. Each write launched while the
-  // item waits is counted, up to two, and the count travels with the item,
-  // so the slice can drop an item that two writes have passed. Writes
-  // launched before the item's own launch reach the slice no later than
-  // the item and are counted there.
+  // item waits here, up to the cycle in which it is taken, is counted, up
+  // to two, and the count travels with the item, so the slice can drop an
+  // item that two writes have passed. A write launched in the cycle in
+  // which the item sits in the launch register reaches the slice together
+  // with it and is counted there.
   if (MARK) begin : gen_mark
     logic                     tail_valid;
     logic [SLICE_W-1:0]       tail_slice;
@@ -148,6 +149,8 @@ module qce_ingress_router
   end
 
   // Checks, quiet until reset has held for two edges
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !$past(rst_n) || !$past(rst_n, 2) || $onehot0(mark_valid));
   for (genvar s = 0; s < SLICES; s++) begin : gen_check
     assert property (@(posedge clk) disable iff (!rst_n)
                      !$past(rst_n) || !$past(rst_n, 2) || !(credit[s] && !take[s] && (credit_count[s] == CREDIT_W'(DEPTH))));
