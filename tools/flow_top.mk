@@ -214,6 +214,7 @@ $(TOP_FINAL)/qce_top.gds: $(TOP_STAMPS)/final.sha1
 	cp $(TOP_RESULTS)/6_final.v    $(TOP_FINAL)/qce_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/qce_top.spef
 	cp $(TOP_RESULTS)/6_final.gds  $(TOP_FINAL)/qce_top.gds
+	$(PYTHON) $(TOP_FLOW)/pll_cell.py $(TOP_FINAL)/qce_top.gds
 
 .PHONY: top-floorplan top-place top-cts top-grt top-route top-final
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
