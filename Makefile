@@ -9,6 +9,7 @@ include tools/flow.mk
 -include tools/flow_top.mk
 -include tools/sim.mk
 -include model/Makefile.inc
+-include tools/handoff.mk
 
 .DEFAULT_GOAL := help
 
@@ -61,20 +62,108 @@ signoff:
 	bash $(PROJECT_DIR)/scripts/signoff_steps.sh $(BUILD_DIR)/signoff-steps $(SIGNOFF_JOBS)
 
 # ============================================================================
-# Hand-off views: assembled GDS, slice abstract and timing views, PLL views,
-# netlists, parasitics and constraints
+# Hand-off views: assembled GDS, abstracts, timing views, netlists,
+# parasitics, constraints and reports of the signed-off build, with their
+# manifest
 # ============================================================================
 
-HANDOFF = $(BUILD_DIR)/handoff
+HANDOFF ?= $(BUILD_DIR)/handoff
+RUN     ?= unrecorded
 
-.PHONY: handoff
-handoff: top-final slice-views-final
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(TOP_FINAL)/qce_top.gds $(SLICE_FINAL)/qce_slice.gds $(HANDOFF)/gds/
-	cp $(SLICE_VIEWS)/qce_slice.lef views/qce_pll.lef $(HANDOFF)/lef/
-	cp $(SLICE_VIEWS)/qce_slice_*.lib views/qce_pll_*.lib $(HANDOFF)/lib/
-	cp $(TOP_FINAL)/qce_top.v $(SLICE_FINAL)/qce_slice.v $(HANDOFF)/netlist/
-	cp $(TOP_FINAL)/qce_top.spef $(SLICE_FINAL)/qce_slice.spef $(HANDOFF)/spef/
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	@ls -R $(HANDOFF)
+# The hand-off collects the results of make signoff and rebuilds no layout,
+# because a rebuilt layout would not be the one that sign-off judged. The
+# top's abstract and Liberty (top-views), the stand-alone constraints
+# (handoff-sdc) and the model's comparison with flat timing (top-model-check)
+# come from tools/handoff.mk.
+HANDOFF_TOP_VIEWS = $(TOP)/views
+HANDOFF_SDC       = $(BUILD_DIR)/handoff-sdc
+SIGNOFF_STEPS     = $(BUILD_DIR)/signoff-steps
+HANDOFF_LEVELS    = qce_top qce_slice
+HANDOFF_CORNERS   = ss tt ff
+HANDOFF_MODES     = func shift
+HANDOFF_RUNS      = $(subst :,.,$(FLAT_RUNS))
+
+# Layout
+HANDOFF_FILES  = gds/qce_top.gds=$(TOP_FINAL)/qce_top.gds \
+                 gds/qce_slice.gds=$(SLICE_FINAL)/qce_slice.gds \
+                 lef/qce_top.lef=$(HANDOFF_TOP_VIEWS)/qce_top.lef \
+                 lef/qce_slice.lef=$(SLICE_VIEWS)/qce_slice.lef \
+                 lef/qce_pll.lef=$(TOP_PLL_VIEWS)/qce_pll.lef
+
+# Timing views
+HANDOFF_FILES += $(foreach corner,$(HANDOFF_CORNERS), \
+                   lib/qce_top_$(corner).lib=$(HANDOFF_TOP_VIEWS)/qce_top_$(corner).lib \
+                   lib/qce_slice_$(corner).lib=$(SLICE_VIEWS)/qce_slice_$(corner).lib \
+                   lib/qce_pll_$(corner).lib=$(TOP_PLL_VIEWS)/qce_pll_$(corner).lib)
+
+# Netlists after scan and routing, and the parasitics that flat timing reads
+# at the slow and fast corners (one set of extraction rules serves both)
+HANDOFF_FILES += netlist/qce_top.v=$(TOP_FINAL_NETLIST) \
+                 netlist/qce_slice.v=$(SLICE_FINAL_NETLIST) \
+                 spef/qce_top.slow.spef=$(TOP_SPEF_SLOW) \
+                 spef/qce_top.fast.spef=$(TOP_SPEF_FAST) \
+                 spef/qce_slice.slow.spef=$(SLICE_SPEF_SLOW) \
+                 spef/qce_slice.fast.spef=$(SLICE_SPEF_FAST)
+
+# Stand-alone constraints by mode; the slice's are also its budgets
+HANDOFF_FILES += $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+                   sdc/$(level).$(mode).sdc=$(HANDOFF_SDC)/$(level).$(mode).sdc))
+
+# Flat timing, clock insertion and skew, and both sign-off reports
+HANDOFF_FILES += $(foreach run,$(HANDOFF_RUNS), \
+                   reports/flat/$(run).setup.rpt=$(TOP_CHECKS)/flat/$(run).setup.rpt \
+                   reports/flat/$(run).hold.rpt=$(TOP_CHECKS)/flat/$(run).hold.rpt \
+                   reports/flat/$(run).summary=$(TOP_CHECKS)/flat/$(run).summary \
+                   reports/clock/$(run).summary=$(TOP_CHECKS)/clock/$(run).summary \
+                   reports/clock/$(run).log=$(TOP_CHECKS)/clock/$(run).log \
+                   reports/clock/$(run).arrivals.rpt=$(TOP_CHECKS)/clock/$(run).arrivals.rpt) \
+                 reports/signoff/qce_top.report.json=$(TOP_SIGNOFF_REPORT) \
+                 reports/signoff/qce_slice.report.json=$(SLICE_SIGNOFF_REPORT)
+
+# The flat and clock reports must be newer than both levels' netlists and
+# parasitics, and the files that sign-off read must be unchanged since
+HANDOFF_LAYOUT = $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_SPEF_SLOW) $(TOP_SPEF_FAST) \
+                 $(SLICE_SPEF_SLOW) $(SLICE_SPEF_FAST)
+
+# The kit's fake memories have no layout, so their cells stay bare references
+HANDOFF_BLACK_BOXES = fakeram_256x128 fakeregfile_128x64
+
+HANDOFF_WORK = $(HANDOFF).partial
+
+.PHONY: handoff handoff-check handoff-check-bad
+handoff: top-views handoff-sdc top-model-check
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/reports/ir
+	@status=0; \
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_collect.py --out $(HANDOFF_WORK) \
+	  --project $(PROJECT_DIR) --build $(BUILD_DIR) \
+	  --judged $(SLICE_SIGNOFF_REPORT) --judged $(TOP_SIGNOFF_REPORT) \
+	  $(addprefix --after ,$(HANDOFF_LAYOUT)) --fresh 'reports/flat/*' --fresh 'reports/clock/*' \
+	  $(HANDOFF_FILES) || status=1; \
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_gds.py $(HANDOFF_WORK)/gds/qce_top.gds \
+	  --top qce_top --block qce_slice --count 8 --block-gds $(HANDOFF_WORK)/gds/qce_slice.gds \
+	  --empty qce_pll $(addprefix --unresolved ,$(HANDOFF_BLACK_BOXES)) || status=1; \
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_budgets.py $(PROJECT_DIR)/doc/specification.rst \
+	  $(HANDOFF_WORK)/sdc/port_budgets.txt || status=1; \
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_reports.py --out $(HANDOFF_WORK)/reports \
+	  qce_slice=$(SLICE_SIGNOFF_REPORT),$(SIGNOFF_STEPS)/slice-signoff.log \
+	  qce_top=$(TOP_SIGNOFF_REPORT),$(SIGNOFF_STEPS)/top-signoff.log || status=1; \
+	$(PYTHON) $(PROJECT_DIR)/scripts/ir_total.py --limit $(IR_LIMIT_PCT) \
+	  --top $(TOP_SIGNOFF_REPORT) --block $(SLICE_SIGNOFF_REPORT) --pll-net VDDPLL --pll-net VSSPLL \
+	  > $(HANDOFF_WORK)/reports/ir/ir_sum.txt; \
+	grep -q '^IR drop per rail \(pass\|FAIL\)$$' $(HANDOFF_WORK)/reports/ir/ir_sum.txt \
+	  || { cat $(HANDOFF_WORK)/reports/ir/ir_sum.txt; status=1; }; \
+	[ $$status = 0 ] || { echo "Hand-off incomplete, what was collected is in $(HANDOFF_WORK)"; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py write $(HANDOFF_WORK) --run '$(RUN)' --project $(PROJECT_DIR)
+	mv $(HANDOFF_WORK) $(HANDOFF)
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py check $(HANDOFF)
+	@cat $(HANDOFF)/reports/signoff/verdicts.txt $(HANDOFF)/reports/flat/*.summary \
+	  $(HANDOFF)/reports/clock/*.summary
+	@tail -1 $(HANDOFF)/reports/ir/ir_sum.txt
+
+handoff-check:
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py check $(HANDOFF)
+
+# The check must fail on a changed, a missing and an unlisted file
+handoff-check-bad:
+	PYTHON=$(PYTHON) bash $(PROJECT_DIR)/scripts/handoff_check_bad.sh $(HANDOFF) $(HANDOFF)-bad
