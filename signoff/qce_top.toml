@@ -125,68 +125,74 @@ reason = "fetch requests address 64-byte SQ entries, so each slice ties the low 
 # (power_sources.toml) and copied here unchanged.
 [power]
 sources.VDD = [
+  ["M9", 114.320, 19.890],
   ["M9", 105.680, 19.890],
+  ["M9", 200.720, 19.890],
   ["M9", 192.080, 19.890],
-  ["M9", 183.440, 19.890],
+  ["M9", 157.520, 59.670],
   ["M9", 148.880, 59.670],
-  ["M9", 140.240, 59.670],
+  ["M9", 243.920, 59.670],
   ["M9", 235.280, 59.670],
-  ["M9", 226.640, 59.670],
   ["M9", 27.920, 99.450],
   ["M9", 19.280, 99.450],
+  ["M9", 114.320, 99.450],
   ["M9", 105.680, 99.450],
+  ["M9", 200.720, 99.450],
   ["M9", 192.080, 99.450],
-  ["M9", 183.440, 99.450],
   ["M9", 71.120, 139.230],
   ["M9", 62.480, 139.230],
+  ["M9", 157.520, 139.230],
   ["M9", 148.880, 139.230],
-  ["M9", 140.240, 139.230],
+  ["M9", 243.920, 139.230],
   ["M9", 235.280, 139.230],
-  ["M9", 226.640, 139.230],
   ["M9", 27.920, 179.010],
   ["M9", 19.280, 179.010],
+  ["M9", 114.320, 179.010],
   ["M9", 105.680, 179.010],
+  ["M9", 200.720, 179.010],
   ["M9", 192.080, 179.010],
-  ["M9", 183.440, 179.010],
   ["M9", 71.120, 218.790],
   ["M9", 62.480, 218.790],
+  ["M9", 157.520, 218.790],
   ["M9", 148.880, 218.790],
-  ["M9", 140.240, 218.790],
+  ["M9", 243.920, 218.790],
   ["M9", 235.280, 218.790],
-  ["M9", 226.640, 218.790],
   ["M9", 27.920, 258.570],
   ["M9", 19.280, 258.570],
+  ["M9", 114.320, 258.570],
   ["M9", 105.680, 258.570],
+  ["M9", 200.720, 258.570],
   ["M9", 192.080, 258.570],
-  ["M9", 183.440, 258.570],
   ["M9", 71.120, 298.350],
   ["M9", 62.480, 298.350],
+  ["M9", 157.520, 298.350],
   ["M9", 148.880, 298.350],
-  ["M9", 140.240, 298.350],
+  ["M9", 243.920, 298.350],
   ["M9", 235.280, 298.350],
-  ["M9", 226.640, 298.350],
   ["M9", 27.920, 338.130],
   ["M9", 19.280, 338.130],
+  ["M9", 114.320, 338.130],
   ["M9", 105.680, 338.130],
+  ["M9", 200.720, 338.130],
   ["M9", 192.080, 338.130],
-  ["M9", 183.440, 338.130],
   ["M9", 71.120, 377.910],
   ["M9", 62.480, 377.910],
+  ["M9", 157.520, 377.910],
   ["M9", 148.880, 377.910],
-  ["M9", 140.240, 377.910],
+  ["M9", 243.920, 377.910],
   ["M9", 235.280, 377.910],
-  ["M9", 226.640, 377.910],
   ["M9", 27.920, 417.690],
   ["M9", 19.280, 417.690],
+  ["M9", 114.320, 417.690],
   ["M9", 105.680, 417.690],
+  ["M9", 200.720, 417.690],
   ["M9", 192.080, 417.690],
-  ["M9", 183.440, 417.690],
   ["M9", 71.120, 457.470],
   ["M9", 62.480, 457.470],
+  ["M9", 157.520, 457.470],
   ["M9", 148.880, 457.470],
-  ["M9", 140.240, 457.470],
-  ["M9", 235.280, 457.470],
-  ["M9", 226.640, 457.470]
+  ["M9", 243.920, 457.470],
+  ["M9", 235.280, 457.470]
 ]
 sources.VSS = [
   ["M9", 153.200, 19.890],
