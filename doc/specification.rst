@@ -491,10 +491,11 @@ to the PLL. The core clock leaves the PLL's right edge into the clock trunk
 
 The bottom edge holds 675 signal pins (the ``db_``, ``fd_``, ``fetch_``,
 ``cqe_`` and ``msix_`` streams, the 74 scan chains each way, ``ref_clk``,
-``rst_n``, ``core_clk_out``, ``test_mode`` and ``scan_en``). At two tracks per
-pin on M5 and M7 they need about 40 um of the 188 um right of the PLL's
-keep-out. The top edge holds the ``cpl_`` and ``apb_`` ports, 214 pins
-(estimates).
+``rst_n``, ``core_clk_out``, ``test_mode`` and ``scan_en``), from 60.5 um to
+243 um, right of the PLL. The top edge holds the ``cpl_`` and ``apb_`` ports,
+214 pins, from 80 um to 210 um. The pin placer puts every signal pin on M5.
+The first estimate, at two tracks per pin on M5 and M7, was about 40 um of
+the bottom edge.
 
 7 Layers
 ========
