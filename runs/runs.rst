@@ -24,6 +24,10 @@ R08  top, SIGNOFF FAIL, LVS clean    7b45c4d         +77.6 ps    0    +10.2 ps  
 R09  top, SIGNOFF FAIL, grid fixed   7b45c4d         +77.3 ps    0    +9.3 ps     0         0      5,648
 R10  top, routed, clock rebalanced   7b45c4d         +54.0 ps    0    +9.9 ps     0         n/a    5,679
 R11  both, SIGNOFF PASS, clean       7b45c4d         +120.4 ps   0    +8.5 ps     0         0      5,679
+R12  both, write-count change        f6bf85c         +90.2 ps    0    +7.9 ps     0         0      5,668
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
-The RTL is frozen at commit 7b45c4d (record R06, section 3).
+The RTL is frozen at commit 7b45c4d (record R06, section 3). One change
+followed the freeze, for the failing held-completion case of R12 (section
+1): the count of context writes that a waiting completion has passed
+(commits 20e23c9 and 89bf968).

@@ -21,42 +21,64 @@ a clean checkout (R11).
 
 ## Status
 
-Both levels are signed off. In `make signoff` from a clean checkout of
-commit 540bc34 (run R11) the sign-off command gave SIGNOFF PASS on the slice
-`qce_slice` (28 checks passed) and on the top `qce_top` (30 checks passed),
-and the pending list is empty. The RTL is frozen (runs/runs.rst, RTL
-freeze): later RTL changes need a reason from a report, a review or a
-failing test.
+Not signed off at the last commit. Both levels were signed off in R11
+(`make signoff` from a clean checkout of commit 540bc34). Since then one RTL
+change followed the freeze, for a failing test: a completion held behind
+another CQ's full park across a disable and a re-enable of its queue pair
+reached the new queue (interface specification, section 6.6). It is now
+dropped and logged (runs/r12_write_count.rst). In R12, on the layout of
+that change (commit f6bf85c, whose DEFs equal those of 89bf968), the slice
+passed 28 checks and failed only the record of its figures, which a second
+run with `--record` renewed and passed, and the top passed 29 checks and
+failed only `levels`, because the slice's report of that run said FAIL.
+The top's own checks, the scan shift of both levels and the four-state run
+passed. No `make signoff` from a clean checkout of the last commit has been
+run, and release 1.0 has not been made.
 
-Closed: the whole RTL at full size with the testbench passing every run at
-both levels, 93% and 97% of mutants caught, 99.6% and 100% line coverage,
-DRC, LVS, electrical and IR drop at both levels, flat timing across both
-levels in both modes at SS and FF, clock insertion and skew, the arrival of
-`core_clk_out` against the port registers, SLVT share, channels, layers,
-the scan shift simulation of every chain of the slice and of the top (74
-chains), and the four-state check of the control outputs.
+Closed since R11: the held-completion case, with its test failing on the
+frozen RTL and passing after the change, and the change read against the
+specifications (design review, section 5); a sign-off fault for each high
+finding of the design review except 13 (8 at the slice, 5 at the top, all
+caught by the faults check run alone); the locked limits with both fixed
+outlines; the top's hand-off views (abstract with the bump straps, Liberty
+at SS, TT and FF with a comparison against flat timing, stand-alone
+constraints) and `make handoff` with a manifest; the integration notes
+(doc/integration.rst); the PLL written as an empty structure in the GDS.
 
 Open, or judged in part only:
 
-- The sign-off command checks a large die's DRC on a sample of windows:
-  250 of the top's 1,248 in R11, and three more draws of 250 (`--seed 2`
-  to `4`, DRC only) on the same layout, all clean. How far the draws
-  overlap was not measured, and the windows outside them are not judged
-  by the deck.
-- A completion held behind another CQ's full park across a disable and
-  re-enable of its queue pair can reach the new queue (interface
-  specification, section 6.6).
+- No clean `make signoff` at the last commit, no release run with
+  `--release`, and `make handoff` has not been run on a signed-off build
+  of it.
+- The top's VDD supply sources in the sign-off configuration did not
+  match the bump script (24 feed points missing, 18 one strap beside their
+  pad); they were corrected after R12, and a new own check compares them,
+  so the top's IR drop has not been computed with the right sources yet.
+- DRC of the top is judged on samples: three draws of 250 windows (seeds
+  1 to 3, all clean) cover at least 437 of the 1,248 windows (35.0%).
+  The draws overlap more than independent ones would, which was not
+  explained.
+- The three surviving mutants (at the top `release_age[1]` stuck at 1 and
+  the bank-0 read enable of slice 5's pointer RAM stuck on, in the slice
+  the write clock gate enable of pointer bank 0 stuck at 1) have no test
+  or proof yet; work on a test and a formal proof did not land.
+- Finding 19's fix (doorbells and reports never wait for output space)
+  can be reverted without any bench run failing, because commands wait on
+  the same output space; its fault reverts the turn-taking half instead.
+  Finding 5's core-reset assertion is caught only by runs that pulse
+  `rst_n`, not by the PLL run, whose model keeps the clock running while
+  unlocked. Finding 14's fault is caught only because the bench starts
+  memories at 0. Finding 13 has no fault, since it lives in the clock tree.
 - A fetch-done report that arrives out of order cannot be detected by the
   engine (design review, case 15).
-- Two of the top's 30 mutants survive the bench in R11 (93.3% caught,
-  limit 85%): `release_age[1]` stuck at 1, which ends the wait on the
-  stations' ready levels one cycle early after a reset, and the bank-0
-  read enable of slice 5's pointer RAM stuck on when bank 1 is read, an
-  unused read. Both were judged by reading the RTL to change no port,
-  which was not proved, and no test tells them apart yet. The slice's one
-  survivor (R05) is of the same kind.
-- The clock insertion margin is 21 ps at SS (579 ps against 600 ps), and the
-  top's core chains hold 951 of the allowed 1,000 flops.
+- The top's timing models carry no on-chip variation derate, and each
+  output's one table serves its earliest change too, so hold into the
+  neighbours' registers read from the model is optimistic
+  (doc/integration.rst).
+- The clock insertion margin is 25.6 ps at SS (574.4 ps against 600 ps,
+  R12), top hold at FF is +7.9 ps (R12, 0.6 ps less than R11, cause in the
+  R12 record), and the top's core chains hold 951 of the allowed 1,000
+  flops.
 
 The planned size of the top is corrected from 16,000 to about 29,300 cells:
 the 202-bit entry chain registered at every station, the three return
