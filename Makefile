@@ -20,6 +20,7 @@ help:
 	@echo "make model       protocol and pipeline models (not in CI)"
 	@echo "make slice-place slice from RTL through detailed placement"
 	@echo "make signoff     every level from a clean build, then sign-off"
+	@echo "                 (RELEASE=1 applies the release bars)"
 	@echo "make handoff     hand-off views in build/handoff"
 
 # ============================================================================
@@ -57,9 +58,12 @@ ci-floorplan: slice-check-floorplan slice-check-floorplan-bad
 
 SIGNOFF_JOBS ?= 8
 
+# RELEASE=1 applies the sign-off command's release bars at both levels
+RELEASE ?=
+
 .PHONY: signoff
 signoff:
-	bash $(PROJECT_DIR)/scripts/signoff_steps.sh $(BUILD_DIR)/signoff-steps $(SIGNOFF_JOBS)
+	bash $(PROJECT_DIR)/scripts/signoff_steps.sh $(BUILD_DIR)/signoff-steps $(SIGNOFF_JOBS) $(if $(RELEASE),release)
 
 # ============================================================================
 # Hand-off views: assembled GDS, abstracts, timing views, netlists,

@@ -5,6 +5,10 @@
 
 out=$1
 jobs=$2
+flags=()
+if [ "${3:-}" = release ]; then
+  flags=(--release)
+fi
 mkdir -p "$out"
 passed=0
 failed=0
@@ -27,13 +31,13 @@ step() {
 
 # Slice: layout to GDS, views for the top, sign-off and own checks
 step slice-layout make slice-final slice-views-final slice-picture-final
-step slice-signoff signoff run signoff/qce_slice.toml -j "$jobs" --out build/signoff/qce_slice
+step slice-signoff signoff run signoff/qce_slice.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_slice
 step slice-scan make slice-scan-check slice-scan-check-bad
 step slice-floorplan make slice-check-floorplan slice-check-floorplan-bad
 
 # Top: layout to the assembled GDS, sign-off and own checks
 step top-layout make top-final top-picture
-step top-signoff signoff run signoff/qce_top.toml -j "$jobs" --out build/signoff/qce_top
+step top-signoff signoff run signoff/qce_top.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top
 step top-checks make top-checks top-checks-bad
 step top-scan make top-scan-check top-scan-check-bad
 
