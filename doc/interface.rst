@@ -566,8 +566,10 @@ a PLL control change. It is released two core clock cycles after all its
 causes have ended. Each slice then writes the initial context word (all 0, so
 the queue pair is disabled) and the initial pointer word into all 256 of its
 entries, which takes 256 cycles. The ports ``db_ready``, ``fd_ready`` and
-``cpl_ready`` stay low until every walk is done and ``STATUS.CORE_READY`` is
-1. A transfer offered in the first cycle in which a ready is high is taken.
+``cpl_ready`` stay low until every walk is done. ``STATUS.CORE_READY`` is
+synchronized into the APB clock domain and reads 1 up to three ``apb_pclk``
+cycles after the ports open. A transfer offered in the first cycle in which
+a ready is high is taken.
 
 In ``test_mode`` the reset synchronizers are held released, the raw lock is
 ignored and the PLL is bypassed. Scan shift uses ``scan_en`` with

@@ -205,9 +205,8 @@ doorbells and fetch-done reports never wait for output space.
 ----------------------------------------
 
 A completion is granted only while the completion FIFO and the MSI-X FIFO
-each have a free slot for it, and the park FIFO has room for it and for every
-completion already between grant and update. The slots are reserved at the
-grant and released again if the completion is squashed.
+each have a free slot for it. The slots are reserved at the grant and
+released again if the completion is squashed.
 
 The update checks the CQ for full as the interface specification, section 6.1
 gives. If the CQ is not full, the entry is built with the stored phase, the
@@ -231,11 +230,14 @@ queue reaches a queue created in its place. A replayed completion to a queue
 that is now disabled is dropped the same way. The blocked bit is cleared when the last parked
 completion of its CQ has been written or dropped.
 
-When a completion to a second CQ is found full while the park FIFO holds
-completions of another, it is parked behind them, and the slice grants no
-completion from its input queue until the parked completions of the first CQ
-are gone. The slice's completion credits then run out, so ``cpl_ready`` falls,
-as the interface specification, section 6.5 allows. CQ head doorbells keep
+The park FIFO holds the completions of one CQ at a time. A squashed
+completion that it cannot take, because it is full or holds another CQ's
+completions, is not parked: the completion input queue is rewound to it, so
+that it stays in the queue with every completion behind it, and the slice
+grants no completion from the queue until the next parked completion has
+left the park. Entries of the input queue are freed only at their update, so
+a rewind loses nothing. The slice's completion credits then run out, so
+``cpl_ready`` falls, as the interface specification, section 6.5 allows. CQ head doorbells keep
 flowing, so the CQ that blocks the others can always be freed.
 
 A completion held this way can wait through context writes to its own queue
