@@ -10,6 +10,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include model/Makefile.inc
 -include tools/handoff.mk
+include tests/mutants/mutants.mk
 
 .DEFAULT_GOAL := help
 
@@ -22,6 +23,7 @@ help:
 	@echo "make signoff     every level from a clean build, then sign-off"
 	@echo "                 (RELEASE=1 applies the release bars)"
 	@echo "make handoff     hand-off views in build/handoff"
+	@echo "make mutant-proofs  formal proofs of the surviving mutants (-bad: their bad cases)"
 
 # ============================================================================
 # Continuous integration

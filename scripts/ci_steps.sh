@@ -29,6 +29,9 @@ step function make ci-function
 # Four-state run: control outputs known after reset, and its bad case
 step xcheck make xcheck xcheck-bad
 
+# Formal proofs of the surviving mutants
+step mutant-proofs make mutant-proofs
+
 # Slice through global placement, its checks and equivalence
 step slice-flow make ci-slice-flow
 

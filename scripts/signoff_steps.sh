@@ -44,6 +44,9 @@ step top-scan make top-scan-check top-scan-check-bad
 # Four-state run of the control outputs
 step xcheck make xcheck xcheck-bad
 
+# Formal proofs of the surviving mutants and their bad cases
+step mutant-proofs make mutant-proofs mutant-proofs-bad
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
