@@ -225,15 +225,16 @@ listed below with the change's own row.
 ====  ==================================  ========  ================================  ==============================  ================
 No.   Failing case                        Severity  Fix                               Covered by                      Status
 ====  ==================================  ========  ================================  ==============================  ================
-22    A completion to queue pair A waits  high      Each waiting completion counts,   ``+test=model_cases``, held     fixed
-      in a slice's input queue behind               up to two, the context writes to  completions in the slice's
-      another CQ's full park, and a                 its own queue pair that pass it,  input queue and the skid
-      second at the completion skid                 in the spine's skid buffer and    buffer across a disable and a
-      buffer. Firmware disables A and               in the slice's input queue. One   re-enable, both dropped and
-      enables it again with a new base.             with a count of two is dropped    logged, and the new queue
-      Once the park drains, both old                and logged as ``CPL_DISABLED``    starting at index 0, phase 1.
-      completions are written into the              (specification, section 4.4).     Each half of the count turned
-      new CQ at index 0 with phase 1.                                                 off alone fails it.
+22    A completion to queue pair A waits  high      Each waiting completion counts,   ``+test=model_cases``, in each  fixed
+      in a slice's input queue behind               up to two, the context writes to  slice: held completions in the
+      another CQ's full park, and a                 its own queue pair that pass it,  input queue (at its head and
+      second at the completion skid                 in the spine's skid buffer and    behind others) and the skid
+      buffer. Firmware disables A and               in the slice's input queue. One   buffer across two and four
+      enables it again with a new base.             with a count of two is dropped    writes, all dropped and
+      Once the park drains, both old                and logged as ``CPL_DISABLED``    logged, and the new queue
+      completions are written into the              (specification, section 4.4).     starting at index 0, phase 1.
+      new CQ at index 0 with phase 1.                                                 Each half of the count turned
+                                                                                      off alone fails it.
 
 23    A dropped completion to an          low       The bit's description also        Interface specification,        fixed
       enabled queue pair was logged                 names a completion that two       section 5.4.
