@@ -336,9 +336,11 @@ depth of their queue.
 
 The slice input queues (8 doorbells of each type, 4 fetch-done reports and 8
 completions, from ``qce_pkg``) are the spine's initial credits. A credit
-returns from the arbiter's grant through the slice's credit output and the
-station to the launch register, about 7 cycles (estimate), so doorbells and
-completions can reach one slice at one per cycle.
+returns through the slice's credit output and the station to the launch
+register, about 7 cycles (estimate), so doorbells and completions can reach
+one slice at one per cycle. A doorbell or report credit leaves at the
+arbiter's grant, and a completion credit at the completion's update, since
+its entry is freed only there (section 4.4).
 
 The return network merges the two slices of each station into the chain from
 above by weighted round robin, so that under saturation every slice gets one
