@@ -152,3 +152,55 @@ causes are those of R12, whose layout this is: the reference scan input
 ``scan_in[9]`` now enters its chain at the PLL control's ``take_count[2]``,
 whose clock arrives 1.2 ps later, against an external delay 5 ps smaller,
 after synthesis of the changed RTL re-stitched that chain.
+
+6 Hand-off
+==========
+
+``make handoff RUN=R13`` ran on the release build at the same 8 threads and
+rebuilt no layout. It collected 58 files (414 MB) with their SHA-256 in
+``MANIFEST``, which names run R13 and commit 9f793bc for each. The top's
+timing models were compared with flat timing of the routed assembly on 31
+figures a corner (tolerance 25 ps or 3%):
+
+.. code-block:: text
+
+   MODEL ss 31 figures, largest judged difference 13.1 ps, tolerance 25 ps or 3%  pass
+   MODEL tt 31 figures, largest judged difference 7.6 ps, tolerance 25 ps or 3%  pass
+   MODEL ff 31 figures, largest judged difference 4.7 ps, tolerance 25 ps or 3%  pass
+   MODEL ss core clock ports with an arc in the model: 0 of 653
+
+The model holds no arc for the 653 ports of the core clock, which
+integration times against ``core_clk_out`` with the budgets of the
+integration notes. On the same build the comparison failed on the bad
+model (``apb_pready`` 195.9 ps off), the stand-alone constraints read
+cleanly in OpenSTA with the hand-off views and failed on the bad copy that
+names a pin inside the PLL, and the manifest check failed on a changed, a
+removed and an unlisted file.
+
+7 After the release
+===================
+
+The top's mutant 29, slot 1's occupied bit of slice 1's input queue
+inverted in a cycle with a commit and no push, survived R13. No case held
+a completion in the input queue while older entries were taken one at a
+time. A case added after the release (commit 484afd4) does that at every
+queue position in every slice, with one, four or seven older entries taken,
+and fails on that mutant, built from the sign-off's own mutated netlist:
+
+.. code-block:: text
+
+   ERROR 110390.625 ns: cqe_: unexpected entry for 2d7 (cid 0547)
+   ERROR 110596.250 ns: queued and re-enable (slice 1, 0 written ahead): an old completion reached the new queue
+
+The CI run on that commit (``make ci`` from a clean clone) passed every
+step, and its mutants check caught 28 of 30 at the top (93.3%) and 29 of
+30 at the slice, the survivors being those of section 2. The case has not
+been through a whole sign-off run, so release 1.0 stands as judged in R13.
+
+8 Not run
+=========
+
+No further DRC draws were run on the release GDS, which holds the PLL as an
+empty structure; the draws of seeds 2 and 3 ran on the same DEFs before
+that change (R12). The proof of the bank 0 read survivor at the slice's
+ports and of ``release_age`` in test mode were not attempted.
