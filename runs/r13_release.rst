@@ -194,8 +194,12 @@ and fails on that mutant, built from the sign-off's own mutated netlist:
 
 The CI run on that commit (``make ci`` from a clean clone) passed every
 step, and its mutants check caught 28 of 30 at the top (93.3%) and 29 of
-30 at the slice, the survivors being those of section 2. The case has not
-been through a whole sign-off run, so release 1.0 stands as judged in R13.
+30 at the slice, the survivors being those of section 2. The sign-off command's
+gate-level and faults checks (``--only gatesim,faults``, each level in an
+output folder of its own) ran with that bench on the netlists of the R13
+build and passed at both levels, with 8 of 8 and 5 of 5 faults caught. A
+later CI run on commit f3340ea passed too. The case has not been through
+a whole sign-off run, so release 1.0 stands as judged in R13.
 
 8 Not run
 =========
