@@ -169,5 +169,9 @@ set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks ref_clk]
 # ahead of the reference tree, which is delayed to match the core tree for
 # scan, so it races that tree into its reference synchronizer. The
 # synchronizer takes the change in either cycle, so the hold check is false
-# and the setup check keeps the reference period.
+# and the setup check keeps the reference period. The testbench's lock_phase
+# case, at the end of its pll run, moves every lock change to a random phase
+# up to 0.6 ns either side of the reference edge, and checks STATUS.PLL_LOCK,
+# the core reset release and the ports' opening against bounds counted from
+# that edge, with traffic after each relock.
 set_false_path -hold -through [get_pins u_pll/lock] -to [get_clocks ref_clk]

@@ -120,5 +120,7 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks apb_clk]
 
 # Lock is launched at the PLL's reference pin, ahead of the delayed reference
 # tree, as in functional mode. Its reference synchronizer takes the change in
-# either cycle, so the hold check is false.
+# either cycle, so the hold check is false. The testbench's lock_phase case
+# moves lock to random phases either side of the reference edge and checks
+# that the design works whichever cycle takes the change.
 set_false_path -hold -through [get_pins u_pll/lock] -to [get_clocks scan_clk]

@@ -19,6 +19,9 @@ module qce_pll #(
   logic        vco;
   logic [5:0]  applied_div;
   int unsigned settle;
+  logic        decided;
+  logic        heading;
+  int unsigned generation;
 
   initial begin
     ref_edge    = 0.0;
@@ -28,6 +31,9 @@ module qce_pll #(
     applied_div = '0;
     settle      = LOCK_CYCLES;
     lock        = 1'b0;
+    decided     = 1'b0;
+    heading     = 1'b0;
+    generation  = 0;
   end
 
   function automatic logic divider_ok(logic [5:0] value);
@@ -45,13 +51,17 @@ module qce_pll #(
       if (reset !== 1'b0) begin
         running     = 1'b0;
         lock        = 1'b0;
+        heading     = 1'b0;
         settle      = LOCK_CYCLES;
         applied_div = fb_div;
+        generation++;
       end else if (!running || fb_div !== applied_div) begin
         running     = 1'b1;
         lock        = 1'b0;
+        heading     = 1'b0;
         settle      = LOCK_CYCLES;
         applied_div = fb_div;
+        generation++;
       end else if (ref_clk === 1'b1) begin
         if (ref_edge > 0.0) begin
           ref_period = $realtime - ref_edge;
@@ -62,9 +72,34 @@ module qce_pll #(
         end
         if (qce_pll_test_pkg::lock_loss_cycles != 0) begin
           qce_pll_test_pkg::lock_loss_cycles = qce_pll_test_pkg::lock_loss_cycles - 1;
-          lock = 1'b0;
+          decided = 1'b0;
         end else begin
-          lock = settle == 0 && divider_ok(applied_div);
+          decided = settle == 0 && divider_ok(applied_div);
+        end
+
+        // A lock phase request applies each change one reference period
+        // later, moved by lock_phase_ns, so that a negative phase lands just
+        // ahead of the edge that it is timed from. A reset or divider change
+        // in between cancels it.
+        if (!qce_pll_test_pkg::lock_phase_on) begin
+          lock    = decided;
+          heading = decided;
+        end else if (decided !== heading) begin
+          heading = decided;
+          qce_pll_test_pkg::lock_edge_ns = $realtime + ref_period;
+          qce_pll_test_pkg::lock_rising  = decided;
+          qce_pll_test_pkg::lock_moves++;
+          fork
+            automatic logic        target  = decided;
+            automatic int unsigned started = generation;
+            automatic realtime     delay   = ref_period + qce_pll_test_pkg::lock_phase_ns;
+            begin
+              #(delay);
+              if (started == generation) begin
+                lock = target;
+              end
+            end
+          join_none
         end
       end
     end
