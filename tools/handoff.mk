@@ -2,15 +2,37 @@
 # handoff.mk -- top-level hand-off views and stand-alone constraints
 # ============================================================================
 
-TOP_VIEWS_DIR      = $(TOP)/views
+# The release handed off: 1.1 is the ECO'd top, 1.0 the top as routed
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_TOP_FINAL   = $(TOP_FINAL)
+HANDOFF_TOP_DB      = $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_CHECKS  = $(TOP_CHECKS)
+HANDOFF_TOP_REPORT  = $(TOP_SIGNOFF_REPORT)
+HANDOFF_TOP_CONFIG  = qce_top
+HANDOFF_TOP_STEP    = top-signoff
+TOP_VIEWS_DIR       = $(TOP)/views
+else
+HANDOFF_TOP_FINAL   = $(ECO_FINAL)
+HANDOFF_TOP_DB      = $(ECO_RESULTS)/6_final.odb
+HANDOFF_TOP_CHECKS  = $(ECO_CHECKS)
+HANDOFF_TOP_REPORT  = $(ECO_SIGNOFF_REPORT)
+HANDOFF_TOP_CONFIG  = qce_top_eco
+HANDOFF_TOP_STEP    = eco-signoff
+TOP_VIEWS_DIR       = $(ECO)/views
+endif
+HANDOFF_TOP_NETLIST = $(HANDOFF_TOP_FINAL)/qce_top.v
+HANDOFF_TOP_SPEF    = $(HANDOFF_TOP_FINAL)/qce_top.spef
+
 TOP_VIEW_LOGS      = $(TOP_VIEWS_DIR)/logs
 TOP_VIEW_CORNERS   = ss tt ff
 STANDALONE_SDC_DIR = $(BUILD_DIR)/handoff-sdc
 VIEW_CHECKS        = $(BUILD_DIR)/top-views-check
 
-# The routed build: top-final gives the top's database, netlist and SPEF,
-# slice-final the slice's netlist and SPEF, slice-views-final its views
-TOP_ROUTED       = $(TOP_FINAL)/qce_top.gds
+# The routed build: top-final or eco-final gives the top's database,
+# netlist and SPEF, slice-final the slice's netlist and SPEF,
+# slice-views-final its views
+TOP_ROUTED       = $(HANDOFF_TOP_FINAL)/qce_top.gds
 SLICE_ROUTED     = $(SLICE_FINAL)/qce_slice.v $(SLICE)/final/timing.rpt
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/qce_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/qce_slice_$(corner).lib)
 
@@ -24,8 +46,8 @@ flat_libs = $(call cell_libs,$(1)) $(MEMORY_LIBS) $(TOP_PLL_VIEWS)/qce_pll_$(1).
 # The top as sign-off reads it: slices and PLL by their Liberty
 signoff_libs = $(call cell_libs,$(1)) $(SLICE_VIEWS)/qce_slice_$(1).lib $(TOP_PLL_VIEWS)/qce_pll_$(1).lib
 
-FLAT_NETLISTS = MODEL_TOP_NETLIST=$(TOP_FINAL_NETLIST) MODEL_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
-  MODEL_TOP_SPEF=$(TOP_SPEF_SLOW) MODEL_SLICE_SPEF=$(SLICE_SPEF_SLOW)
+FLAT_NETLISTS = MODEL_TOP_NETLIST=$(HANDOFF_TOP_NETLIST) MODEL_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+  MODEL_TOP_SPEF=$(HANDOFF_TOP_SPEF) MODEL_SLICE_SPEF=$(SLICE_SPEF_SLOW)
 
 # ============================================================================
 # Abstract and timing models of the top
@@ -41,7 +63,7 @@ top-views: $(TOP_LEF) $(TOP_MODELS)
 # stubs to the bumps' feed points, which the floorplan's bump script lists
 $(TOP_LEF): $(TOP_ROUTED) $(SLICE_VIEW_FILES) $(COMMON_FLOW)/top_views_lef.tcl
 	@mkdir -p $(TOP_VIEW_LOGS)
-	VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SUPPLY_POINTS=$(TOP_REPORTS)/power_sources.toml VIEW_OUT=$@.part \
+	VIEW_DB=$(HANDOFF_TOP_DB) VIEW_SUPPLY_POINTS=$(TOP_REPORTS)/power_sources.toml VIEW_OUT=$@.part \
 	  $(PIN_CPUS) $(LAYPNR) -exit -no_splash $(COMMON_FLOW)/top_views_lef.tcl > $(TOP_VIEW_LOGS)/lef.log 2>&1 \
 	  || { tail -20 $(TOP_VIEW_LOGS)/lef.log; rm -f $@.part; exit 1; }
 	@grep '^VIEW' $(TOP_VIEW_LOGS)/lef.log
@@ -60,8 +82,8 @@ $(TOP_MODELS) &: $(TOP_ROUTED) $(SLICE_ROUTED) $(SLICE_VIEW_FILES) $(TOP_VIEWS_D
 	@mkdir -p $(TOP_VIEW_LOGS)
 	@$(foreach corner,$(TOP_VIEW_CORNERS), \
 	  $(PIN_CPUS) env VIEW_CORNER=$(corner) VIEW_LIBS="$(call flat_libs,$(corner))" \
-	    VIEW_TOP_NETLIST=$(TOP_FINAL_NETLIST) VIEW_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
-	    VIEW_TOP_SPEF=$(TOP_SPEF_SLOW) VIEW_SLICE_SPEF=$(SLICE_SPEF_SLOW) \
+	    VIEW_TOP_NETLIST=$(HANDOFF_TOP_NETLIST) VIEW_SLICE_NETLIST=$(SLICE_FINAL_NETLIST) \
+	    VIEW_TOP_SPEF=$(HANDOFF_TOP_SPEF) VIEW_SLICE_SPEF=$(SLICE_SPEF_SLOW) \
 	    VIEW_SDC=$(TOP_VIEWS_DIR)/qce_top.views.sdc VIEW_OUT=$(TOP_VIEWS_DIR)/qce_top_$(corner).lib.part \
 	    $(STA) -no_init -exit $(PROJECT_DIR)/scripts/top_views_model.tcl > $(TOP_VIEW_LOGS)/model_$(corner).log 2>&1 &) \
 	  wait
@@ -153,7 +175,7 @@ measure_env = HANDOFF_STEP=measure HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(3) \
   HANDOFF_SDC=$(PROJECT_DIR)/constraints/$(1).$(2).sdc \
   HANDOFF_OUT=$(SDC_MEASURED)/$(1).$(2).$(3).tcl.part \
   $(if $(filter qce_top,$(1)), \
-    HANDOFF_LIBS="$(call signoff_libs,$(3))" HANDOFF_NETLISTS=$(TOP_FINAL_NETLIST) HANDOFF_SPEF=$(TOP_SPEF_SLOW), \
+    HANDOFF_LIBS="$(call signoff_libs,$(3))" HANDOFF_NETLISTS=$(HANDOFF_TOP_NETLIST) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF), \
     HANDOFF_LIBS="$(call cell_libs,$(3)) $(MEMORY_LIBS)" HANDOFF_NETLISTS=$(SLICE_FINAL_NETLIST) HANDOFF_SPEF=$(SLICE_SPEF_SLOW))
 
 $(SDC_FIGURES) &: $(TOP_ROUTED) $(SLICE_ROUTED) $(SLICE_VIEW_FILES) $(SDC_COMMITTED) \
