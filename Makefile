@@ -7,6 +7,7 @@ BUILD_DIR   ?= $(PROJECT_DIR)/build
 
 include tools/flow.mk
 -include tools/flow_top.mk
+-include tools/eco.mk
 -include tools/sim.mk
 -include model/Makefile.inc
 -include tools/handoff.mk
@@ -20,7 +21,7 @@ help:
 	@echo "make sim         testbench runs in the simulator"
 	@echo "make model       protocol and pipeline models (not in CI)"
 	@echo "make slice-place slice from RTL through detailed placement"
-	@echo "make signoff     every level from a clean build, then sign-off"
+	@echo "make signoff     every level and the ECO from a clean build, then sign-off"
 	@echo "                 (RELEASE=1 applies the release bars)"
 	@echo "make handoff     hand-off views in build/handoff"
 	@echo "make mutant-proofs  formal proofs of the surviving mutants (-bad: their bad cases)"
@@ -42,6 +43,14 @@ ci-function:
 
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
+# The release 1.1 ECO: its patches must apply, and its bench pass on the
+# patched RTL
+CI_ECO ?= lock,design,bench
+
+.PHONY: ci-eco
+ci-eco: eco-source
+	$(SIGNOFF) run signoff/qce_top_eco.toml -j $(THREADS) --only $(CI_ECO) --out $(CI_OUT)/eco-function
+
 ci-slice-flow: slice-ci
 
 # The top's early run reads the slice's timing views, which come from the
@@ -58,14 +67,31 @@ ci-floorplan: slice-check-floorplan slice-check-floorplan-bad
 # level, and the project's own checks
 # ============================================================================
 
-SIGNOFF_JOBS ?= 8
+# Sign-off runs in two lanes side by side, each with this many cores
+SIGNOFF_JOBS ?= 7
 
-# RELEASE=1 applies the sign-off command's release bars at both levels
+# RELEASE=1 applies the sign-off command's release bars to every
+# configuration
 RELEASE ?=
 
 .PHONY: signoff
 signoff:
 	bash $(PROJECT_DIR)/scripts/signoff_steps.sh $(BUILD_DIR)/signoff-steps $(SIGNOFF_JOBS) $(if $(RELEASE),release)
+
+# The 1.0 databases, rebuilt from these sources, must equal those of release
+# 1.0, which the ECO starts from
+RELEASE_DIGESTS = $(PROJECT_DIR)/eco/release_1.0.sha256
+
+.PHONY: release-check release-check-bad
+release-check:
+	$(PYTHON) $(PROJECT_DIR)/scripts/release_digest.py check $(RELEASE_DIGESTS) $(BUILD_DIR)
+
+# A listing with the top DEF's digest changed must fail
+release-check-bad:
+	@mkdir -p $(BUILD_DIR)/release-check-bad
+	sed -E '/qce_top\.def$$/s/^[0-9a-f]{64}/$(shell printf '0%.0s' $$(seq 64))/' $(RELEASE_DIGESTS) \
+	  > $(BUILD_DIR)/release-check-bad/digests.sha256
+	! $(PYTHON) $(PROJECT_DIR)/scripts/release_digest.py check $(BUILD_DIR)/release-check-bad/digests.sha256 $(BUILD_DIR)
 
 # ============================================================================
 # Hand-off views: assembled GDS, abstracts, timing views, netlists,
@@ -81,7 +107,7 @@ RUN     ?= unrecorded
 # top's abstract and Liberty (top-views), the stand-alone constraints
 # (handoff-sdc) and the model's comparison with flat timing (top-model-check)
 # come from tools/handoff.mk.
-HANDOFF_TOP_VIEWS = $(TOP)/views
+HANDOFF_TOP_VIEWS = $(TOP_VIEWS_DIR)
 HANDOFF_SDC       = $(BUILD_DIR)/handoff-sdc
 SIGNOFF_STEPS     = $(BUILD_DIR)/signoff-steps
 HANDOFF_LEVELS    = qce_top qce_slice
@@ -90,7 +116,7 @@ HANDOFF_MODES     = func shift
 HANDOFF_RUNS      = $(subst :,.,$(FLAT_RUNS))
 
 # Layout
-HANDOFF_FILES  = gds/qce_top.gds=$(TOP_FINAL)/qce_top.gds \
+HANDOFF_FILES  = gds/qce_top.gds=$(HANDOFF_TOP_FINAL)/qce_top.gds \
                  gds/qce_slice.gds=$(SLICE_FINAL)/qce_slice.gds \
                  lef/qce_top.lef=$(HANDOFF_TOP_VIEWS)/qce_top.lef \
                  lef/qce_slice.lef=$(SLICE_VIEWS)/qce_slice.lef \
@@ -104,10 +130,10 @@ HANDOFF_FILES += $(foreach corner,$(HANDOFF_CORNERS), \
 
 # Netlists after scan and routing, and the parasitics that flat timing reads
 # at the slow and fast corners (one set of extraction rules serves both)
-HANDOFF_FILES += netlist/qce_top.v=$(TOP_FINAL_NETLIST) \
+HANDOFF_FILES += netlist/qce_top.v=$(HANDOFF_TOP_NETLIST) \
                  netlist/qce_slice.v=$(SLICE_FINAL_NETLIST) \
-                 spef/qce_top.slow.spef=$(TOP_SPEF_SLOW) \
-                 spef/qce_top.fast.spef=$(TOP_SPEF_FAST) \
+                 spef/qce_top.slow.spef=$(HANDOFF_TOP_SPEF) \
+                 spef/qce_top.fast.spef=$(HANDOFF_TOP_SPEF) \
                  spef/qce_slice.slow.spef=$(SLICE_SPEF_SLOW) \
                  spef/qce_slice.fast.spef=$(SLICE_SPEF_FAST)
 
@@ -117,18 +143,19 @@ HANDOFF_FILES += $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODE
 
 # Flat timing, clock insertion and skew, and both sign-off reports
 HANDOFF_FILES += $(foreach run,$(HANDOFF_RUNS), \
-                   reports/flat/$(run).setup.rpt=$(TOP_CHECKS)/flat/$(run).setup.rpt \
-                   reports/flat/$(run).hold.rpt=$(TOP_CHECKS)/flat/$(run).hold.rpt \
-                   reports/flat/$(run).summary=$(TOP_CHECKS)/flat/$(run).summary \
-                   reports/clock/$(run).summary=$(TOP_CHECKS)/clock/$(run).summary \
-                   reports/clock/$(run).log=$(TOP_CHECKS)/clock/$(run).log \
-                   reports/clock/$(run).arrivals.rpt=$(TOP_CHECKS)/clock/$(run).arrivals.rpt) \
-                 reports/signoff/qce_top.report.json=$(TOP_SIGNOFF_REPORT) \
+                   reports/flat/$(run).setup.rpt=$(HANDOFF_TOP_CHECKS)/flat/$(run).setup.rpt \
+                   reports/flat/$(run).hold.rpt=$(HANDOFF_TOP_CHECKS)/flat/$(run).hold.rpt \
+                   reports/flat/$(run).summary=$(HANDOFF_TOP_CHECKS)/flat/$(run).summary \
+                   reports/flat/$(run).err_qid.rpt=$(HANDOFF_TOP_CHECKS)/flat/$(run).to.rpt \
+                   reports/clock/$(run).summary=$(HANDOFF_TOP_CHECKS)/clock/$(run).summary \
+                   reports/clock/$(run).log=$(HANDOFF_TOP_CHECKS)/clock/$(run).log \
+                   reports/clock/$(run).arrivals.rpt=$(HANDOFF_TOP_CHECKS)/clock/$(run).arrivals.rpt) \
+                 reports/signoff/$(HANDOFF_TOP_CONFIG).report.json=$(HANDOFF_TOP_REPORT) \
                  reports/signoff/qce_slice.report.json=$(SLICE_SIGNOFF_REPORT)
 
 # The flat and clock reports must be newer than both levels' netlists and
 # parasitics, and the files that sign-off read must be unchanged since
-HANDOFF_LAYOUT = $(TOP_FINAL_NETLIST) $(SLICE_FINAL_NETLIST) $(TOP_SPEF_SLOW) $(TOP_SPEF_FAST) \
+HANDOFF_LAYOUT = $(HANDOFF_TOP_NETLIST) $(SLICE_FINAL_NETLIST) $(HANDOFF_TOP_SPEF) \
                  $(SLICE_SPEF_SLOW) $(SLICE_SPEF_FAST)
 
 # The kit's fake memories have no layout, so their cells stay bare references
@@ -143,7 +170,7 @@ handoff: top-views handoff-sdc top-model-check
 	@status=0; \
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_collect.py --out $(HANDOFF_WORK) \
 	  --project $(PROJECT_DIR) --build $(BUILD_DIR) \
-	  --judged $(SLICE_SIGNOFF_REPORT) --judged $(TOP_SIGNOFF_REPORT) \
+	  --judged $(SLICE_SIGNOFF_REPORT) --judged $(HANDOFF_TOP_REPORT) \
 	  $(addprefix --after ,$(HANDOFF_LAYOUT)) --fresh 'reports/flat/*' --fresh 'reports/clock/*' \
 	  $(HANDOFF_FILES) || status=1; \
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_gds.py $(HANDOFF_WORK)/gds/qce_top.gds \
@@ -153,14 +180,15 @@ handoff: top-views handoff-sdc top-model-check
 	  $(HANDOFF_WORK)/sdc/port_budgets.txt || status=1; \
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_reports.py --out $(HANDOFF_WORK)/reports \
 	  qce_slice=$(SLICE_SIGNOFF_REPORT),$(SIGNOFF_STEPS)/slice-signoff.log \
-	  qce_top=$(TOP_SIGNOFF_REPORT),$(SIGNOFF_STEPS)/top-signoff.log || status=1; \
+	  $(HANDOFF_TOP_CONFIG)=$(HANDOFF_TOP_REPORT),$(SIGNOFF_STEPS)/$(HANDOFF_TOP_STEP).log || status=1; \
 	$(PYTHON) $(PROJECT_DIR)/scripts/ir_total.py --limit $(IR_LIMIT_PCT) \
-	  --top $(TOP_SIGNOFF_REPORT) --block $(SLICE_SIGNOFF_REPORT) --pll-net VDDPLL --pll-net VSSPLL \
+	  --top $(HANDOFF_TOP_REPORT) --block $(SLICE_SIGNOFF_REPORT) --pll-net VDDPLL --pll-net VSSPLL \
 	  > $(HANDOFF_WORK)/reports/ir/ir_sum.txt; \
 	grep -q '^IR drop per rail \(pass\|FAIL\)$$' $(HANDOFF_WORK)/reports/ir/ir_sum.txt \
 	  || { cat $(HANDOFF_WORK)/reports/ir/ir_sum.txt; status=1; }; \
 	[ $$status = 0 ] || { echo "Hand-off incomplete, what was collected is in $(HANDOFF_WORK)"; exit 1; }
-	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py write $(HANDOFF_WORK) --run '$(RUN)' --project $(PROJECT_DIR)
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py write $(HANDOFF_WORK) --release $(HANDOFF_RELEASE) \
+	  --run '$(RUN)' --project $(PROJECT_DIR)
 	mv $(HANDOFF_WORK) $(HANDOFF)
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py check $(HANDOFF)
 	@cat $(HANDOFF)/reports/signoff/verdicts.txt $(HANDOFF)/reports/flat/*.summary \

@@ -127,6 +127,24 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $stem.hold.rpt
 
+# Paths into named registers, for a change that touched their logic
+if {[info exists ::env(FLAT_REPORT_TO)] && $::env(FLAT_REPORT_TO) ne ""} {
+  set ends [get_pins -quiet $::env(FLAT_REPORT_TO)]
+  if {[llength $ends] == 0} {
+    puts "FLAT cannot run: no pins match $::env(FLAT_REPORT_TO)"
+    exit 1
+  }
+  report_checks -to $ends -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $stem.to.rpt
+  report_checks -to $ends -path_delay min -group_path_count 3 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $stem.to.rpt
+  set to_setup [get_property [lindex [find_timing_paths -to $ends -path_delay max] 0] slack]
+  set to_hold  [get_property [lindex [find_timing_paths -to $ends -path_delay min] 0] slack]
+  set line [format "FLAT %-5s %-4s to %s: setup %.1f hold %.1f" $mode $corner $::env(FLAT_REPORT_TO) $to_setup $to_hold]
+  puts $line
+  keep $line $stem.to.summary
+}
+
 # Paths that cross between the levels, the boundary of the slices' budgets
 proc worst_through {pins delay} {
   set path [lindex [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] 0]

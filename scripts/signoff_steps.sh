@@ -10,45 +10,68 @@ if [ "${3:-}" = release ]; then
   flags=(--release)
 fi
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.result
 
+# Each step leaves its log and a result file, so that steps in the two
+# lanes below can be counted together at the end
 step() {
   local name=$1
   shift
-  echo "=== $name"
+  local started=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "    passed"
+    echo passed > "$out/$name.result"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "    FAILED, see $out/$name.log"
+    echo failed > "$out/$name.result"
   fi
-  grep -h '^SIGNOFF ' "$out/$name.log" | tail -1 | sed 's/^/    /'
+  local verdict
+  verdict=$(grep -h '^SIGNOFF ' "$out/$name.log" | tail -1)
+  printf '=== %-16s %-7s %5d s  %s\n' "$name" "$(cat "$out/$name.result")" $((SECONDS - started)) "$verdict"
 }
 
-# Slice: layout to GDS, views for the top, sign-off and own checks
+# ----------------------------------------------------------------------------
+# Layout: slice, 1.0 top and the release 1.1 ECO
+# ----------------------------------------------------------------------------
+
 step slice-layout make slice-final slice-views-final slice-picture-final
-step slice-signoff signoff run signoff/qce_slice.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_slice
-step slice-scan make slice-scan-check slice-scan-check-bad
-step slice-floorplan make slice-check-floorplan slice-check-floorplan-bad
-
-# Top: layout to the assembled GDS, sign-off and own checks
 step top-layout make top-final top-picture
-step top-signoff signoff run signoff/qce_top.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top
-step top-checks make top-checks top-checks-bad
-step top-scan make top-scan-check top-scan-check-bad
+step release-check make release-check release-check-bad
+step eco-layout make eco-source eco-synth eco-final eco-picture
 
-# Four-state run of the control outputs
-step xcheck make xcheck xcheck-bad
+# ----------------------------------------------------------------------------
+# Sign-off and own checks, in two lanes on separate cores
+# ----------------------------------------------------------------------------
 
-# Formal proofs of the surviving mutants and their bad cases
-step mutant-proofs make mutant-proofs mutant-proofs-bad
+# Lane one: the slice and the 1.0 top
+(
+  export PIN_CPUS="taskset -c 0-6"
+  step slice-signoff signoff run signoff/qce_slice.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_slice
+  step slice-scan make slice-scan-check slice-scan-check-bad
+  step slice-floorplan make slice-check-floorplan slice-check-floorplan-bad
+  step top-signoff signoff run signoff/qce_top.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top
+  step top-checks make top-checks top-checks-bad
+  step top-scan make top-scan-check top-scan-check-bad
+  step xcheck make xcheck xcheck-bad
+) &
 
-for name in "${failures[@]}"; do
-  echo "failed: $name"
+# Lane two: the ECO'd top, then the formal proofs of the surviving mutants
+(
+  export PIN_CPUS="taskset -c 7-13"
+  step eco-signoff signoff run signoff/qce_top_eco.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top_eco
+  step eco-checks make eco-checks
+  step mutant-proofs make mutant-proofs mutant-proofs-bad
+) &
+wait
+
+passed=0
+failed=0
+for result in "$out"/*.result; do
+  name=$(basename "$result" .result)
+  if [ "$(cat "$result")" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "failed: $name, see $out/$name.log"
+  fi
 done
 echo "$passed passed, $failed failed"
-test "$failed" -eq 0
+test "$failed" -eq 0 && test "$passed" -eq 14
