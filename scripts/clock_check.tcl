@@ -8,7 +8,9 @@
 # every SRAM: the late arrival of the rising edge less that at clk_out.
 # Skew is the spread of the arrivals midway between early and late, since
 # the 5% derates alone part early from late by some 50 ps at this depth.
-# The arrival of core_clk_out is compared with that of the port registers.
+# The arrival of core_clk_out is compared with that of the port registers,
+# taken as the top's registers on timed port paths, which is the set whose
+# skew sign-off judges.
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -55,6 +57,66 @@ if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The core clock of the mode: core_clk on the PLL output, or scan_clk,
+# which reaches the same output through the bypass arc
+set clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
+
+# A port register captures a timed path from an input that is no clock
+# source, or lies in the fan-in of an output with an output delay. The scan
+# ports and the readiness gating of the ready and valid outputs count as
+# well, and inputs bounded only by set_max_delay (the resets) do not. They
+# are found under the mode's case analysis, before scan_en is freed below.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+    lappend data_inputs $port
+  }
+}
+# A search frees the path ends of the one before, so each is read at once.
+set candidates [dict create]
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 10000000] {
+  if {![$path_end is_path_delay] && ([$path_end is_check] || [$path_end is_latch_check])} {
+    set pin [[$path_end target_clk_path] pin]
+    dict set candidates [get_full_name $pin] [list $pin input]
+  }
+}
+set timed_outputs {}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000000] {
+  if {[$path_end is_output_delay] && ![sta::is_clock [$path_end pin]]} {
+    lappend timed_outputs [$path_end pin]
+  }
+}
+if {[llength $timed_outputs] > 0} {
+  foreach pin [get_fanin -to $timed_outputs -flat -startpoints_only] {
+    set name [get_full_name $pin]
+    if {[dict exists $candidates $name]} {
+      dict set candidates $name [list $pin both]
+    } else {
+      dict set candidates $name [list $pin output]
+    }
+  }
+}
+
+# Sign-off times the top with the slices' timing models, in which a slice
+# is one clock pin and no register, so the slices' own flops are left out.
+set port_registers {}
+set port_sides [dict create input 0 output 0 both 0]
+dict for {name entry} $candidates {
+  lassign $entry pin side
+  if {[string match u_slice_* $name] || [get_property $pin is_port] || ![get_property $pin is_register_clock]} {
+    continue
+  }
+  if {$clock ni [lmap item [get_property $pin clocks] {get_full_name $item}]} {
+    continue
+  }
+  lappend port_registers [list $pin $side]
+  dict incr port_sides $side
+}
+
 # With scan_en held at 1 the timer passes no edge through an integrated
 # clock gate, which leaves the slices' memories untimed in shift mode. The
 # tree's delays do not depend on it, so it is freed here.
@@ -66,9 +128,6 @@ if {[llength [get_ports -quiet scan_en]] > 0} {
 # Arrivals
 # ----------------------------------------------------------------------------
 
-# The core clock of the mode: core_clk on the PLL output, or scan_clk,
-# which reaches the same output through the bypass arc
-set clock [expr {$mode eq "func" ? "core_clk" : "scan_clk"}]
 set source [get_pins u_pll/clk_out]
 set source_late  [get_property $source arrival_max_rise]
 set source_early [get_property $source arrival_min_rise]
@@ -214,37 +273,24 @@ if {$slew_limit ne ""} {
 # core_clk_out against the port registers
 # ----------------------------------------------------------------------------
 
-# The port registers are the top's flops that capture from or launch to the
-# core clock's interface ports. The forwarded clock must reach its pin no
-# earlier than their mean arrival and at most the given offset after it.
+# The forwarded clock must reach its pin no earlier than the port
+# registers' mean arrival and at most the given offset after it.
 set offset_limit [setting CLOCK_LIMIT_CLKOUT_PS]
-set interface {db_* fd_* fetch_* cqe_* msix_* cpl_*}
-set inputs  [get_ports -quiet -filter "direction == input" $interface]
-set outputs [get_ports -quiet -filter "direction == output" $interface]
-# A search frees the path ends of the one before, so each is read at once.
-set port_cells [dict create]
-foreach {side ports} [list -from $inputs -to $outputs] {
-  foreach path_end [find_timing_paths $side $ports -path_delay max -group_path_count 1000000 \
-                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path_end [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    if {![string match u_slice_* [get_full_name $cell]]} {
-      dict set port_cells [get_full_name $cell] $cell
-    }
-  }
-}
 set port_arrivals {}
-dict for {name cell} $port_cells {
-  foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
-    set late [get_property $pin arrival_max_rise]
-    if {[string is double -strict $late] && abs($late) < 1e6} {
-      lappend port_arrivals $late
-    }
+set port_lines [list [format "%-70s %-6s %10s" pin side late_ps]]
+foreach entry $port_registers {
+  lassign $entry pin side
+  set late [get_property $pin arrival_max_rise]
+  if {[string is double -strict $late] && abs($late) < 1e6} {
+    lappend port_arrivals $late
+    lappend port_lines [format "%-70s %-6s %10.1f" [get_full_name $pin] $side $late]
+  } else {
+    lappend port_lines [format "%-70s %-6s %10s" [get_full_name $pin] $side untimed]
   }
 }
+set channel [open $stem.port_registers.rpt w]
+puts $channel [join $port_lines "\n"]
+close $channel
 # The timer gives arrivals on the port's pin of the top instance, not on
 # the port itself.
 set clock_out_late ""
@@ -256,16 +302,20 @@ while {[$iterator has_next]} {
   }
 }
 $iterator finish
-if {[llength $port_arrivals] == 0 || ![string is double -strict $clock_out_late] || abs($clock_out_late) > 1e6} {
+if {[llength $port_arrivals] == 0 || [llength $port_arrivals] < [llength $port_registers] ||
+    ![string is double -strict $clock_out_late] || abs($clock_out_late) > 1e6} {
   set offset_failed 1
-  set offset_text "core_clk_out or the port registers untimed"
+  set offset_text [format "core_clk_out or %d of %d port registers untimed" \
+    [expr {[llength $port_registers] - [llength $port_arrivals]}] [llength $port_registers]]
 } else {
   set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / double([llength $port_arrivals])}]
+  set port_spread [tcl::mathfunc::max {*}[lmap late $port_arrivals {expr {abs($late - $port_mean)}}]]
   set offset [expr {$clock_out_late - $port_mean}]
   set offset_failed [expr {$offset < 0 || $offset > $offset_limit}]
-  set offset_text [format "core_clk_out %.1f ps, %d port registers %.1f ps on average (%.1f to %.1f), offset %.1f ps (0 to %s)" \
-    $clock_out_late [llength $port_arrivals] $port_mean [tcl::mathfunc::min {*}$port_arrivals] \
-    [tcl::mathfunc::max {*}$port_arrivals] $offset $offset_limit]
+  set offset_text [format "core_clk_out %.1f ps, %d port registers (%d input, %d output, %d both) %.1f ps on average (%.1f to %.1f, at most %.1f from the mean), offset %.1f ps (0 to %s)" \
+    $clock_out_late [llength $port_arrivals] [dict get $port_sides input] [dict get $port_sides output] \
+    [dict get $port_sides both] $port_mean [tcl::mathfunc::min {*}$port_arrivals] \
+    [tcl::mathfunc::max {*}$port_arrivals] $port_spread $offset $offset_limit]
 }
 
 # ----------------------------------------------------------------------------

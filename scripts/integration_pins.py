@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # ============================================================================
-# integration_pins.py -- signal pins of a routed DEF by edge
+# integration_pins.py -- pin and supply tables of a routed level
 # ============================================================================
 
 import argparse
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 BIT = re.compile(r"^(.*)\[(\d+)\]$")
@@ -126,10 +127,103 @@ def wrap(ports, width=60):
     return lines
 
 
+def read_straps(path, layer):
+    """Centre line of every strap on one layer, by supply net, in microns."""
+    with open(path) as stream:
+        text = stream.read()
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    if not units:
+        raise DefError("no UNITS")
+    dbu = int(units.group(1))
+    _, body = section(text, "SPECIALNETS")
+    straps = defaultdict(list)
+    for statement in body.split(";"):
+        head = re.match(r"\s*-\s+(\S+)", statement)
+        if not head:
+            continue
+        for x0, y0, x1, y1 in re.findall(
+                rf"(?:ROUTED|NEW)\s+{layer}\s+\d+\s+\+\s*SHAPE\s+STRIPE\s+"
+                r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", statement):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            straps[head.group(1)].append(tuple(int(value) / dbu for value in (x0, y0, x1, y1)))
+    return straps
+
+
+def on_strap(point, straps, tolerance=0.001):
+    x, y = point
+    for x0, y0, x1, y1 in straps:
+        if min(x0, x1) - tolerance <= x <= max(x0, x1) + tolerance and \
+           min(y0, y1) - tolerance <= y <= max(y0, y1) + tolerance:
+            return True
+    return False
+
+
+def supply_table(config_path, def_path, pad):
+    """Bumps and feed points of each supply, from the sign-off configuration."""
+    with open(config_path, "rb") as stream:
+        config = tomllib.load(stream)
+    sources = config.get("power", {}).get("sources", {})
+    if not sources:
+        raise DefError(f"{config_path} has no [power] sources")
+    layers = {point[0] for points in sources.values() for point in points}
+    if len(layers) != 1:
+        raise DefError(f"feed points on {len(layers)} layers, not exactly one")
+    layer = layers.pop()
+    straps = read_straps(def_path, layer)
+
+    rows = []
+    for net, points in sources.items():
+        for point in points:
+            if not on_strap((point[1], point[2]), straps.get(net, [])):
+                raise DefError(f"feed point {net} ({point[1]}, {point[2]}) lies on no {layer} strap of {net}")
+
+        # One bump covers the feed points of its net that share its row and
+        # lie within one pad width of each other.
+        bumps = []
+        for _, x, y in sorted(points, key=lambda point: (point[2], point[1])):
+            if bumps and bumps[-1][1] == y and x - bumps[-1][0] <= pad:
+                continue
+            bumps.append((x, y))
+        heights = sorted({y for _, y in bumps})
+        span = f"{heights[0]:.3f}" if len(heights) == 1 else f"{heights[0]:.3f} to {heights[-1]:.3f}"
+        rows.append([f"``{net}``", str(len(bumps)), str(len(points)), span])
+    return layer, rows
+
+
+def print_table(header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+
+    print(rule)
+    print(line(header))
+    print(rule)
+    for row in rows:
+        print(line(row))
+    print(rule)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Signal pins of a routed DEF by edge, layer and interface")
     parser.add_argument("def_file", help="routed DEF of the level")
+    parser.add_argument("--supplies", metavar="CONFIG",
+                        help="print the bumps and feed points of the configuration's [power] sources instead")
+    parser.add_argument("--pad", type=float, default=16.0, help="bump pad width in um (16)")
     args = parser.parse_args()
+
+    if args.supplies:
+        try:
+            layer, rows = supply_table(args.supplies, args.def_file, args.pad)
+        except (OSError, DefError, tomllib.TOMLDecodeError) as error:
+            print(f"integration_pins: {error}", file=sys.stderr)
+            return 1
+        print_table(["Net", "Bumps", "Grid feed points", "Pad rows (y, um)"], rows)
+        print(f"{sum(int(row[2]) for row in rows)} feed points of {len(rows)} nets, each on a {layer} strap "
+              f"of its net in {args.def_file}", file=sys.stderr)
+        return 0
 
     try:
         dbu, die_box, pins = read_pins(args.def_file)
@@ -172,19 +266,7 @@ def main():
         print(f"integration_pins: {args.def_file}: {error}", file=sys.stderr)
         return 1
 
-    header = ["Edge", "Layer", "Ports", "In", "Out", "From (um)", "To (um)"]
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule = "  ".join("=" * width for width in widths)
-
-    def line(cells):
-        return "  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
-
-    print(rule)
-    print(line(header))
-    print(rule)
-    for row in rows:
-        print(line(row))
-    print(rule)
+    print_table(["Edge", "Layer", "Ports", "In", "Out", "From (um)", "To (um)"], rows)
     total_in = sum(group["in"] for group in groups.values())
     total_out = sum(group["out"] for group in groups.values())
     print(f"{total_in + total_out} signal pins, {total_in} in and {total_out} out, "
