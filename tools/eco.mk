@@ -37,8 +37,8 @@ $(ECO_SOURCE)/.patched: $(ECO_STAMPS)/source.sha1
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cd $(PROJECT_DIR) && cp -r --parents $(ECO_TREE) $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
+	for patch in $(ECO_PATCHES); do patch -p1 -s -F 0 -d $(ECO_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_SOURCE) && find . -type f ! -name .patched | sort | xargs sha1sum > .patched
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/.patched
