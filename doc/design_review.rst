@@ -291,3 +291,79 @@ pushed again between a write's arrival and its update, interleaved reads
 and writes to other queue pairs, and a core reset with counts held) were
 not added as separate tests.
 
+6 Release 1.1 change
+====================
+
+Release 1.1 changes which drop ``ERR_QID`` holds, as an ECO on the 1.0
+database. The change was read against the interface specification and
+the change alone, in the same way as the plan, and the cases found are listed
+below with the change's own row.
+
+====  ==================================  ========  ================================  ==============================  ================
+No.   Failing case                        Severity  Fix                               Covered by                      Status
+====  ==================================  ========  ================================  ==============================  ================
+29    A burst of drops overwrote          medium    A drop loads ``ERR_QID`` only if  ``+test=errors``, its           fixed in release
+      ``ERR_QID``. Drops to three                   every bit from 2 to 7 set before  ``ERR_QID`` case, which fails   1.1. The 1.0
+      disabled queue pairs before                   its cycle is cleared in that      on the 1.0 RTL.                 database keeps
+      firmware reads the register leave             cycle, so the register holds the                                  the 1.0 rule.
+      the third one's ``qid``, so the               first drop (interface
+      queue pair whose drop raised the              specification, section 5.4).
+      interrupt is not known.
+
+30    The rule said that none of bits 2   medium    The rule asks that every bit set  ``+test=errors``, a drop of     fixed in the
+      to 7 set before the drop's cycle              before the cycle is written 1 in  the bit that the write clears,  text
+      may still be set at its end. A                it, whether or not a drop sets    swept over the write's cycle.
+      drop of the bit that the write of             it again.
+      the same cycle clears leaves that
+      bit set, yet loads ``ERR_QID``, as
+      the table says.
+
+31    A cycle is a core clock cycle       low       Section 5.4 counts ``apb_pclk``   Reading.                        fixed in the
+      unless stated otherwise, and the              cycles and puts a write in the                                    text
+      rule did not say which clock it               cycle that ends at the edge
+      counted or which cycle a write                completing its access phase.
+      belongs to.
+
+32    The first drop was not defined      medium    The text gives the transfers as   ``+test=errors``, three drops   fixed in the
+      across the clock crossing. Drops              the RTL makes them: drops         collected behind a              text
+      within a few cycles could be                  collected while one is under      ``DB_VALUE`` transfer and
+      logged together, with no rule for             way, the ``qid`` of the latest,   logged in one cycle.
+      the ``qid`` that they leave or for            logged in order, and the window
+      their order.                                  that the synchronizers set.
+
+33    A core reset or a PLL control       medium    ``ERR`` and ``ERR_QID`` keep      ``+test=errors``, a divider     fixed in the
+      change with bits 2 to 7 set, and a            their values, set bits still      change and a core reset with    text
+      drop still crossing when core                 hold ``ERR_QID``, and a drop in   bits set, drops before and
+      reset is asserted, had no stated              the crossing is logged or lost    after the clear, and a core
+      outcome.                                      together with its ``qid``.        reset swept over a drop's
+                                                                                      crossing.
+
+34    Firmware cannot tell the release    low       None now. A change of ``ID``      None.                           open
+      from the engine, since ``ID``                 needs its own metal change of
+      reads 0x51CE0001 in both.                     the constant, so firmware must
+                                                    know the release from the
+                                                    product's documentation.
+
+35    After a write that clears only      low       A note in the text and in the     ``+test=errors``, partial       fixed in the
+      some of bits 2 to 7, ``ERR_QID``              table's row for such a write.     clears.                         text
+      can name a drop whose bit is
+      already cleared.
+
+36    ``CMD_DONE`` carries no ``qid``     low       ``CMD_DONE`` is named in the      ``+test=errors``, a drop with   fixed in the
+      either, but was not named with the            text and the table. Bits 2 to 7   ``CMD_DONE`` set, and a drop    text
+      other such bits, and the effect of            hold ``ERR_QID`` whatever         over a bit masked in
+      ``IRQ_EN`` on ``ERR_QID`` was not             ``IRQ_EN`` says.                  ``IRQ_EN``.
+      stated.
+
+37    The register map gave no release,   low       The map gives the rule of each    Reading.                        fixed in the
+      and bits 31:11 of ``ERR_QID`` and             release, bits 31:11 read 0, and                                   text
+      the meaning of its reset value                ``ERR_QID`` is meaningful only
+      were not stated.                              while a bit from 2 to 7 is set,
+                                                    because 0 is also a ``qid``.
+
+38    Several drops logged in the cycle   low       The table's first row gives one   ``+test=errors``, three drops   fixed in the
+      of the write that clears every set            of them, which one is free, for   logged in the cycle of the      text
+      bit, and in release 1.0 while bits            both releases.                    clearing write, swept.
+      are set, were not covered by the
+      table.
+====  ==================================  ========  ================================  ==============================  ================

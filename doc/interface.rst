@@ -250,9 +250,9 @@ unmapped address has no effect and ends with ``apb_pslverr``. An address with
 bits 1:0 not 0 is unmapped. The register
 map is as follows.
 
-=======  =============  =====  ====================================================
+=======  =============  =====  ==========================================================
 Offset   Name           Type   Function
-=======  =============  =====  ====================================================
+=======  =============  =====  ==========================================================
 0x000    ``ID``         RO     0x51CE0001
 0x004    ``STATUS``     RO     engine state (section 5.1)
 0x008    ``PLL_CTRL``   RW     PLL divider and reset (section 5.2)
@@ -268,9 +268,9 @@ Offset   Name           Type   Function
 0x040    ``RDPTR0``     RO     pointer word of the last read command, bits 31:0
 0x044    ``RDPTR1``     RO     bits 63:32
 0x050    ``ERR``        W1C    error and event flags (section 5.4)
-0x054    ``ERR_QID``    RO     ``qid`` of the last logged drop in a slice
+0x054    ``ERR_QID``    RO     ``qid`` of a drop, first in 1.1, last in 1.0 (section 5.4)
 0x058    ``IRQ_EN``     RW     interrupt enable for each ``ERR`` bit, reset 0
-=======  =============  =====  ====================================================
+=======  =============  =====  ==========================================================
 
 5.1 STATUS
 ----------
@@ -369,9 +369,13 @@ reset, every queue pair is disabled and firmware programs every context again.
 5.4 ERR
 -------
 
-Each bit is set by its event and cleared by writing 1. ``apb_irq`` is the OR
-of ``ERR & IRQ_EN``. Bits of ``ERR`` and ``IRQ_EN`` that the table does not
-name read 0.
+Each bit is set by its event and cleared by writing 1. In this section a cycle
+is an ``apb_pclk`` cycle. A write of ``ERR`` takes place in the cycle that
+ends at the ``apb_pclk`` edge completing its access phase, and an event is
+logged in the cycle that ends at the edge that sets its bit. A bit whose event
+is logged in the cycle of the write that clears it stays set. ``apb_irq`` is
+the OR of ``ERR & IRQ_EN``. Bits of ``ERR`` and ``IRQ_EN`` that the table does
+not name read 0. The APB reset sets ``ERR`` and ``ERR_QID`` to 0.
 
 ====  ================  ==========================================================
 Bit   Name              Event
@@ -389,8 +393,78 @@ Bit   Name              Event
 31    ``CMD_DONE``      context command done
 ====  ================  ==========================================================
 
-``ERR_QID`` holds the ``qid`` of the last drop logged by bits 2 to 7. When
-several drops are logged together, which of them it holds is free.
+A drop logged by bits 2 to 7 carries the ``qid`` of its queue pair, which
+``ERR_QID`` returns in bits 10:0. Bits 31:11 of ``ERR_QID`` read 0.
+``DB_RANGE``, ``DB_VALUE``, ``CMD_ABORT`` and ``CMD_DONE`` carry no ``qid``.
+They never load ``ERR_QID`` and never hold it, so a drop of bits 2 to 7 that
+is logged in the same cycle as one of them loads ``ERR_QID`` as it would
+alone. ``IRQ_EN`` has no effect on ``ERR_QID``, and a bit from 2 to 7 holds it
+whether its interrupt is enabled or not. ``ERR_QID`` is meaningful only while
+a bit from 2 to 7 is set, because its reset value 0 is also the ``qid`` of the
+admin queue pair of the physical function.
+
+The events of bits 0 to 7 (drops) are detected in the core clock domain and
+cross to the APB domain in transfers, one at a time. A drop detected while no
+transfer is under way starts one at the next core clock edge. The drops
+detected while a transfer is under way are collected into the next transfer,
+which starts once the previous one has completed. A transfer sets all its bits
+in one cycle and carries the ``qid`` of the latest drop of bits 2 to 7 that it
+collected (of drops detected in the same core clock cycle, one of them).
+Transfers are logged in the order in which they started, so a drop is never
+logged before one that was detected ahead of it. Both directions of the
+handshake pass a two-stage synchronizer. A transfer is therefore logged within
+4 ``apb_pclk`` cycles of its start, and the next one starts at most 8
+``apb_pclk`` cycles plus 9 core clock cycles after it. A drop is logged at
+most 12 ``apb_pclk`` cycles plus 9 core clock cycles after it is detected, and
+drops detected at least 8 ``apb_pclk`` cycles plus 9 core clock cycles apart
+are logged in different cycles. The order in which drops caused at different
+ports or in different slices are detected is free.
+
+A core reset, that of a PLL control change included, leaves ``ERR``,
+``ERR_QID`` and ``IRQ_EN`` unchanged (section 7.2), so a bit from 2 to 7 that
+is set before it still holds ``ERR_QID`` after it. A drop that has been
+detected but not yet logged when core reset is asserted is either logged with
+its ``qid`` as usual or lost together with its ``qid``. Which of the two
+happens is free.
+
+In release 1.1, ``ERR_QID`` holds the ``qid`` of the first drop of bits 2 to
+7, so that a burst of drops does not overwrite the one that began it. A drop
+of bits 2 to 7 loads its ``qid`` if every bit from 2 to 7 that was set before
+its cycle is written 1 in that cycle, or if none was set. A drop of the same
+cycle that sets such a bit again does not change this, so a drop logged in the
+cycle of the write that clears its own bit loads ``ERR_QID``, and its bit
+stays set. Otherwise ``ERR_QID`` keeps its value. Note that after a write that
+clears only some of bits 2 to 7, ``ERR_QID`` can name a drop whose bit is
+already cleared. Release 1.0, which the 1.0 database implements, loads
+``ERR_QID`` at every drop of bits 2 to 7, so that it holds the last one. The
+outcomes in both releases are as follows.
+
+=========================================================  ========================================  ======================================
+Case                                                       Release 1.1                               Release 1.0
+=========================================================  ========================================  ======================================
+several drops of bits 2 to 7 logged in one cycle           if bits 2 to 7 are 0, or the write of     ``ERR_QID`` takes one of them, which
+                                                           that cycle clears every one that is set,  one is free
+                                                           ``ERR_QID`` takes one of them, which one
+                                                           is free. Otherwise it keeps its value.
+drop while a bit from 2 to 7 stays set                     ``ERR_QID`` keeps its value, so it holds  ``ERR_QID`` takes the new ``qid``
+                                                           the first drop of a burst
+drop at the write that clears every set bit of 2 to 7      the write counts first, so ``ERR_QID``    ``ERR_QID`` takes the new ``qid``. The
+                                                           takes the new ``qid``. The new drop's     new drop's bit stays set even where
+                                                           bit stays set even where the write        the write clears it.
+                                                           clears it.
+write that clears some of the set bits 2 to 7              ``ERR_QID`` keeps its value while any of  ``ERR_QID`` keeps its value
+                                                           them stays set, although it can name a
+                                                           drop whose bit is cleared
+write that clears every set bit                            ``ERR_QID`` keeps its value until the     as in release 1.1
+                                                           next drop of bits 2 to 7
+``DB_RANGE``, ``DB_VALUE``, ``CMD_ABORT`` or ``CMD_DONE``  ``ERR_QID`` keeps its value. These bits   ``ERR_QID`` keeps its value
+                                                           never hold it.
+bit from 2 to 7 masked in ``IRQ_EN``                       holds ``ERR_QID`` as an enabled bit does  no effect on ``ERR_QID``
+core reset or PLL control change                           ``ERR`` and ``ERR_QID`` keep their        ``ERR`` and ``ERR_QID`` keep their
+                                                           values. Bits 2 to 7 that stay set hold    values
+                                                           ``ERR_QID`` across it.
+APB reset                                                  ``ERR`` and ``ERR_QID`` are 0             as in release 1.1
+=========================================================  ========================================  ======================================
 
 6 Queue operation
 =================

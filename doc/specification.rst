@@ -606,11 +606,17 @@ from the net of the bottom band's leaf tree whose registers lie nearest the
 pin, so that the pin follows the mean clock arrival at the port registers by
 the buffer's own delay. The pin must not lead the port registers' mean
 arrival, and may lag it by at most 62.5 ps (5% of the core clock's period).
-The port registers are the top's flops on timing paths from or to the
-``db_``, ``fd_``, ``fetch_``, ``cqe_``, ``msix_`` and ``cpl_`` ports. The
-project's clock script measures both flat on the routed assembly with
-extracted parasitics, in both modes and at SS and FF, and fails outside
-that window. The results on the assembly of run R10 are as follows.
+The port registers are the top's flops on the mode's core clock that
+capture a timed path from an input other than a clock or a reset, or lie in
+the fan-in of an output with an output delay, the set whose skew sign-off
+judges. Besides the registers of the ``db_``, ``fd_``, ``fetch_``, ``cqe_``,
+``msix_`` and ``cpl_`` ports, they include the first and last flops of the
+core-clock scan chains and ``walks_done``, which holds the ready and valid
+outputs low until the reset walks end. The project's clock script measures
+both flat on the routed assembly with extracted parasitics, in both modes
+and at SS and FF, and fails outside that window. The results on the
+assembly of run R10, where the script still took the 617 flops of the
+stream ports alone, are as follows.
 
 =====================================  =======  =======
 Quantity (``func``)                    SS       FF

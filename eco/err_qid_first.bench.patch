@@ -306,7 +306,7 @@
        wait_inputs_taken("DB_DISABLED");
        check_error_bit(ERR_DB_DISABLED, "DB_DISABLED");
  
-@@ -2321,16 +2318,316 @@
+@@ -2321,16 +2318,509 @@
        model.err_must[ERR_CMD_ABORT] = 1'b1;
        check_error_bit(ERR_CMD_ABORT, "CMD_ABORT");
  
@@ -487,6 +487,130 @@
 +      apb_first_access(where);
 +    endtask
 +
++    // Several drops logged together at a swept distance from the write that
++    // clears DB_DISABLED, the only set bit of 2 to 7. A DB_VALUE doorbell
++    // starts a transfer to the APB domain first, so the drops of three slices
++    // that follow it are collected into the next transfer.
++    task several_drops_sweep(input bit [10:0] qa, input int earliest, input int latest, output int met);
++      bit [10:0] several [$];
++      bit [31:0] qid_value;
++      realtime   write_edge;
++      realtime   log_edge;
++      bit        first;
++      bit        found;
++      bit        write_first;
++      string     where;
++      met     = 0;
++      several = '{qid_in_slice(2, 47), qid_in_slice(4, 48), qid_in_slice(6, 49)};
++      for (int offset = earliest; offset <= latest; offset++) begin
++        where = $sformatf("write clearing the set bit at several drops, offset %0d", offset);
++        inject_drop(DB_PORT, qa);
++        settle_errors(where);
++        expect_err(32'(1) << ERR_DB_DISABLED, $sformatf("%s, first drop", where));
++        expect_qid(qa, $sformatf("%s, first drop", where));
++        irq_en_shadow = 32'(1) << ERR_FD_DISABLED;
++        apb_write(REG_IRQ_EN, irq_en_shadow);
++
++        irq_times.delete();
++        irq_levels.delete();
++        irq_watch = 1'b1;
++        fork
++          watch_irq();
++        join_none
++        @(negedge watch.apb_pclk);
++        db_directed.push_back(make_doorbell(qa, 1'b0, 32'd5000));
++        foreach (several[i])
++          inject_drop(FD_PORT, several[i]);
++        repeat (offset)
++          @(negedge watch.apb_pclk);
++        apb_write(REG_ERR, (32'(1) << ERR_DB_DISABLED) | (32'(1) << ERR_DB_VALUE));
++        write_edge = apb_edge_time;
++        settle_errors(where);
++        irq_watch = 1'b0;
++        wait_ns(20.0);
++
++        first    = 1'b1;
++        log_edge = 0.0;
++        foreach (irq_levels[i])
++          if (irq_levels[i] && first) begin
++            log_edge = irq_times[i];
++            first    = 1'b0;
++          end
++        if (first)
++          fail($sformatf("%s: apb_irq never rose for the drops", where));
++        write_first = write_edge < log_edge + 1.0;
++        if (!first && write_edge > log_edge - 1.0 && write_edge < log_edge + 1.0)
++          met++;
++
++        // DB_VALUE may still be set if it was logged after the write
++        apb_expect(REG_ERR, 32'(1) << ERR_FD_DISABLED, 32'h0000_01FD, where);
++        apb_read(REG_ERR_QID, qid_value);
++        found = 1'b0;
++        foreach (several[i])
++          if (qid_value[10:0] == several[i])
++            found = 1'b1;
++        if (write_first && (!found || qid_value[31:11] != 0))
++          fail($sformatf("%s: ERR_QID reads %08h, expected one of %p", where, qid_value, several));
++        if (!write_first && qid_value != 32'(qa))
++          fail($sformatf("%s: ERR_QID reads %08h, expected %03h", where, qid_value, qa));
++        model.qid_read(qid_value[10:0]);
++        note($sformatf("%s: write at %0.1f ns, drops logged at %0.1f ns, ERR_QID %03h", where, write_edge, log_edge, qid_value));
++
++        irq_en_shadow = 32'h0;
++        apb_write(REG_IRQ_EN, irq_en_shadow);
++        clear_err(where);
++      end
++    endtask
++
++    // A PLL control change with the input ports idle
++    task divider_change(input int divider, input string where);
++      pll_change = 1'b1;
++      apb_write(REG_PLL_CTRL, 32'(divider));
++      wait_ports_closed(where, 2000.0);
++      bench_core_reset();
++      arm_release(where, 1'b0);
++      wait_core_ready(where, 60000.0);
++      expected_div = divider;
++      pll_change   = 1'b0;
++      apb_expect(REG_STATUS, 32'h3, 32'hF, where);
++    endtask
++
++    // Core reset at a swept delay after a drop is accepted, while ERR is 0
++    // and ERR_QID holds another queue pair. The drop is logged with its qid
++    // or lost with it, never one without the other.
++    task reset_in_crossing_sweep(input bit [10:0] qa, input bit [10:0] qb, output int logged);
++      bit [10:0] held;
++      bit [10:0] target;
++      bit [31:0] value;
++      bit [31:0] qid_value;
++      string     where;
++      logged = 0;
++      held   = qa;
++      for (int delay = 0; delay <= 60; delay += 4) begin
++        target = (held == qa) ? qb : qa;
++        where  = $sformatf("core reset %0d ns after a drop", delay);
++        push_tail(target, 1);
++        wait_inputs_taken(where);
++        wait_ns(real'(delay));
++        pulse_core_reset(10.0, where);
++        wait_ns(150.0);
++        apb_read(REG_ERR, value);
++        apb_read(REG_ERR_QID, qid_value);
++        if (value == 32'(1) << ERR_DB_DISABLED && qid_value == 32'(target)) begin
++          logged++;
++          held = target;
++          note($sformatf("%s: logged", where));
++        end else if (value == 32'h0 && qid_value == 32'(held)) begin
++          note($sformatf("%s: lost", where));
++        end else begin
++          fail($sformatf("%s: ERR %08h and ERR_QID %08h, expected 00000004 and %03h, or 0 and %03h",
++                         where, value, qid_value, target, held));
++        end
++        model.qid_read(qid_value[10:0]);
++        clear_err(where);
++      end
++    endtask
++
 +    task test_err_qid();
 +      bit [10:0] qa;
 +      bit [10:0] qb;
@@ -497,6 +621,7 @@
 +      bit [10:0] live;
 +      bit [63:0] doorbell;
 +      int        met;
++      int        logged;
 +      watchdog_ns = 150000.0;
 +      set_defaults();
 +      qa   = qid_in_slice(1, 40);
@@ -594,6 +719,35 @@
 +      expect_qid(qf, "drop after every bit cleared");
 +      clear_err("partial clears");
 +
++      // A bit masked in IRQ_EN holds ERR_QID as an enabled one does
++      irq_en_shadow = 32'(1) << ERR_FD_DISABLED;
++      apb_write(REG_IRQ_EN, irq_en_shadow);
++      inject_drop(DB_PORT, qb);
++      settle_errors("masked DB_DISABLED");
++      expect_err(32'h0000_0004, "masked DB_DISABLED");
++      expect_qid(qb, "masked DB_DISABLED");
++      if (watch.apb_irq !== 1'b0)
++        fail("masked DB_DISABLED: apb_irq is high");
++      inject_drop(FD_PORT, qc);
++      settle_errors("drop over a masked bit");
++      expect_err(32'h0000_0014, "drop over a masked bit");
++      expect_qid(qb, "drop over a masked bit");
++      if (watch.apb_irq !== 1'b1)
++        fail("drop over a masked bit: apb_irq is low");
++      irq_en_shadow = 32'h0;
++      apb_write(REG_IRQ_EN, irq_en_shadow);
++      clear_err("masked bit");
++
++      // CMD_DONE neither loads nor holds
++      program_context(live, random_context(live, 16, 4, 1'b0));
++      apb_expect(REG_ERR, 32'h8000_0000, 32'hFFFF_FFFF, "CMD_DONE");
++      expect_qid(qb, "CMD_DONE");
++      inject_drop(CPL_PORT, qd);
++      settle_errors("drop with CMD_DONE set");
++      apb_expect(REG_ERR, 32'h8000_0040, 32'hFFFF_FFFF, "drop with CMD_DONE set");
++      expect_qid(qd, "drop with CMD_DONE set");
++      clear_err("CMD_DONE");
++
 +      // Drops at once in every slice and port: which one loads is free
 +      for (int s = 0; s < 8; s++)
 +        inject_drop(DB_PORT, qid_in_slice(s, 50 + s));
@@ -611,6 +765,45 @@
 +      note($sformatf("a write clearing the same bit met the drop's logging at %0d of 8 offsets", met));
 +      if (met == 0)
 +        fail("the sweep never put the write clearing the same bit in the cycle that logs the drop");
++      several_drops_sweep(qa, 4, 12, met);
++      note($sformatf("a write clearing every set bit met the logging of several drops at %0d of 9 offsets", met));
++      if (met == 0)
++        fail("the sweep never put the write clearing every set bit in the cycle that logs several drops");
++
++      // Core reset and PLL control changes keep ERR and ERR_QID, and the bits
++      // still set hold ERR_QID across them
++      inject_drop(DB_PORT, qa);
++      settle_errors("before the divider change");
++      expect_err(32'h0000_0004, "before the divider change");
++      expect_qid(qa, "before the divider change");
++      divider_change(4, "divider 4 with DB_DISABLED set");
++      expect_err(32'h0000_0004, "after the divider change");
++      expect_qid(qa, "after the divider change");
++      inject_drop(FD_PORT, qb);
++      settle_errors("drop after the divider change");
++      expect_err(32'h0000_0014, "drop after the divider change");
++      expect_qid(qa, "drop after the divider change");
++      divider_change(8, "divider 8 with DB_DISABLED and FD_DISABLED set");
++      pulse_core_reset(10.0, "core reset with DB_DISABLED and FD_DISABLED set");
++      wait_ns(150.0);
++      expect_err(32'h0000_0014, "after the core reset");
++      expect_qid(qa, "after the core reset");
++      inject_drop(CPL_PORT, qc);
++      settle_errors("drop after the core reset");
++      expect_err(32'h0000_0054, "drop after the core reset");
++      expect_qid(qa, "drop after the core reset");
++      clear_err("core reset");
++      inject_drop(DB_PORT, qd);
++      settle_errors("drop after the core reset and the clear");
++      expect_err(32'h0000_0004, "drop after the core reset and the clear");
++      expect_qid(qd, "drop after the core reset and the clear");
++      clear_err("drop after the core reset and the clear");
++
++      // Core reset while a drop crosses to the APB domain
++      reset_in_crossing_sweep(qd, qe, logged);
++      note($sformatf("a core reset after a drop let it be logged at %0d of 16 delays", logged));
++      if (logged == 0 || logged == 16)
++        fail("the sweep never put a core reset both before and after a drop's logging");
 +
 +      // APB reset
 +      inject_drop(DB_PORT, qe);

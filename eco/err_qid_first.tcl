@@ -1,5 +1,5 @@
 # ============================================================================
-# err_qid_first.tcl -- metal-only ECO: ERR_QID keeps the first drop
+# err_qid_first.tcl -- ECO on the routed top: ERR_QID keeps the first drop
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -94,7 +94,7 @@ proc reaches {net pattern depth} {
   return 0
 }
 
-# Nets of a port's buffer tree with the port's polarity. Repair strings
+# Nets of a port's buffer tree, as {net inverted} pairs. Repair strings
 # inverter pairs as well as buffers.
 proc port_tree {name} {
   set bterm [$::block findBTerm $name]
@@ -102,8 +102,8 @@ proc port_tree {name} {
     fail "no port $name"
   }
   set seen  [list [$bterm getNet]]
-  set nets  [list [$bterm getNet]]
-  set front [list [list [$bterm getNet] 0]]
+  set tree  [list [list [$bterm getNet] 0]]
+  set front $tree
   while {[llength $front] > 0} {
     set next {}
     foreach entry $front {
@@ -124,13 +124,21 @@ proc port_tree {name} {
         if {[lsearch -exact $seen $out] < 0} {
           lappend seen $out
           lappend next [list $out $flip]
-          if {!$flip} {
-            lappend nets $out
-          }
+          lappend tree [list $out $flip]
         }
       }
     }
     set front $next
+  }
+  return $tree
+}
+
+proc nets_of {tree inverted} {
+  set nets {}
+  foreach entry $tree {
+    if {[lindex $entry 1] == $inverted} {
+      lappend nets [lindex $entry 0]
+    }
   }
   return $nets
 }
@@ -203,7 +211,7 @@ log "load enable [$load_enable getName] from [$enable_driver getName] ([master $
 # A flag is held when it is set and not cleared by this cycle's ERR write.
 # Synthesis builds each bit's clear from the write data bit and one write
 # strobe. For bits 2 to 5 that is a NAND of the two.
-set flags  {}
+set flops  {}
 set data   {}
 set strobe {}
 foreach bit {2 3 4 5 6 7} {
@@ -212,13 +220,14 @@ foreach bit {2 3 4 5 6 7} {
     fail "no single ERR bit $bit register"
   }
   set tree [port_tree "apb_pwdata\[$bit\]"]
+  set direct [nets_of $tree 0]
   set gate NULL
   foreach inst [cone [pin_net $flop D] 3] {
     if {[regexp {^(BUF|HB[0-9]|INV|CKINV)} [master $inst]]} {
       continue
     }
     foreach net [input_nets $inst] {
-      if {[lsearch -exact $tree $net] >= 0} {
+      if {[lsearch -exact $direct $net] >= 0} {
         set gate $inst
         set bit_data $net
       }
@@ -232,7 +241,7 @@ foreach bit {2 3 4 5 6 7} {
     fail "clear of ERR bit $bit is [master $gate], not a two-input NAND"
   }
   lappend strobe $others
-  lappend flags [pin_net $flop QN]
+  lappend flops $flop
   lappend data $bit_data
 }
 set write_err [common $strobe]
@@ -240,7 +249,15 @@ if {[llength $write_err] != 1} {
   fail "write strobe of ERR is not unique: [lmap net $write_err {$net getName}]"
 }
 set write_err [lindex $write_err 0]
-log "ERR write strobe [$write_err getName]"
+
+# The strobe's own inverter is weak and already drives the clear of every
+# bit, so the spare gates take its input and invert it again
+set strobe_driver [driver $write_err]
+if {![regexp {^INV} [master $strobe_driver]]} {
+  fail "ERR write strobe [$write_err getName] is not driven by an inverter"
+}
+set write_err_n [pin_net $strobe_driver A]
+log "ERR write strobe [$write_err getName], inverted [$write_err_n getName]"
 
 # ----------------------------------------------------------------------------
 # Spare gates nearest the load enable's driver
@@ -317,23 +334,78 @@ proc wire_spare {cell name inputs} {
   return $net
 }
 
+# A flag's true output is taken from the inverter on its QN where
+# synthesis left one. A flag without one gets an inverter in the place of a
+# decap filler of the same width beside its register: QN is weak and
+# already loaded, and over the way to the spare gates it breaks the slew
+# limit.
+set added   {}
+set removed {}
+proc flag_output {flop bit} {
+  set qn [pin_net $flop QN]
+  foreach iterm [$qn getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^INV} [master $inst]]} {
+      return [pin_net $inst Y]
+    }
+  }
+  set cell [$::db findMaster INVx2_ASAP7_75t_R]
+  set best NULL
+  lassign [$flop getLocation] fx fy
+  foreach inst [$::block getInsts] {
+    if {[master $inst] ne "DECAPx1_ASAP7_75t_R"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set far [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$best eq "NULL" || $far < $nearest} {
+      set best $inst
+      set nearest $far
+    }
+  }
+  if {$best eq "NULL" || [[$best getMaster] getWidth] != [$cell getWidth]} {
+    fail "no filler of an inverter's width near ERR bit $bit"
+  }
+  set place  [$best getLocation]
+  set orient [$best getOrient]
+  lappend ::removed [list [$best getName] DECAPx1 {*}$place]
+  odb::dbInst_destroy $best
+  set inst [odb::dbInst_create $::block $cell eco_err_invert_$bit]
+  $inst setLocation {*}$place
+  $inst setOrient $orient
+  $inst setPlacementStatus FIRM
+  [$inst findITerm A] connect $qn
+  set net [odb::dbNet_create $::block eco_err_flag_$bit]
+  [$inst findITerm Y] connect $net
+  lappend ::gained $qn
+  lappend ::added [list [$inst getName] INVx2 {*}$place [$net getName]]
+  log [format "INVx2    %-16s at (%.3f, %.3f) um in the place of filler %s drives %s" [$inst getName] \
+    [expr {double([lindex $place 0]) / $::dbu}] [expr {double([lindex $place 1]) / $::dbu}] \
+    [lindex $::removed end 0] [$net getName]]
+  return $net
+}
+
 set patch {}
 global_route -start_incremental
 
-# held = flag and not cleared: AOI22 of (strobe, data) and (QN, QN)
-set held {}
-foreach bit {2 3 4 5 6 7} flag $flags bit_data $data {
-  lappend held [wire_spare AOI22x1 eco_err_held_$bit [list $write_err $bit_data $flag $flag]]
+# not held = not set, or cleared by the write: NAND of the flag and the
+# inverted clear
+set write_err_near [wire_spare INVx2 eco_err_write [list $write_err_n]]
+set free {}
+foreach bit {2 3 4 5 6 7} flop $flops bit_data $data {
+  set flag  [flag_output $flop $bit]
+  set clear [wire_spare NAND2x1 eco_err_keep_$bit [list $write_err_near $bit_data]]
+  lappend free [wire_spare NAND2x1 eco_err_free_$bit [list $flag $clear]]
 }
+global_connect
 
-# none held: three NORs of pairs, then an AND of them with the take
-set pairs {}
-foreach {first second} $held name {23 45 67} {
-  lappend pairs [wire_spare NOR2x1 eco_err_clear_$name [list $first $second]]
-}
-set low  [wire_spare NAND2x1 eco_err_clear_2345 [lrange $pairs 0 1]]
-set high [wire_spare NAND2x1 eco_err_take_67 [list [lindex $pairs 2] $take]]
-set first_take [wire_spare NOR2x1 eco_err_qid_take [list $low $high]]
+# none held, and the take
+set held_23 [wire_spare NAND2x1 eco_err_held_23 [lrange $free 0 1]]
+set held_45 [wire_spare NAND2x1 eco_err_held_45 [lrange $free 2 3]]
+set held_67 [wire_spare NAND2x1 eco_err_held_67 [lrange $free 4 5]]
+set free_2345  [wire_spare NOR2x1 eco_err_free_2345 [list $held_23 $held_45]]
+set take_2345  [wire_spare NAND2x1 eco_err_take_2345 [list $free_2345 $take]]
+set first_take [wire_spare NOR2x1 eco_err_qid_take [list $take_2345 $held_67]]
 
 $take_pin disconnect
 $take_pin connect $first_take
@@ -347,7 +419,7 @@ foreach net $lost {
     $net setDoNotTouch 1
   }
 }
-set touched [lsort -unique [concat $lost $gained [lmap row $patch {$block findNet [lindex $row 4]}]]]
+set touched [lsort -unique [concat $lost $gained [lmap row [concat $patch $added] {$block findNet [lindex $row 4]}]]]
 global_route -end_incremental
 log "[llength $touched] nets rewired"
 
@@ -363,10 +435,13 @@ detailed_route -output_drc $out/eco_route_drc.rpt -bottom_routing_layer $::env(M
 # ----------------------------------------------------------------------------
 
 set file [open $out/eco_cells.txt w]
-puts $file "spare  cell  x_um  y_um  drives"
-foreach row $patch {
-  lassign $row name cell x y net
-  puts $file [format "%s %s %.3f %.3f %s" $name $cell [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $net]
+puts $file "change  instance  cell  x_um  y_um  drives"
+foreach {change rows} [list spare $patch added $added removed $removed] {
+  foreach row $rows {
+    lassign $row name cell x y net
+    puts $file [format "%s %s %s %.3f %.3f %s" $change $name $cell \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$net eq "" ? "-" : $net}]]
+  }
 }
 close $file
 
