@@ -43,9 +43,9 @@ ci-function:
 
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
-# The release 1.1 ECO: its patches must apply, and its bench pass on the
-# patched RTL
-CI_ECO ?= lock,design,bench
+# The release 1.1 ECO: its patches must apply, its bench pass on the
+# patched RTL and catch its mutants
+CI_ECO ?= lock,design,bench,mutants
 
 .PHONY: ci-eco
 ci-eco: eco-source
@@ -67,8 +67,8 @@ ci-floorplan: slice-check-floorplan slice-check-floorplan-bad
 # level, and the project's own checks
 # ============================================================================
 
-# Sign-off runs in two lanes side by side, each with this many cores
-SIGNOFF_JOBS ?= 7
+# Sign-off runs on cores 0 to 7, beside the own checks on the others
+SIGNOFF_JOBS ?= 8
 
 # RELEASE=1 applies the sign-off command's release bars to every
 # configuration

@@ -38,29 +38,35 @@ step release-check make release-check release-check-bad
 step eco-layout make eco-source eco-synth eco-final eco-picture
 
 # ----------------------------------------------------------------------------
-# Sign-off and own checks, in two lanes on separate cores
+# Sign-off and own checks, in two lanes side by side
 # ----------------------------------------------------------------------------
 
-# Lane one: the slice and the 1.0 top
+# Lane one: the sign-off command on each configuration in turn. Two of its
+# top-level runs side by side would not fit in memory.
 (
-  export PIN_CPUS="taskset -c 0-6"
-  step slice-signoff signoff run signoff/qce_slice.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_slice
-  step slice-scan make slice-scan-check slice-scan-check-bad
-  step slice-floorplan make slice-check-floorplan slice-check-floorplan-bad
-  step top-signoff signoff run signoff/qce_top.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top
-  step top-checks make top-checks top-checks-bad
-  step top-scan make top-scan-check top-scan-check-bad
-  step xcheck make xcheck xcheck-bad
+  pin=(taskset -c 0-7)
+  step slice-signoff "${pin[@]}" signoff run signoff/qce_slice.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_slice
+  step top-signoff "${pin[@]}" signoff run signoff/qce_top.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top
+  step eco-signoff "${pin[@]}" signoff run signoff/qce_top_eco.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top_eco
 ) &
 
-# Lane two: the ECO'd top, then the formal proofs of the surviving mutants
+# Lane two: the own checks that need no sign-off report, on cores of their
+# own
 (
-  export PIN_CPUS="taskset -c 7-13"
-  step eco-signoff signoff run signoff/qce_top_eco.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top_eco
-  step eco-checks make eco-checks
+  export PIN_CPUS="taskset -c 8-14"
+  step slice-scan make slice-scan-check slice-scan-check-bad
+  step slice-floorplan make slice-check-floorplan slice-check-floorplan-bad
+  step top-checks make top-flat-timing top-clock-check top-slvt top-channels top-layers top-sources top-checks-bad
+  step top-scan make top-scan-check top-scan-check-bad
+  step eco-checks make eco-flat-timing eco-clock-check eco-slvt eco-layers eco-channels eco-scan-check eco-xcheck
+  step xcheck make xcheck xcheck-bad
   step mutant-proofs make mutant-proofs mutant-proofs-bad
 ) &
 wait
+
+# IR drop summed over both levels, from the sign-off reports
+step top-ir make top-ir
+step eco-ir make eco-ir
 
 passed=0
 failed=0
@@ -74,4 +80,4 @@ for result in "$out"/*.result; do
   fi
 done
 echo "$passed passed, $failed failed"
-test "$failed" -eq 0 && test "$passed" -eq 14
+test "$failed" -eq 0 && test "$passed" -eq 16
