@@ -34,3 +34,21 @@ qce_top,setup_slack_ns,0.077641
 qce_top,synth_cells,29322
 qce_top,timed_endpoints,38062
 qce_top,wire_length_um,650398
+qce_top_eco,bench_completion_rate,1
+qce_top_eco,bench_cycles,20139
+qce_top_eco,bench_doorbell_rate,1
+qce_top_eco,bench_entry_latency_cycles,11
+qce_top_eco,bench_fetch_latency_cycles,12
+qce_top_eco,cell_area_um2,5667.58
+qce_top_eco,core_area_um2,123113
+qce_top_eco,die_area_um2,123113
+qce_top_eco,excepted_endpoints,1502
+qce_top_eco,exceptions,24
+qce_top_eco,hold_slack_ns,0.007874
+qce_top_eco,max_delays_ns,11.25
+qce_top_eco,period_ns,10
+qce_top_eco,power_mw,112.211
+qce_top_eco,setup_slack_ns,0.090146
+qce_top_eco,synth_cells,28860
+qce_top_eco,timed_endpoints,38194
+qce_top_eco,wire_length_um,649542
