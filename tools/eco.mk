@@ -47,12 +47,7 @@ eco-source: $(ECO_SOURCE)/.patched
 # Synthesis of the patched RTL, the reference of the ECO's equivalence
 # ----------------------------------------------------------------------------
 
-ECO_SOURCES = $(ECO_SOURCE)/rtl/qce_pkg.sv \
-              $(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv)) \
-              $(sort $(wildcard $(PROJECT_DIR)/rtl/slice/*.sv)) \
-              $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv)) \
-              $(PROJECT_DIR)/views/qce_pll.sv
-ECO_SOURCES := $(subst $(PROJECT_DIR)/,$(ECO_SOURCE)/,$(ECO_SOURCES))
+ECO_SOURCES = $(patsubst $(PROJECT_DIR)/%,$(ECO_SOURCE)/%,$(TOP_SOURCES))
 ECO_NETLIST  = $(ECO)/synth/qce_top.v
 
 $(eval $(call eco_stamp,synth,$(ECO_SOURCE)/.patched $(TOP_SDC) $(PROJECT_DIR)/tools/synth.tcl \
@@ -141,8 +136,13 @@ eco-scan-check: $(ECO_FINAL)/qce_top.gds
 	$(MAKE) --no-print-directory top-scan-check top-scan-check-bad \
 	  TOP_SCAN_NETLIST=$(ECO_FINAL)/qce_top.v TOP_SCAN=$(ECO)/scan
 
-# Four-state run of the patched RTL
+# Four-state run of the patched RTL, and its bad case without the resets
 eco-xcheck: $(ECO_SOURCE)/.patched
-	$(MAKE) --no-print-directory xcheck xcheck-bad PROJECT_DIR=$(ECO_SOURCE) XCHECK=$(ECO)/xcheck
+	@mkdir -p $(ECO)/xcheck
+	@printf '%s\n' $(XCHECK_FILES) > $(ECO)/xcheck/files.f
+	cd $(ECO_SOURCE) && $(POPPY) sim -f $(ECO)/xcheck/files.f --top qce_xcheck_tb --seed 1 > $(ECO)/xcheck/run.log 2>&1; \
+	  tail -3 $(ECO)/xcheck/run.log; grep -q '^XCHECK PASS' $(ECO)/xcheck/run.log
+	cd $(ECO_SOURCE) && $(POPPY) sim -f $(ECO)/xcheck/files.f --top qce_xcheck_tb --seed 1 +no_reset > $(ECO)/xcheck/bad.log 2>&1; \
+	  tail -3 $(ECO)/xcheck/bad.log; grep -q '^XCHECK FAIL' $(ECO)/xcheck/bad.log
 
 eco-checks: eco-flat-timing eco-clock-check eco-slvt eco-layers eco-channels eco-ir eco-scan-check eco-xcheck
