@@ -225,7 +225,24 @@
      // ------------------------------------------------------------------------
 --- a/tb/qce_tb_tests.svh
 +++ b/tb/qce_tb_tests.svh
-@@ -1557,8 +1557,6 @@
+@@ -966,6 +966,16 @@
+       read_back(qb, "merge");
+       check_errors("merge");
+ 
++      // Congestion again with valid doorbells only, so the reports to the
++      // disabled queue pair are the only drops and ERR_QID holds it
++      traffic_on = 1'b1;
++      wait_core_cycles(100);
++      for (int k = 0; k < 600; k++)
++        fd_directed.push_back(make_fetch_done(qid_in_slice(3, 30), 1));
++      wait_core_cycles(1200);
++      drain_all("valid doorbells in congestion");
++      check_errors("valid doorbells in congestion");
++
+       active_q.delete();
+       for (int s = 0; s < 8; s++)
+         flood_slice(s);
+@@ -1557,8 +1567,6 @@
        bit [127:0] word;
        bit [31:0]  value;
        bit         done;
@@ -234,7 +251,7 @@
        q      = qid_in_slice(1, 60);
        idle_q = qid_in_slice(1, 61);
        busy_q = qid_in_slice(1, 62);
-@@ -1589,9 +1587,11 @@
+@@ -1589,9 +1597,11 @@
          wait_command("report and re-enable, disable", done);
          model.write_context(q, word);
          model.err_must[ERR_CMD_DONE] = 1'b1;
@@ -248,7 +265,7 @@
  
          setup_queue(q, 3, 3, 1'b0, 1'b0);
          push_tail(q, 2);
-@@ -1601,13 +1601,9 @@
+@@ -1601,13 +1611,9 @@
          fetch_jobs.delete();
          fd_shadow[q].delete();
          read_back(q, "report and re-enable");
@@ -262,7 +279,7 @@
      endtask
  
      // Protocol model, parked completion written into the next incarnation of
-@@ -1724,7 +1720,7 @@
+@@ -1724,7 +1730,7 @@
          fail($sformatf("%s: an old completion reached the new queue", where));
        model.err_must[ERR_CPL_DISABLED] = 1'b1;
        model.err_may[ERR_REPLAY_DROP]   = !park_full;
@@ -271,7 +288,7 @@
        check_errors(where);
  
        // the new queue starts at index 0 with phase 1
-@@ -1818,7 +1814,7 @@
+@@ -1818,7 +1824,7 @@
          fail($sformatf("%s: an old completion reached the new queue", where));
        model.err_must[ERR_CPL_DISABLED] = 1'b1;
        model.err_may[ERR_REPLAY_DROP]   = 1'b1;
@@ -280,7 +297,7 @@
        check_errors(where);
  
        // the new queue starts at index 0 with phase 1
-@@ -2113,7 +2109,7 @@
+@@ -2113,7 +2119,7 @@
        if (model.drop_qid.size() != 0) begin
          bit [31:0] qid_value;
          apb_read(REG_ERR_QID, qid_value);
@@ -289,7 +306,7 @@
        end
        if (watch.apb_irq !== 1'b0)
          fail($sformatf("%s: apb_irq high with IRQ_EN 0", where));
-@@ -2145,6 +2141,7 @@
+@@ -2145,6 +2151,7 @@
        irq_en_shadow = 32'h0;
        apb_write(REG_IRQ_EN, irq_en_shadow);
        model.forget_err();
@@ -297,7 +314,7 @@
      endtask
  
      task test_errors();
-@@ -2224,7 +2221,7 @@
+@@ -2224,7 +2231,7 @@
        push_tail(off, 1);
        push_head(off, 0);
        model.err_must[ERR_DB_DISABLED] = 1'b1;
@@ -306,7 +323,7 @@
        wait_inputs_taken("DB_DISABLED");
        check_error_bit(ERR_DB_DISABLED, "DB_DISABLED");
  
-@@ -2321,16 +2318,509 @@
+@@ -2321,16 +2328,509 @@
        model.err_must[ERR_CMD_ABORT] = 1'b1;
        check_error_bit(ERR_CMD_ABORT, "CMD_ABORT");
  
