@@ -26,6 +26,7 @@ R10  top, routed, clock rebalanced   7b45c4d         +54.0 ps    0    +9.9 ps   
 R11  both, SIGNOFF PASS, clean       7b45c4d         +120.4 ps   0    +8.5 ps     0         0      5,679
 R12  both, write-count change        f6bf85c         +90.2 ps    0    +7.9 ps     0         0      5,668
 R13  both, release 1.0, PASS         9f793bc         +90.2 ps    0    +7.9 ps     0         0      5,667
+R14  all three, release 1.1, PASS    1e9e9c8, ECO    +90.1 ps    0    +7.9 ps     0         0      5,668
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
 The RTL is frozen at commit 7b45c4d (record R06, section 3). One change
@@ -33,3 +34,7 @@ followed the freeze, for the failing held-completion case of R12 (section
 1): the count of context writes that a waiting completion has passed
 (commits 20e23c9 and 89bf968). R13 is release 1.0, made with the
 sign-off command's release bars from a clean checkout of commit 9f793bc.
+R14 is release 1.1: the slice and the 1.0 top rebuilt equal to R13, and
+the ECO on the routed 1.0 top that makes ``ERR_QID`` keep the first drop,
+with its RTL change and bench case as patches (``eco/``), signed off with
+the release bars from a clean checkout of commit 1e9e9c8.
