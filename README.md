@@ -55,7 +55,7 @@ Changed since 1.0:
   includes the locked top limits, freezes placement, clock tree, ports,
   pins, pin order and outline against the routed 1.0 top, and compares the
   ECO netlist with the patched RTL synthesized again. The spares alone broke
-  the slew limit on the long way from weak drivers to the only spare row,
+  the slew limit on the long way from weak drivers to the nearest spare row,
   so two cells were added and base layers are not frozen (R14, section 2):
   2 cells added, none moved, removed or resized, 129 nets rerouted.
 - A testbench case behind the two hold false paths through the PLL's lock
