@@ -276,8 +276,7 @@ define flat_session
 $(STA) -no_init -exit $(PROJECT_DIR)/scripts/flat_timing.tcl
 endef
 
-# The ERR_QID registers' paths are reported apart, before and after the
-# release 1.1 ECO
+# The ERR_QID registers' paths, changed in release 1.1, are reported apart
 FLAT_REPORT_TO ?= u_apb.err_qid*/D
 
 FLAT_ENV = FLAT_TOP_NETLIST=$(1) FLAT_SLICE_NETLIST=$(2) \
@@ -414,12 +413,12 @@ top-ir-bad:
 # The sign-off configuration's supply sources are the bumps' feed points
 .PHONY: top-sources top-sources-bad
 top-sources: $(TOP_FINAL)/qce_top.gds
-	$(PYTHON) $(PROJECT_DIR)/scripts/power_sources_check.py $(TOP_REPORTS)/power_sources.toml signoff/qce_top.common.toml
+	$(PYTHON) $(PROJECT_DIR)/scripts/power_sources_check.py $(TOP_REPORTS)/power_sources.toml signoff/qce_top.toml
 
 top-sources-bad: $(TOP_FINAL)/qce_top.gds
 	@mkdir -p $(TOP)/checks/sources_bad
-	sed 's/\["M9", 105.680, 19.890\]/["M9", 97.040, 19.890]/' signoff/qce_top.common.toml > $(TOP)/checks/sources_bad/qce_top.common.toml
-	! $(PYTHON) $(PROJECT_DIR)/scripts/power_sources_check.py $(TOP_REPORTS)/power_sources.toml $(TOP)/checks/sources_bad/qce_top.common.toml
+	sed 's/\["M9", 105.680, 19.890\]/["M9", 97.040, 19.890]/' signoff/qce_top.toml > $(TOP)/checks/sources_bad/qce_top.toml
+	! $(PYTHON) $(PROJECT_DIR)/scripts/power_sources_check.py $(TOP_REPORTS)/power_sources.toml $(TOP)/checks/sources_bad/qce_top.toml
 
 top-checks: top-flat-timing top-clock-check top-slvt top-channels top-layers top-ir top-sources
 top-checks-bad: top-flat-timing-bad top-clock-check-bad top-clock-out-bad top-slvt-bad top-channels-bad top-layers-bad top-ir-bad top-sources-bad

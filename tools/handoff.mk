@@ -2,9 +2,8 @@
 # handoff.mk -- top-level hand-off views and stand-alone constraints
 # ============================================================================
 
-# The release handed off: 1.1 is the ECO'd top, 1.0 the top as routed
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.0)
+# The release handed off and the top's results that it takes
+HANDOFF_RELEASE    ?= 1.2
 HANDOFF_TOP_FINAL   = $(TOP_FINAL)
 HANDOFF_TOP_DB      = $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_CHECKS  = $(TOP_CHECKS)
@@ -12,15 +11,6 @@ HANDOFF_TOP_REPORT  = $(TOP_SIGNOFF_REPORT)
 HANDOFF_TOP_CONFIG  = qce_top
 HANDOFF_TOP_STEP    = top-signoff
 TOP_VIEWS_DIR       = $(TOP)/views
-else
-HANDOFF_TOP_FINAL   = $(ECO_FINAL)
-HANDOFF_TOP_DB      = $(ECO_RESULTS)/6_final.odb
-HANDOFF_TOP_CHECKS  = $(ECO_CHECKS)
-HANDOFF_TOP_REPORT  = $(ECO_SIGNOFF_REPORT)
-HANDOFF_TOP_CONFIG  = qce_top_eco
-HANDOFF_TOP_STEP    = eco-signoff
-TOP_VIEWS_DIR       = $(ECO)/views
-endif
 HANDOFF_TOP_NETLIST = $(HANDOFF_TOP_FINAL)/qce_top.v
 HANDOFF_TOP_SPEF    = $(HANDOFF_TOP_FINAL)/qce_top.spef
 
@@ -29,7 +19,7 @@ TOP_VIEW_CORNERS   = ss tt ff
 STANDALONE_SDC_DIR = $(BUILD_DIR)/handoff-sdc
 VIEW_CHECKS        = $(BUILD_DIR)/top-views-check
 
-# The routed build: top-final or eco-final gives the top's database,
+# The routed build: top-final gives the top's database,
 # netlist and SPEF, slice-final the slice's netlist and SPEF,
 # slice-views-final its views
 TOP_ROUTED       = $(HANDOFF_TOP_FINAL)/qce_top.gds
