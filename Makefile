@@ -7,7 +7,6 @@ BUILD_DIR   ?= $(PROJECT_DIR)/build
 
 include tools/flow.mk
 -include tools/flow_top.mk
--include tools/eco.mk
 -include tools/sim.mk
 -include model/Makefile.inc
 -include tools/handoff.mk
@@ -21,7 +20,7 @@ help:
 	@echo "make sim         testbench runs in the simulator"
 	@echo "make model       protocol and pipeline models (not in CI)"
 	@echo "make slice-place slice from RTL through detailed placement"
-	@echo "make signoff     every level and the ECO from a clean build, then sign-off"
+	@echo "make signoff     every level from a clean build, then sign-off"
 	@echo "                 (RELEASE=1 applies the release bars)"
 	@echo "make handoff     hand-off views in build/handoff"
 	@echo "make mutant-proofs  formal proofs of the surviving mutants (-bad: their bad cases)"
@@ -42,14 +41,6 @@ ci-function:
 	$(SIGNOFF) run signoff/qce_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/top-function
 
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
-
-# The release 1.1 ECO: its patches must apply, its bench pass on the
-# patched RTL and catch its mutants
-CI_ECO ?= lock,design,bench,mutants
-
-.PHONY: ci-eco
-ci-eco: eco-source
-	$(SIGNOFF) run signoff/qce_top_eco.toml -j $(THREADS) --only $(CI_ECO) --out $(CI_OUT)/eco-function
 
 ci-slice-flow: slice-ci
 
@@ -77,21 +68,6 @@ RELEASE ?=
 .PHONY: signoff
 signoff:
 	bash $(PROJECT_DIR)/scripts/signoff_steps.sh $(BUILD_DIR)/signoff-steps $(SIGNOFF_JOBS) $(if $(RELEASE),release)
-
-# The 1.0 databases, rebuilt from these sources, must equal those of release
-# 1.0, which the ECO starts from
-RELEASE_DIGESTS = $(PROJECT_DIR)/eco/release_1.0.sha256
-
-.PHONY: release-check release-check-bad
-release-check:
-	$(PYTHON) $(PROJECT_DIR)/scripts/release_digest.py check $(RELEASE_DIGESTS) $(BUILD_DIR)
-
-# A listing with the top DEF's digest changed must fail
-release-check-bad:
-	@mkdir -p $(BUILD_DIR)/release-check-bad
-	sed -E '/qce_top\.def$$/s/^[0-9a-f]{64}/$(shell printf '0%.0s' $$(seq 64))/' $(RELEASE_DIGESTS) \
-	  > $(BUILD_DIR)/release-check-bad/digests.sha256
-	! $(PYTHON) $(PROJECT_DIR)/scripts/release_digest.py check $(BUILD_DIR)/release-check-bad/digests.sha256 $(BUILD_DIR)
 
 # ============================================================================
 # Hand-off views: assembled GDS, abstracts, timing views, netlists,

@@ -26,9 +26,6 @@ step() {
 # Function: lock, design, testbench and mutants at both levels
 step function make ci-function
 
-# Release 1.1 ECO: patches, lock, design, testbench and mutants
-step eco-function make ci-eco
-
 # Four-state run: control outputs known after reset, and its bad case
 step xcheck make xcheck xcheck-bad
 

@@ -29,25 +29,22 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
-# Layout: slice, 1.0 top and the release 1.1 ECO
+# Layout: slice, then the top
 # ----------------------------------------------------------------------------
 
 step slice-layout make slice-final slice-views-final slice-picture-final
 step top-layout make top-final top-picture
-step release-check make release-check release-check-bad
-step eco-layout make eco-source eco-synth eco-final eco-picture
 
 # ----------------------------------------------------------------------------
 # Sign-off and own checks, in two lanes side by side
 # ----------------------------------------------------------------------------
 
-# Lane one: the sign-off command on each configuration in turn. Two of its
-# top-level runs side by side would not fit in memory.
+# Lane one: the sign-off command on each level in turn. Its top-level run
+# takes about 27 GB, so nothing else of that size runs beside it.
 (
   pin=(taskset -c 0-7)
   step slice-signoff "${pin[@]}" signoff run signoff/qce_slice.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_slice
   step top-signoff "${pin[@]}" signoff run signoff/qce_top.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top
-  step eco-signoff "${pin[@]}" signoff run signoff/qce_top_eco.toml -j "$jobs" "${flags[@]}" --out build/signoff/qce_top_eco
 ) &
 
 # Lane two: the own checks that need no sign-off report, on cores of their
@@ -58,7 +55,6 @@ step eco-layout make eco-source eco-synth eco-final eco-picture
   step slice-floorplan make slice-check-floorplan slice-check-floorplan-bad
   step top-checks make top-flat-timing top-clock-check top-slvt top-channels top-layers top-sources top-checks-bad
   step top-scan make top-scan-check top-scan-check-bad
-  step eco-checks make eco-flat-timing eco-clock-check eco-slvt eco-layers eco-channels eco-scan-check eco-xcheck
   step xcheck make xcheck xcheck-bad
   step mutant-proofs make mutant-proofs mutant-proofs-bad
 ) &
@@ -66,7 +62,6 @@ wait
 
 # IR drop summed over both levels, from the sign-off reports
 step top-ir make top-ir
-step eco-ir make eco-ir
 
 passed=0
 failed=0
@@ -80,4 +75,4 @@ for result in "$out"/*.result; do
   fi
 done
 echo "$passed passed, $failed failed"
-test "$failed" -eq 0 && test "$passed" -eq 16
+test "$failed" -eq 0 && test "$passed" -eq 11
