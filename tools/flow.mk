@@ -20,6 +20,8 @@ PIN_CPUS     ?= taskset -c 0-$(shell expr $(THREADS) - 1)
 
 SLOW_LIBS = $(foreach vt,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
               $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))))
+TYPICAL_LIBS = $(foreach vt,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+              $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*))))
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -81,6 +83,7 @@ SLICE_cts_INPUTS         = $(SLICE_CONFIG) $(addprefix $(COMMON_FLOW)/,cts_pre.t
                            $(addprefix $(PROJECT_DIR)/flow/qce_slice/,pre_cts.tcl port_ties.tcl)
 SLICE_grt_INPUTS         = $(SLICE_CONFIG) $(COMMON_FLOW)/grt_judge.tcl
 SLICE_route_INPUTS       = $(SLICE_CONFIG)
+SLICE_eco_INPUTS         = $(SLICE_CONFIG) $(COMMON_FLOW)/eco_power.tcl $(SLICE_FLOW_SDC) $(SLICE_SDC)
 SLICE_finish_INPUTS      = $(SLICE_CONFIG)
 SLICE_views_INPUTS       = $(SLICE_SDC) $(SLICE_FLOW_SDC) $(COMMON_FLOW)/write_views.tcl
 SLICE_reports_INPUTS     = $(addprefix $(COMMON_FLOW)/,report_place.tcl report_stage.tcl picture.tcl)
@@ -171,10 +174,26 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_STAMPS)/route
 	  || { cat $(SLICE_REPORTS)/grt_judgement.rpt; echo "Global route not ready for detailed routing"; exit 1; }
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The final report writes the DEF before extraction, so a failure after it
-# must not leave a DEF that looks current
-$(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/finish.sha256
-	$(SLICE_ORFS) do-finish do-gds || { rm -f $@; exit 1; }
+# Power recovery and last timing repairs on the routed slice
+# (flow/common/eco_power.tcl). The session adds a typical corner, at which
+# power is reported. It starts from 5_route.odb, which it leaves as it is,
+# and writes 5_4_eco.odb with fillers and supplies connected.
+SLICE_ECO_SESSION = CORNERS="slow fast typ" \
+  TYP_LIB_FILES="$(TYPICAL_LIBS) $(SLICE_MEMORY_LIBS)" \
+  ECO_SDC=$(SLICE_FLOW_SDC) ECO_REPORTS=$(SLICE_REPORTS)/eco
+
+$(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_STAMPS)/eco.sha256
+	rm -f $@
+	$(SLICE_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/eco_power.tcl RUN_LOG_NAME_STEM=5_4_eco $(SLICE_ECO_SESSION)
+	@cat $(SLICE_REPORTS)/eco/eco_summary.rpt
+
+# The ECO's database takes the place of the metal fill step, which the
+# configuration leaves off (USE_FILL), so the final stage reads it. The
+# final report writes the DEF before extraction, so a failure after it must
+# not leave a DEF that looks current.
+$(SLICE_RESULTS)/6_final.def: $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_STAMPS)/finish.sha256
+	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/6_1_fill.odb
+	$(SLICE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds || { rm -f $@; exit 1; }
 
 $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/6_final.def
 
@@ -185,7 +204,7 @@ $(addprefix $(SLICE_FINAL)/qce_slice.,def gds v): $(SLICE_FINAL)/qce_slice.%: $(
 
 # Each stage keeps its database. make slice-clean-from STAGE=4_cts makes
 # that stage and all after it run again.
-SLICE_STAGES = 1_synth 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 6_final
+SLICE_STAGES = 1_synth 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 5_4_eco 6_final
 
 .PHONY: slice-clean-from
 slice-clean-from:
@@ -195,12 +214,13 @@ slice-clean-from:
 	  if [ $$found = 1 ]; then rm -fv $(SLICE_RESULTS)/$$stage.odb $(SLICE_RESULTS)/$$stage.def; fi; \
 	done; test $$found = 1
 
-.PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-final
+.PHONY: slice-floorplan slice-place slice-cts slice-grt slice-route slice-eco slice-final
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb $(SLICE)/place/qce_slice.def $(SLICE)/place/qce_slice.png
 slice-cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE)/cts/timing.rpt
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE)/grt/timing.rpt
 slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-eco: $(SLICE_RESULTS)/5_4_eco.odb
 slice-final: $(addprefix $(SLICE_FINAL)/qce_slice.,def gds v) $(SLICE)/final/timing.rpt
 
 # ----------------------------------------------------------------------------
@@ -307,6 +327,25 @@ slice-check-floorplan-bad:
 slice-early: $(SLICE)/place/qce_slice.def
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/qce_slice.toml -j $(THREADS) \
 	  --early $(SLICE)/place/qce_slice.def --out $(SLICE)/signoff-early
+
+# ----------------------------------------------------------------------------
+# Spare cells of the routed slice
+# ----------------------------------------------------------------------------
+
+# Every register must have an unused spare inverter, NAND2 and NOR2 within
+# SPARE_DISTANCE (Manhattan, um)
+SLICE_SPARE_LIMIT_UM ?= $(shell sed -n 's/^export SPARE_DISTANCE *= *//p' $(SLICE_CONFIG))
+
+.PHONY: slice-spares slice-spares-bad
+slice-spares: $(SLICE_FINAL)/qce_slice.def
+	$(PYTHON) $(PROJECT_DIR)/scripts/spare_distance.py --name qce_slice --limit $(SLICE_SPARE_LIMIT_UM) \
+	  --def $(SLICE_FINAL)/qce_slice.def --lef-dir $(PLATFORM_DIR)/lef
+
+# The same slice held to 10 um must fail on its inverters
+slice-spares-bad: $(SLICE_FINAL)/qce_slice.def
+	@out=$$($(PYTHON) $(PROJECT_DIR)/scripts/spare_distance.py --name qce_slice --limit 10 \
+	  --def $(SLICE_FINAL)/qce_slice.def --lef-dir $(PLATFORM_DIR)/lef); status=$$?; \
+	  echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q '^qce_slice *inverter .* FAIL$$'
 
 # ----------------------------------------------------------------------------
 # Equivalence of a layout netlist with the RTL

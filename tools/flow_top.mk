@@ -201,28 +201,53 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha1
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ----------------------------------------------------------------------------
+# Power recovery and last timing repairs on the routed top
+# ----------------------------------------------------------------------------
+
+# flow/common/eco_power.tcl starts from 5_route.odb, which it leaves as it
+# is, and writes 5_4_eco.odb. The session adds a typical corner, with the
+# slice's and the PLL's typical views, at which power is reported.
+TOP_TYPICAL_LIBS = $(foreach vt,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                     $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_TT_nldm_*.lib*)))) \
+                   $(TOP_SLICE_VIEWS)/qce_slice_tt.lib $(TOP_PLL_VIEWS)/qce_pll_tt.lib
+TOP_ECO_SESSION  = CORNERS="slow fast typ" TYP_LIB_FILES="$(TOP_TYPICAL_LIBS)" \
+                   ECO_SDC=$(TOP_SDC) ECO_REPORTS=$(TOP_REPORTS)/eco
+
+$(eval $(call content_stamp,eco,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_SDC) \
+  $(COMMON_FLOW)/eco_power.tcl $(TOP_TYPICAL_LIBS),$(THREADS) $(TOP_TOOL_SETTINGS)))
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sha1
+	rm -f $@
+	$(TOP_ORFS) run RUN_SCRIPT=$(COMMON_FLOW)/eco_power.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_ECO_SESSION)
+	@cat $(TOP_REPORTS)/eco/eco_summary.rpt
+
+# ----------------------------------------------------------------------------
 # Final database, DEF, netlist, parasitics and GDS with the slices merged
 # ----------------------------------------------------------------------------
 
-$(eval $(call content_stamp,final,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_SLICE_GDS) \
+# The ECO's database takes the place of the metal fill step, which the
+# configuration leaves off (USE_FILL), so the final stage reads it.
+$(eval $(call content_stamp,final,$(TOP_RESULTS)/5_4_eco.odb $(TOP_SETTINGS) $(TOP_SLICE_GDS) \
   $(TOP_FLOW)/layer_rc.tcl,$(THREADS) $(TOP_TOOL_SETTINGS) $(TOP_SLICE_GDS)))
 
 $(TOP_FINAL)/qce_top.gds: $(TOP_STAMPS)/final.sha1
 	@mkdir -p $(TOP_FINAL)
-	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(TOP_RESULTS)/6_final.def  $(TOP_FINAL)/qce_top.def
 	cp $(TOP_RESULTS)/6_final.v    $(TOP_FINAL)/qce_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/qce_top.spef
 	cp $(TOP_RESULTS)/6_final.gds  $(TOP_FINAL)/qce_top.gds
 	$(PYTHON) $(TOP_FLOW)/pll_cell.py $(TOP_FINAL)/qce_top.gds
 
-.PHONY: top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-floorplan top-place top-cts top-grt top-route top-eco top-final
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_RESULTS)/3_place.odb
 top-cts:       $(TOP_RESULTS)/4_cts.odb
 top-grt:       $(TOP_RESULTS)/5_1_grt.odb
 	@cat $(TOP_REPORTS)/5_1_grt_judge.rpt
 top-route:     $(TOP_RESULTS)/5_route.odb
+top-eco:       $(TOP_RESULTS)/5_4_eco.odb
 top-final:     $(TOP_FINAL)/qce_top.gds
 
 # Stage reports of a saved database: WNS, TNS, hold, area, overflow
@@ -420,5 +445,22 @@ top-sources-bad: $(TOP_FINAL)/qce_top.gds
 	sed 's/\["M9", 105.680, 19.890\]/["M9", 97.040, 19.890]/' signoff/qce_top.toml > $(TOP)/checks/sources_bad/qce_top.toml
 	! $(PYTHON) $(PROJECT_DIR)/scripts/power_sources_check.py $(TOP_REPORTS)/power_sources.toml $(TOP)/checks/sources_bad/qce_top.toml
 
-top-checks: top-flat-timing top-clock-check top-slvt top-channels top-layers top-ir top-sources
-top-checks-bad: top-flat-timing-bad top-clock-check-bad top-clock-out-bad top-slvt-bad top-channels-bad top-layers-bad top-ir-bad top-sources-bad
+# ----------------------------------------------------------------------------
+# Spare cells of the routed top: bands, spine and stations
+# ----------------------------------------------------------------------------
+
+TOP_SPARE_LIMIT_UM ?= $(shell sed -n 's/^export SPARE_DISTANCE *= *//p' $(TOP_CONFIG))
+
+.PHONY: top-spares top-spares-bad
+top-spares: $(TOP_FINAL)/qce_top.gds
+	$(PYTHON) $(PROJECT_DIR)/scripts/spare_distance.py --name qce_top --limit $(TOP_SPARE_LIMIT_UM) \
+	  --def $(TOP_FINAL)/qce_top.def --lef-dir $(PLATFORM_DIR)/lef --lef $(TOP_SLICE_LEF) --lef $(TOP_PLL_LEF)
+
+# A register whose nearest spare inverter has been taken must fail
+top-spares-bad:
+	@out=$$($(PYTHON) $(PROJECT_DIR)/scripts/spare_distance.py --name qce_top --limit $(TOP_SPARE_LIMIT_UM) \
+	  --def $(TOP_CASES)/spares_bad/qce_top.def --lef-dir $(PLATFORM_DIR)/lef); status=$$?; \
+	  echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q '^qce_top *inverter .*u_err_far  FAIL$$'
+
+top-checks: top-flat-timing top-clock-check top-slvt top-channels top-layers top-ir top-sources top-spares
+top-checks-bad: top-flat-timing-bad top-clock-check-bad top-clock-out-bad top-slvt-bad top-channels-bad top-layers-bad top-ir-bad top-sources-bad top-spares-bad
