@@ -52,8 +52,8 @@ step top-layout make top-final top-picture
 (
   export PIN_CPUS="taskset -c 8-14"
   step slice-scan make slice-scan-check slice-scan-check-bad
-  step slice-floorplan make slice-check-floorplan slice-check-floorplan-bad
-  step top-checks make top-flat-timing top-clock-check top-slvt top-channels top-layers top-sources top-checks-bad
+  step slice-floorplan make slice-check-floorplan slice-check-floorplan-bad slice-spares slice-spares-bad
+  step top-checks make top-flat-timing top-clock-check top-slvt top-channels top-layers top-sources top-spares top-checks-bad
   step top-scan make top-scan-check top-scan-check-bad
   step xcheck make xcheck xcheck-bad
   step mutant-proofs make mutant-proofs mutant-proofs-bad

@@ -96,9 +96,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 export PRE_IO_PLACEMENT_TCL  = $(SLICE_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/spares.tcl
-export SPARE_SHARE           = 0.01
 export PLACE_DENSITY         = 0.62
 export TNS_END_PERCENT       = 100
+
+# Spare gates, about 1% of the cells. Every register has an unused spare
+# inverter, NAND2 and NOR2 within SPARE_DISTANCE (um, Manhattan) on the
+# routed layout, a reach that the netlist's weakest cells drive within the
+# slew limit at SS. Clusters are placed SPARE_MARGIN closer, for
+# legalization and the later moves of registers.
+export SPARE_SHARE           = 0.01
+export SPARE_DISTANCE        = 30
+export SPARE_MARGIN          = 4
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -136,6 +144,12 @@ export HOLD_SLACK_MARGIN      = 20
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_judge.tcl
 export GRT_SETUP_FLOOR       = -20
 export GRT_HOLD_FLOOR        = 0
+
+# Power recovery after routing (flow/common/eco_power.tcl) downsizes cells
+# until setup slack at SS reaches ECO_SETUP_MARGIN (ps). The margin covers
+# the few picoseconds between the flow's extraction and sign-off's, and
+# flat timing across both levels.
+export ECO_SETUP_MARGIN      = 15
 
 # The stages' own metrics reports are left out; make's stage reports time
 # each stage at both corners (flow/common/report_stage.tcl)

@@ -98,7 +98,15 @@ export POST_GLOBAL_ROUTE_TCL = $(QCE_TOP)/grt_post.tcl
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_TCL = $(QCE_COMMON)/spares.tcl
+
+# Spare gates, about 1% of the cells. Every register has an unused spare
+# inverter, NAND2 and NOR2 within SPARE_DISTANCE (um, Manhattan) on the
+# routed layout, a reach that the netlist's weakest cells drive within the
+# slew limit at SS. Clusters are placed SPARE_MARGIN closer, for
+# legalization and the later moves of registers.
 export SPARE_SHARE           = 0.01
+export SPARE_DISTANCE        = 30
+export SPARE_MARGIN          = 4
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -123,6 +131,12 @@ export TNS_END_PERCENT       = 100
 # ----------------------------------------------------------------------------
 # Routing and hand-off
 # ----------------------------------------------------------------------------
+# Power recovery after routing (flow/common/eco_power.tcl) downsizes cells
+# until setup slack at SS reaches ECO_SETUP_MARGIN (ps). The margin covers
+# the few picoseconds between the flow's extraction and sign-off's, and
+# flat timing across both levels.
+export ECO_SETUP_MARGIN      = 20
+
 # The PLL is a black box without a layout, and so are the fake memories
 # inside the slices' layout. The slices' layout is merged when it exists;
 # until then they are left empty too.
