@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_pre.tcl -- memory clock pins off the tree
+# cts_pre.tcl -- memory clock pins off the tree, gates sized
 # ============================================================================
 
 # The tree builder gives macro clock pins a tree of their own, which reaches
@@ -33,3 +33,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 961 "Clock tree: [llength $::memory_clock_pins] memory clock pins taken off their gates."
+
+# The register banks' gates are ICGx1 too. Each drives a subtree of up to
+# 232 flops, and at that size its own delay and slew added a level to the
+# subtree and about 50 ps to the slice's insertion, so each is sized up to
+# REGISTER_CLOCK_GATE.
+if {[info exists ::env(REGISTER_CLOCK_GATE)]} {
+  set register_gate_master [[ord::get_db] findMaster $::env(REGISTER_CLOCK_GATE)]
+  set sized 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    set master [$gate getMaster]
+    if {[string match ICG* [$master getName]] && $master ne $gate_master} {
+      $gate swapMaster $register_gate_master
+      incr sized
+    }
+  }
+  utl::info FLW 963 "Clock tree: $sized register bank clock gates sized up to $::env(REGISTER_CLOCK_GATE)."
+}

@@ -120,7 +120,8 @@ export SPARE_MARGIN          = 4
 # within 30 ps of the mean arrival and clock pins within 60 ps of slew.
 export PRE_CTS_TCL       = $(SLICE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL      = $(COMMON_FLOW)/cts_post.tcl
-export MEMORY_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
+export MEMORY_CLOCK_GATE   = ICGx8DC_ASAP7_75t_L
+export REGISTER_CLOCK_GATE = ICGx4_ASAP7_75t_L
 export CTS_ARGS          = -buf_list BUFx12f_ASAP7_75t_L \
                            -root_buf BUFx16f_ASAP7_75t_L \
                            -repair_clock_nets \
@@ -149,7 +150,7 @@ export GRT_HOLD_FLOOR        = 0
 # until setup slack at SS reaches ECO_SETUP_MARGIN (ps). The margin covers
 # the few picoseconds between the flow's extraction and sign-off's, and
 # flat timing across both levels.
-export ECO_SETUP_MARGIN      = 15
+export ECO_SETUP_MARGIN      = 12
 
 # The stages' own metrics reports are left out; make's stage reports time
 # each stage at both corners (flow/common/report_stage.tcl)

@@ -125,7 +125,10 @@ export SLICE_CLOCK_LATENCY   = 250
 export PRE_CTS_TCL           = $(QCE_TOP)/clock_tree.tcl
 export POST_CTS_TCL          = $(QCE_TOP)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN     = 8
+
+# Hold at FF came out at 7.9 ps in release 1.1 with a margin of 8 ps. The
+# repairs keep 15 ps so that sign-off and flat timing keep a margin.
+export HOLD_SLACK_MARGIN     = 15
 export TNS_END_PERCENT       = 100
 
 # ----------------------------------------------------------------------------

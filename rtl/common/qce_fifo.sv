@@ -8,6 +8,7 @@ module qce_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -18,19 +19,33 @@ module qce_fifo #(
   localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam int CNT_W = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0] storage [DEPTH];
-  logic [PTR_W-1:0] write_ptr;
-  logic [PTR_W-1:0] read_ptr;
-  logic [CNT_W-1:0] used;
+  // Storage is packed so that synthesis keeps every entry as registers on
+  // its own clock gate instead of inferring a memory.
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [PTR_W-1:0]            write_ptr;
+  logic [PTR_W-1:0]            read_ptr;
+  logic [CNT_W-1:0]            used;
 
   function automatic logic [PTR_W-1:0] next_ptr(input logic [PTR_W-1:0] ptr);
     return (ptr == PTR_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
   endfunction
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_ptr] <= push_data;
+  // Storage, one clock gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic load;
+    logic entry_clk;
+
+    assign load = push & (write_ptr == PTR_W'(entry));
+
+    qce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= push_data;
     end
   end
 

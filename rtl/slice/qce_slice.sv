@@ -86,6 +86,7 @@ module qce_slice
   qce_slice_inq u_inq (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .accept       (ready),
     .db_valid     (db_valid),
     .db_data      (db_data),
@@ -119,6 +120,7 @@ module qce_slice
   qce_slice_cplq u_cplq (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .accept       (ready),
     .cpl_valid    (cpl_valid),
     .cpl_data     (cpl_data),
@@ -255,6 +257,7 @@ module qce_slice
   ) u_update (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .walk_active      (walk_active),
     .walk_index       (walk_index),
     .grant            (grant),
@@ -323,6 +326,7 @@ module qce_slice
   ) u_fetch (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .mark            (pending_mark),
     .unmark          (pending_unmark),
     .update_index    (u_index),
@@ -351,6 +355,7 @@ module qce_slice
   ) u_cpl (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .u_live         (u_live),
     .u_kind         (u_kind),
     .u_index        (u_index),
@@ -400,6 +405,7 @@ module qce_slice
   ) u_outq (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .fetch_push     (fetch_push),
     .fetch_item     (fetch_item),
     .hold_push      (hold_valid),

@@ -9,6 +9,7 @@ module qce_slice_cpl
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Update stage view
   input  logic                        u_live,
@@ -65,17 +66,17 @@ module qce_slice_cpl
   // The park holds completions of one CQ at a time (the owner). A
   // completion to a second full CQ rewinds the input queue instead, which
   // holds the completion input until the park drains.
-  logic [SL_CPL_PAYLOAD_W-1:0] park [DEPTH];
-  logic [SLOT_W-1:0]            park_wptr;
-  logic [SLOT_W-1:0]            park_rptr;
-  logic [SLOT_W-1:0]            replay_ptr;
-  logic [CNT_W-1:0]            parked;
-  logic [CNT_W-1:0]            unreplayed;
-  logic                        owner_valid;
-  logic [IDX_W-1:0]            owner_index;
-  logic                        released;
-  logic                        discard;
-  logic                        park_full;
+  logic [DEPTH-1:0][SL_CPL_PAYLOAD_W-1:0] park;
+  logic [SLOT_W-1:0]                      park_wptr;
+  logic [SLOT_W-1:0]                      park_rptr;
+  logic [SLOT_W-1:0]                      replay_ptr;
+  logic [CNT_W-1:0]                       parked;
+  logic [CNT_W-1:0]                       unreplayed;
+  logic                                   owner_valid;
+  logic [IDX_W-1:0]                       owner_index;
+  logic                                   released;
+  logic                                   discard;
+  logic                                   park_full;
 
   function automatic logic [SLOT_W-1:0] next_ptr(input logic [SLOT_W-1:0] ptr);
     return (ptr == SLOT_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
@@ -143,9 +144,23 @@ module qce_slice_cpl
   // Park FIFO and replay pointer
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (park_push) begin
-      park[park_wptr] <= cplq_payload;
+  // Park entries, one clock gate each. The enable comes from the full check
+  // of the update stage, the deepest of the slice's gate enables.
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_park
+    logic load;
+    logic park_clk;
+
+    assign load = park_push & (park_wptr == SLOT_W'(slot));
+
+    qce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge park_clk) begin
+      park[slot] <= cplq_payload;
     end
   end
 
@@ -242,17 +257,27 @@ module qce_slice_cpl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_write | u_marker) begin
-      e_index   <= u_index;
-      e_cq_tail <= u_cq_tail;
-      e_phase   <= u_phase;
-      e_sq_head <= u_sq_head;
-      e_cq_page <= u_cq_page;
-      e_vector  <= u_vector;
-      e_ien     <= u_ien & ~u_marker;
-      e_payload <= (u_kind == OP_REPLAY) ? park[SLOT_W'(u_slot)] : cplq_payload;
-    end
+  logic entry_load;
+  logic entry_clk;
+
+  assign entry_load = entry_write | u_marker;
+
+  qce_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    e_index   <= u_index;
+    e_cq_tail <= u_cq_tail;
+    e_phase   <= u_phase;
+    e_sq_head <= u_sq_head;
+    e_cq_page <= u_cq_page;
+    e_vector  <= u_vector;
+    e_ien     <= u_ien & ~u_marker;
+    e_payload <= (u_kind == OP_REPLAY) ? park[SLOT_W'(u_slot)] : cplq_payload;
   end
 
   // Host address: CQ base page plus 16 bytes per entry

@@ -7,6 +7,7 @@ module qce_slice_cplq
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic                        accept,
 
   // Slice input
@@ -37,13 +38,13 @@ module qce_slice_cplq
   localparam int SLOT_W = $clog2(DEPTH);
   localparam int CNT_W = $clog2(DEPTH + 1);
 
-  logic [SL_CPL_SEEN_LSB-1:0] storage [DEPTH];
-  logic [SLOT_W-1:0]    write_ptr;
-  logic [SLOT_W-1:0]    commit_ptr;
-  logic [SLOT_W-1:0]    read_ptr;
-  logic [CNT_W-1:0]    held;
-  logic [CNT_W-1:0]    unread;
-  logic                push;
+  logic [DEPTH-1:0][SL_CPL_SEEN_LSB-1:0] storage;
+  logic [SLOT_W-1:0]                     write_ptr;
+  logic [SLOT_W-1:0]                     commit_ptr;
+  logic [SLOT_W-1:0]                     read_ptr;
+  logic [CNT_W-1:0]                      held;
+  logic [CNT_W-1:0]                      unread;
+  logic                                  push;
 
   function automatic logic [SLOT_W-1:0] next_ptr(input logic [SLOT_W-1:0] ptr);
     return (ptr == SLOT_W'(DEPTH - 1)) ? '0 : ptr + 1'b1;
@@ -51,10 +52,22 @@ module qce_slice_cplq
 
   assign push = accept & cpl_valid;
 
-  // Storage
-  always_ff @(posedge clk) begin
-    if (push) begin
-      storage[write_ptr] <= cpl_data[SL_CPL_SEEN_LSB-1:0];
+  // Storage, one clock gate per entry
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic load;
+    logic entry_clk;
+
+    assign load = push & (write_ptr == SLOT_W'(slot));
+
+    qce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[slot] <= cpl_data[SL_CPL_SEEN_LSB-1:0];
     end
   end
 

@@ -9,6 +9,7 @@ module qce_slice_fetch
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Map updates from the update stage
   input  logic              mark,
@@ -149,12 +150,19 @@ module qce_slice_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      held_count <= hold_count;
-      held_index <= hold_index;
-      held_page  <= hold_page;
-    end
+  logic held_clk;
+
+  qce_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_count <= hold_count;
+    held_index <= hold_index;
+    held_page  <= hold_page;
   end
 
   assign hold_data = {1'b0, held_count, 12'b0, held_index, held_page};

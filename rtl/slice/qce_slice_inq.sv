@@ -7,6 +7,7 @@ module qce_slice_inq
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 accept,
 
   // Slice inputs
@@ -60,6 +61,7 @@ module qce_slice_inq
   ) u_sq_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (sq_push),
     .push_data (db_entry),
     .pop       (sq_take),
@@ -73,6 +75,7 @@ module qce_slice_inq
   ) u_cq_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (cq_push),
     .push_data (db_entry),
     .pop       (cq_take),
@@ -86,6 +89,7 @@ module qce_slice_inq
   ) u_fd_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (fd_push),
     .push_data (fd_data),
     .pop       (fd_take),
@@ -108,10 +112,20 @@ module qce_slice_inq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept & cmd_valid) begin
-      cmd_head <= cmd_data;
-    end
+  logic cmd_load;
+  logic cmd_clk;
+
+  assign cmd_load = accept & cmd_valid;
+
+  qce_clock_gate u_cmd_gate (
+    .clk         (clk),
+    .enable      (cmd_load),
+    .test_enable (scan_en),
+    .gated_clk   (cmd_clk)
+  );
+
+  always_ff @(posedge cmd_clk) begin
+    cmd_head <= cmd_data;
   end
 
   // Credit returns

@@ -10,6 +10,7 @@ module qce_slice_outq
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Fetch requests: the hold register is older than the update stage
   input  logic                    fetch_push,
@@ -64,16 +65,16 @@ module qce_slice_outq
   // Fetch request FIFO, two write ports
   // ==========================================================================
 
-  logic [FETCH_ITEM_W-1:0] fetch_store [FDEPTH];
-  logic [FPTR_W-1:0]       fetch_wptr;
-  logic [FPTR_W-1:0]       fetch_wptr_second;
-  logic [FPTR_W-1:0]       fetch_rptr;
-  logic [FCNT_W-1:0]       fetch_count;
-  logic                    fetch_pop;
-  logic [FETCH_ITEM_W-1:0] fetch_head;
-  logic [35:0]             fetch_page;
-  logic [11:0]             fetch_first;
-  logic [35:0]             fetch_page_sum;
+  logic [FDEPTH-1:0][FETCH_ITEM_W-1:0] fetch_store;
+  logic [FPTR_W-1:0]                   fetch_wptr;
+  logic [FPTR_W-1:0]                   fetch_wptr_second;
+  logic [FPTR_W-1:0]                   fetch_rptr;
+  logic [FCNT_W-1:0]                   fetch_count;
+  logic                                fetch_pop;
+  logic [FETCH_ITEM_W-1:0]             fetch_head;
+  logic [35:0]                         fetch_page;
+  logic [11:0]                         fetch_first;
+  logic [35:0]                         fetch_page_sum;
 
   function automatic logic [FPTR_W-1:0] fetch_next(input logic [FPTR_W-1:0] ptr);
     return (ptr == FPTR_W'(FDEPTH - 1)) ? '0 : ptr + 1'b1;
@@ -81,12 +82,25 @@ module qce_slice_outq
 
   assign fetch_wptr_second = hold_push ? fetch_next(fetch_wptr) : fetch_wptr;
 
-  always_ff @(posedge clk) begin
-    if (hold_push) begin
-      fetch_store[fetch_wptr] <= hold_item;
-    end
-    if (fetch_push) begin
-      fetch_store[fetch_wptr_second] <= fetch_item;
+  // Entries, one clock gate each. An entry takes the update stage's request
+  // when that port writes it, otherwise the hold register's.
+  for (genvar entry = 0; entry < FDEPTH; entry++) begin : g_fetch_entry
+    logic from_update;
+    logic load;
+    logic entry_clk;
+
+    assign from_update = fetch_push & (fetch_wptr_second == FPTR_W'(entry));
+    assign load        = from_update | (hold_push & (fetch_wptr == FPTR_W'(entry)));
+
+    qce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fetch_store[entry] <= from_update ? fetch_item : hold_item;
     end
   end
 
@@ -132,15 +146,23 @@ module qce_slice_outq
 
   // Entries are 64 bytes, so the low address bits are constant
   logic [SL_FETCH_W-1:6] fetch_out;
+  logic                  fetch_out_clk;
 
-  always_ff @(posedge clk) begin
-    if (fetch_pop) begin
-      fetch_out[SL_FETCH_ADDR_LSB + 6 +: ADDR_W - 6] <= {fetch_page_sum, fetch_first[5:0]};
-      fetch_out[SL_FETCH_IDX_LSB +: IDX_W]           <= fetch_head[43:36];
-      fetch_out[SL_FETCH_FIRST_LSB +: PTR_W]         <= fetch_first;
-      fetch_out[SL_FETCH_COUNT_LSB +: PTR_W]         <= fetch_head[67:56];
-      fetch_out[SL_FETCH_MARKER_BIT]                 <= fetch_head[68];
-    end
+  // The consumer's ready arrives late from the port and reaches each output
+  // register's gate through one OR and one AND.
+  qce_clock_gate u_fetch_out_gate (
+    .clk         (clk),
+    .enable      (fetch_pop),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_out_clk)
+  );
+
+  always_ff @(posedge fetch_out_clk) begin
+    fetch_out[SL_FETCH_ADDR_LSB + 6 +: ADDR_W - 6] <= {fetch_page_sum, fetch_first[5:0]};
+    fetch_out[SL_FETCH_IDX_LSB +: IDX_W]           <= fetch_head[43:36];
+    fetch_out[SL_FETCH_FIRST_LSB +: PTR_W]         <= fetch_first;
+    fetch_out[SL_FETCH_COUNT_LSB +: PTR_W]         <= fetch_head[67:56];
+    fetch_out[SL_FETCH_MARKER_BIT]                 <= fetch_head[68];
   end
 
   assign fetch_data = {fetch_out, 6'b0};
@@ -162,6 +184,7 @@ module qce_slice_outq
   ) u_cqe_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (cqe_push),
     .push_data (cqe_item),
     .pop       (cqe_pop),
@@ -170,10 +193,17 @@ module qce_slice_outq
   );
 
   // One command is in flight at a time, so one payload register serves
-  always_ff @(posedge clk) begin
-    if (marker_load) begin
-      marker_store <= marker_payload;
-    end
+  logic marker_clk;
+
+  qce_clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (marker_load),
+    .test_enable (scan_en),
+    .gated_clk   (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    marker_store <= marker_payload;
   end
 
   // Entry item: {marker, ien, index, address, status, phase, cid, SQ head,
@@ -201,13 +231,20 @@ module qce_slice_outq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cqe_pop) begin
-      cqe_data[191:0]                      <= cqe_payload;
-      cqe_data[SL_CQE_IDX_LSB +: IDX_W]    <= cqe_head[163:156];
-      cqe_data[SL_CQE_IEN_BIT]             <= cqe_head[164];
-      cqe_data[SL_CQE_MARKER_BIT]          <= cqe_marker;
-    end
+  logic cqe_out_clk;
+
+  qce_clock_gate u_cqe_out_gate (
+    .clk         (clk),
+    .enable      (cqe_pop),
+    .test_enable (scan_en),
+    .gated_clk   (cqe_out_clk)
+  );
+
+  always_ff @(posedge cqe_out_clk) begin
+    cqe_data[191:0]                      <= cqe_payload;
+    cqe_data[SL_CQE_IDX_LSB +: IDX_W]    <= cqe_head[163:156];
+    cqe_data[SL_CQE_IEN_BIT]             <= cqe_head[164];
+    cqe_data[SL_CQE_MARKER_BIT]          <= cqe_marker;
   end
 
   // ==========================================================================
@@ -224,6 +261,7 @@ module qce_slice_outq
   ) u_msix_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (msix_push),
     .push_data (msix_item),
     .pop       (msix_pop),
@@ -243,10 +281,17 @@ module qce_slice_outq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (msix_pop) begin
-      msix_data <= msix_head;
-    end
+  logic msix_out_clk;
+
+  qce_clock_gate u_msix_out_gate (
+    .clk         (clk),
+    .enable      (msix_pop),
+    .test_enable (scan_en),
+    .gated_clk   (msix_out_clk)
+  );
+
+  always_ff @(posedge msix_out_clk) begin
+    msix_data <= msix_head;
   end
 
   // ==========================================================================

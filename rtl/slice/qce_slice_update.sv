@@ -9,6 +9,7 @@ module qce_slice_update
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Reset walk
   input  logic                    walk_active,
@@ -178,13 +179,21 @@ module qce_slice_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (a_valid) begin
-      r_squashed <= (grant[SL_OP_CPL] & kill_cpl) | (grant[SL_OP_REPLAY] & kill_replay);
-      r_kind     <= a_kind;
-      r_index    <= a_index;
-      r_payload  <= a_payload;
-    end
+  // The arbiter's grant reaches this enable as it reaches both memories' gates
+  logic r_clk;
+
+  qce_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (a_valid),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    r_squashed <= (grant[SL_OP_CPL] & kill_cpl) | (grant[SL_OP_REPLAY] & kill_replay);
+    r_kind     <= a_kind;
+    r_index    <= a_index;
+    r_payload  <= a_payload;
   end
 
   // Doorbell value checks need only the context, which is never forwarded
@@ -233,22 +242,29 @@ module qce_slice_update
     end
   end
 
+  logic u_clk;
+
+  qce_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (r_valid),
+    .test_enable (scan_en),
+    .gated_clk   (u_clk)
+  );
+
   // Forwarding: an operation one or two ahead on the same queue pair wrote
   // after, or at the same edge as, this read.
-  always_ff @(posedge clk) begin
-    if (r_valid) begin
-      u_squashed <= r_squashed | (r_kind == OP_CPL && kill_cpl) | (r_kind == OP_REPLAY && kill_replay);
-      u_kind     <= r_kind;
-      u_index    <= r_index;
-      u_payload  <= r_payload[PTR_W-1:0];
-      u_ctx      <= ctx_read_data;
-      u_ptr_ram  <= ptr_read_data;
-      u_near     <= u_live & (r_index == u_index);
-      u_far      <= w1_wrote & (r_index == w1_index);
-      u_value    <= r_new_ok ? r_new : r_old;
-      u_applied  <= r_enabled & (r_new_ok | r_old_ok);
-      u_size_err <= ~r_new_ok | (r_has_old & ~r_old_ok);
-    end
+  always_ff @(posedge u_clk) begin
+    u_squashed <= r_squashed | (r_kind == OP_CPL && kill_cpl) | (r_kind == OP_REPLAY && kill_replay);
+    u_kind     <= r_kind;
+    u_index    <= r_index;
+    u_payload  <= r_payload[PTR_W-1:0];
+    u_ctx      <= ctx_read_data;
+    u_ptr_ram  <= ptr_read_data;
+    u_near     <= u_live & (r_index == u_index);
+    u_far      <= w1_wrote & (r_index == w1_index);
+    u_value    <= r_new_ok ? r_new : r_old;
+    u_applied  <= r_enabled & (r_new_ok | r_old_ok);
+    u_size_err <= ~r_new_ok | (r_has_old & ~r_old_ok);
   end
 
   assign u_live = u_valid & ~u_squashed;
@@ -391,14 +407,31 @@ module qce_slice_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wrote) begin
-      w1_index <= u_index;
-      w1_word  <= word_next;
-    end
-    if (w1_wrote) begin
-      w2_word <= w1_word;
-    end
+  // Forwarding registers
+  logic w1_clk;
+  logic w2_clk;
+
+  qce_clock_gate u_w1_gate (
+    .clk         (clk),
+    .enable      (wrote),
+    .test_enable (scan_en),
+    .gated_clk   (w1_clk)
+  );
+
+  qce_clock_gate u_w2_gate (
+    .clk         (clk),
+    .enable      (w1_wrote),
+    .test_enable (scan_en),
+    .gated_clk   (w2_clk)
+  );
+
+  always_ff @(posedge w1_clk) begin
+    w1_index <= u_index;
+    w1_word  <= word_next;
+  end
+
+  always_ff @(posedge w2_clk) begin
+    w2_word <= w1_word;
   end
 
   // Fetch item: {marker, count, first, index, page}
