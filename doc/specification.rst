@@ -523,8 +523,112 @@ M9       vertical    80 nm      power only, bumps
 Slices route signals on M1 to M6 and the top on M1 to M7, so the top-level
 buses can cross the slices on M7. No M1 to M4 wire crosses the PLL.
 
-8 Power grid and IR drop
-========================
+8 Power, power grid and IR drop
+===============================
+
+8.1 Power on the workload
+-------------------------
+
+Power is the sign-off command's figure in mode ``func`` on the testbench's
+run ``test=workload``, over the whole run, at the typical corner, with
+extracted parasitics. The top's figure holds each slice's own signed-off
+power, the PLL's assumed 1.4 mW and the memories' assumed figures (section
+8.3). The specification's limits are 11.0 mW for a slice and 101.0 mW for the
+top, at least 10% below release 1.1.
+
+Release 1.1 was laid out again from the folded sources, with release 1.1's
+change in the RTL, and the power group alone was run on it (run R15). The
+slice's database is equal to that of release 1.1, and the top's own figure
+is its run without the slices, since the sign-off command adds a slice's
+power only from a whole slice run that passes. The figures by group are as
+follows (mW).
+
+==============  =========  ==============  ========================
+Group           Slice      Top, own cells  Top with eight slices
+==============  =========  ==============  ========================
+sequential      5.72       7.64            53.40
+clock tree      2.25       3.78            21.79
+combinational   0.19       1.07            2.60
+macros          4.12       1.40            34.35
+total           12.28      13.90           112.12
+internal        7.01       9.13
+switching       1.77       3.35
+leakage         0.39       0.02
+==============  =========  ==============  ========================
+
+The macro group holds 3.10 mW per slice and the PLL's 1.4 mW that the
+specification assumes, 26.2 mW of the top's figure that no change in the
+design can move. The power by unit, summed from the sign-off command's
+instance report by the project's own script, is as follows (mW). Synthesis
+flattens the logic, so gates with generated names and the layout's repair
+buffers have no unit.
+
+=====================  =====  ===========================  =====
+Slice unit             mW     Top unit                     mW
+=====================  =====  ===========================  =====
+``u_outq``             2.46   ``gen_station[0..7]``        4.35
+clock tree             2.24   clock tree                   3.54
+``u_cpl``              0.93   ``u_egress``                 1.37
+``u_cplq``             0.81   ``u_merge_buffer``           0.91
+``u_inq``              0.74   flattened logic              0.74
+``u_ptr_ram``          0.67   timing repair buffers        0.43
+``u_update``           0.40   ``u_cpl_ingress``            0.41
+``u_ctx_ram``          0.36   ``u_command_core``           0.33
+``u_fetch``            0.34   ``u_fd_ingress``             0.11
+other units, buffers   0.22   other units, buffers         0.31
+assumed memory power   3.10   PLL, assumed                 1.40
+=====================  =====  ===========================  =====
+
+Nearly all of a unit's power is its registers' clock pins. Of the slice's
+6,040 scan flops, 5,559 load only on an enable and were built as a flop with
+a hold multiplexer, clocked in every cycle. They draw about 0.93 uW each,
+5.2 mW of the slice's 12.28 mW, and the leaf buffers of the clock tree that
+drive them most of the remaining 2.24 mW. Over eight slices these are 59 mW
+of the top's 112 mW. The combinational logic draws 1.6% of a slice, and the
+cells' own leakage is a few microwatts, since 0.387 of the slice's 0.393 mW
+of leakage is the memories'.
+
+8.2 Power reduction
+-------------------
+
+The goal needs 1.28 mW less in a slice and 11.1 mW less at the top, 13% of
+the 85.9 mW that the design can move. The changes that were weighed, with
+the saving that the figures above allow for each, are as follows.
+
+===============================  ==============================  =========================================
+Change                           Expected saving                 Taken
+===============================  ==============================  =========================================
+clock gates on the slice's       up to 4.5 mW of registers and   yes, 71 gates on 5,543 flops
+register banks                   1.5 mW of tree per slice        (section 11.1)
+clock gates on the top's banks   up to 3 mW (stations' side      no: the slices' gates meet both goals,
+(stations, egress, merge)        data, egress holds, merge)      and the top's tree has 25 ps of insertion
+                                                                 margin left (section 9.4)
+smaller clock tree buffers       under 0.3 mW per slice, most    no: the leaves behind gated banks
+                                 leaves sit behind gates         hardly toggle once the gates are in
+memories' access gating          none: the gated clocks draw     already in release 1.0 (section 11)
+                                 1.02 mW per slice, against
+                                 11 mW for five ungated pins
+downsizing cells with slack      a few percent of the            yes, in the flow's last stage
+after routing                    combinational 0.19 mW           (section 8.2.1)
+===============================  ==============================  =========================================
+
+The register bank gates alone were expected to take a slice to about
+6 mW and the top to about 62 mW, below both limits by a wide margin. The
+results of the release run are given in the run records and the README.
+
+8.2.1 Power recovery after routing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The flow's last stage downsizes cells on the routed database of each level
+until the setup slack at SS reaches 12 ps in the slice and 20 ps at the top,
+keeps hold at the slack that the layout had, adds no SLVT cell and leaves
+registers, clock gates and clock tree cells as they are. It then routes the
+changed nets again, fills and connects the supplies. It is saved as its own
+database, from which the final stage writes the DEF, netlist, parasitics and
+GDS.
+
+8.3 Power grid and IR drop
+--------------------------
 
 A slice has M1 and M2 rails, M5 straps that also cross the macros' M4 supply
 pins, and M6 straps that are its supply pins. The top has the same rails and
@@ -817,8 +921,85 @@ Clock gates are ASAP7 ICG cells behind the wrapper ``qce_clock_gate``, with
 the test enable driven from ``scan_en`` or ``test_mode``. Every SRAM clock pin
 (``clk`` of the context RAM, ``rclk`` and ``wclk`` of the pointer RAMs) is
 gated by its access enable, because the fake macros' Liberty charges internal
-power on every clock edge. Spare cells, about 1% of the cells and tied off,
-are placed in every slice and in the spine for later metal-only changes.
+power on every clock edge.
+
+11.1 Register bank clock gates
+------------------------------
+
+From release 1.2 every register bank of the slice that loads on one enable
+and holds at least 16 flops has a clock gate of its own, enabled by exactly
+the condition that loaded it before. A FIFO or park entry has a gate for
+each entry, enabled by the write strobe and the write pointer's decode, so
+each entry is clocked only in the cycles that write it. Registers with a
+reset stay on the free clock, because a gate would hide the reset's load.
+The test enable of every gate is the slice's ``scan_en``, so every chain
+shifts through its gates, and in capture the gates follow their enables as
+in function. The gated banks are as follows.
+
+=================================  ===========  =======================================  ========
+Bank                               Gates        Enable                                   Levels
+=================================  ===========  =======================================  ========
+``u_inq`` SQ and CQ queue entries  2 x 8 x 33   push and write pointer decode            3
+``u_inq`` fetch-done entries       4 x 20       push and write pointer decode            3
+``u_outq`` CQE FIFO entries        9 x 166      push and write pointer decode            3
+``u_outq`` MSI-X FIFO entries      9 x 20       push (a register) and pointer decode     2
+``u_cplq`` completion entries      8 x 103      accept and write pointer decode          3
+``u_cpl`` park entries             8 x 95       park push and park pointer decode        19
+``u_cpl`` entry build              1 x 176      entry write or marker                    19
+``u_outq`` fetch store             6 x 69       either write port's decode               15
+``u_outq`` output registers        3, 297 in    output empty or taken                    2
+``u_outq`` marker store            1 x 192      command entry                            2
+``u_inq`` command head             1 x 137      command accepted                         1
+``u_update`` read, update, words   4, 405 in    stage valid, write of each word          8
+``u_fetch`` held request           1 x 56       split fetch fired                        15
+=================================  ===========  =======================================  ========
+
+The levels are counted in the RTL from the nearest register or port to the
+gate's enable. A gate's clock arrives earlier than its flops', by the
+subtree below it, so its enable has the cycle less that delay. The enables
+are planned at 1.25 ns like any register input, and the park and entry
+build enables, behind the CQ full check, are the longest. Synthesis timed
+the worst enable with 123 ps of slack at ideal clocks.
+
+The gates in the netlist are ICGx1. Before the tree is built, each register
+bank gate is sized up to ICGx4 in LVT. With ICGx1 the tree was two levels
+deeper and the slice's insertion at SS rose from 156 ps to 210 ps, which
+moved the top's balance target by the same amount and broke the top's
+600 ps insertion limit (636 ps). With ICGx4 the insertion is 188 ps and the
+top's 572 ps.
+
+11.2 Spare cells
+----------------
+
+Spare gates, about 1% of each level's cells, stand in clusters that are
+placed by their distance to the registers, in the slice, the spine, the
+stations and both bands. Every register has an unused spare inverter, NAND2
+and NOR2 within 30 um (Manhattan) on the routed layout, which the project's
+spare distance script reports from each level's routed DEF. Clusters are
+placed within 26 um, which leaves 4 um for legalization. Inputs are tied
+low, the spares are kept from optimization, and no spare flop is placed,
+because a spare flop with a tied clock would stand as an unclocked register
+in the timing checks.
+
+The distance follows from the slew limit of 0.32 ns at SS. A wire is taken
+at 46 ohm/um and 0.19 fF/um (M2, and the 90th percentile of extracted slice
+nets over 30 um), and a route at 1.25 times the Manhattan distance. The slew
+estimates are as follows.
+
+=================================================  =========  =========
+Net                                                30 um      64 um
+=================================================  =========  =========
+x1 cell with 3 fF of pins, into a spare            196 ps     369 ps
+spare x1 cell, 60 um of route and 4 fF of pins     347 ps
+the same from NAND2x2 or NOR2x2                    216 ps
+the same from INVx3                                172 ps
+=================================================  =========  =========
+
+At 64 um the estimate gives 369 ps, close to the 0.33 to 0.37 ns that
+release 1.1's change met there with the spares then placed. The spares are
+therefore INVx3, NAND2x2 and NOR2x2 first in each cluster, which can carry
+a net to registers on both sides of the cluster, followed by AOI22x1,
+OAI21x1, BUFx4, XOR2x2 and AND2x4.
 
 12 Port budgets
 ===============
