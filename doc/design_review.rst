@@ -343,6 +343,9 @@ No.   Failing case                        Severity  Fix                         
       reads 0x51CE0001 in both.                     the constant, so firmware must
                                                     know the release from the
                                                     product's documentation.
+                                                    Release 1.2 keeps 0x51CE0001,
+                                                    because the locked testbench
+                                                    reads it.
 
 35    After a write that clears only      low       A note in the text and in the     ``+test=errors``, partial       fixed in the
       some of bits 2 to 7, ``ERR_QID``              table's row for such a write.     clears.                         text
@@ -366,4 +369,54 @@ No.   Failing case                        Severity  Fix                         
       bit, and in release 1.0 while bits            both releases.                    clearing write, swept.
       are set, were not covered by the
       table.
+====  ==================================  ========  ================================  ==============================  ================
+
+7 Release 1.2 clock gating
+==========================
+
+Release 1.2 gates the clocks of the slice's register banks (specification,
+section 11.1). The change was read against the requirements, the
+specification and the change alone, in the same way as the plan, working
+through writes whose enable changes in their cycle, shift and capture
+through the gates, a slice reset with its banks gated, and the insertion
+budget with the gates in. The faults found are
+below, with one found at layout (row 40). The cases worked without a fault
+were a write whose pointer and push change at one edge, a withdrawn push,
+the fetch store's two write ports, a write and a pop of one entry, every
+enable against its old load condition, shift with ``scan_en`` high, capture
+with it low, the step from shift to capture, a slice reset with stale
+storage, and hold at the gates' enables.
+
+====  ==================================  ========  ================================  ==============================  ================
+No.   Failing case                        Severity  Fix                               Covered by                      Status
+====  ==================================  ========  ================================  ==============================  ================
+39    The text said that the bank gates   high      The text gives the tree depth     Flat insertion and skew of the  fixed in the
+      moved the top's target by the full            and latest flop with and without  routed assembly at SS and FF,   text
+      rise of the slice's insertion. At             the gates and how the top's       ``func`` and ``shift``
+      that rate the 188 ps slice gives              target follows the latest group.  (release run).
+      614 ps at the top, over the 600 ps            The slices stood 15 ps below the
+      limit.                                        band leaves before the gates.
+
+40    With ICGx1 bank gates the slice's   high      Each bank gate is sized to ICGx4  Flat insertion at SS, 575 ps    fixed
+      tree grew two levels and its                  before the tree is built.         on the development layout, and
+      insertion from 156 to 210 ps. The                                               the release run.
+      slices set the top's target, and
+      its insertion reached 636 ps.
+
+41    The top's limit of 101.0 mW is      low       None in the limit, which is the   Sign-off's power group at both  limit as locked
+      9.92% below the 112.12 mW of R15,             specification's and locked. The   levels, release run.
+      and eight slices at their 11.0 mW             release is judged on both
+      limit give 101.9 mW, so the                   figures, and each must be met.
+      slice's limit alone does not keep
+      the top's.
+
+42    The text planned every enable at    low       The text gives an enable's        Sign-off's slack group, which   fixed in the
+      1.25 ns while the gate's clock                budget as the period less the     times the gates' enables, and   text
+      leads its flops', and quoted only             gate's lead, setup and            the routed ENA slack in the
+      slack at ideal clocks.                        uncertainty, and the routed       specification, section 11.1.
+                                                    worst slack (65.5 ps).
+
+43    The chain table gave 8 x 751        low       The table gives 755, from the     Scan shift simulation of the    fixed in the
+      flops, 6,008, for a slice of                  stitching report.                 routed slice, chain lengths     text
+      6,040 scan flops.                                                               against the stitching report.
 ====  ==================================  ========  ================================  ==============================  ================

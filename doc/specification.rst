@@ -914,7 +914,7 @@ Chains                          Bits    Flops per chain
 top core, ``u_pll/clk_out``     7:0     951
 top APB, ``apb_pclk``           8       419
 top reference, ``ref_clk``      9       35
-slices, 8 per slice             73:10   751
+slices, 8 per slice             73:10   755
 ==============================  ======  =====================
 
 Clock gates are ASAP7 ICG cells behind the wrapper ``qce_clock_gate``, with
@@ -956,17 +956,36 @@ Bank                               Gates        Enable                          
 
 The levels are counted in the RTL from the nearest register or port to the
 gate's enable. A gate's clock arrives earlier than its flops', by the
-subtree below it, so its enable has the cycle less that delay. The enables
-are planned at 1.25 ns like any register input, and the park and entry
-build enables, behind the CQ full check, are the longest. Synthesis timed
-the worst enable with 123 ps of slack at ideal clocks.
+subtree below it, so an enable has the 1.25 ns period less that lead, the
+gate's setup time and the clock uncertainty. The park and entry build
+enables, behind the CQ full check, are the deepest, and the enables fed
+from slice inputs carry the port budget as well. On the routed slice at SS
+the gates' clocks arrive about 113 ps before the flops', and the worst
+enable, from ``cpl_valid`` to a ``u_cplq`` entry gate, has 65.5 ps of slack
+(project's timing session on the final netlist and parasitics). The flow's
+power recovery keeps its setup margin on every endpoint, the gates' enables
+included.
 
 The gates in the netlist are ICGx1. Before the tree is built, each register
-bank gate is sized up to ICGx4 in LVT. With ICGx1 the tree was two levels
-deeper and the slice's insertion at SS rose from 156 ps to 210 ps, which
-moved the top's balance target by the same amount and broke the top's
-600 ps insertion limit (636 ps). With ICGx4 the insertion is 188 ps and the
-top's 572 ps.
+bank gate is sized up to ICGx4 in LVT. The tree builder's latest register
+in the slice at SS came out as follows.
+
+==============================  ==========  =============  ===================
+Slice                           Tree depth  Latest flop    Top insertion at SS
+==============================  ==========  =============  ===================
+no bank gates (run R15)         3           156 ps         567 ps
+ICGx1 bank gates                5 to 6      210 ps         636 ps
+ICGx4 bank gates (release 1.2)  4 to 5      188 ps         575 ps
+==============================  ==========  =============  ===================
+
+Without the bank gates the top's balance target was set by the band
+leaves, and the slice pair branches stood about 15 ps below it. The top's
+target is the latest group's arrival (section 9.4), so a slice insertion
+that rises by less than that margin leaves the top's insertion as it was,
+and one that rises by more moves it by the excess. With ICGx1 the slices
+became the latest group by about 55 ps. With ICGx4 the slice pair branches
+set the target at 529.3 ps, within a picosecond of the band leaves, and the
+top's insertion stays at 575 ps, 25 ps within the limit.
 
 11.2 Spare cells
 ----------------
