@@ -313,16 +313,23 @@ slice-views-early: $(SLICE_RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 
 .PHONY: slice-check-floorplan slice-check-floorplan-bad slice-early
+# Items listed in tb/pending print as open and do not fail the check
 slice-check-floorplan: $(SLICE)/place/qce_slice.def
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
 	  --floorplan $(SLICE)/place/qce_slice.floorplan.def --def $(SLICE)/place/qce_slice.def \
-	  --lef-dir $(PLATFORM_DIR)/lef
+	  --lef-dir $(PLATFORM_DIR)/lef --pending $(PROJECT_DIR)/tb/pending
 
-# The check must fail on this case
-slice-check-floorplan-bad:
+# The check must fail on this case, and on a listed item that does not fail
+slice-check-floorplan-bad: $(SLICE)/place/qce_slice.def
 	! $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
 	  --floorplan $(PROJECT_DIR)/tests/cases/floorplan_bad/qce_slice.def \
 	  --def $(PROJECT_DIR)/tests/cases/floorplan_bad/qce_slice.def --lef-dir $(PLATFORM_DIR)/lef
+	@mkdir -p $(SLICE)/checks
+	{ cat $(PROJECT_DIR)/tb/pending; echo "floorplan:qce_slice:channel_width listed but not a failing item"; } \
+	  > $(SLICE)/checks/pending_bad
+	! $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
+	  --floorplan $(SLICE)/place/qce_slice.floorplan.def --def $(SLICE)/place/qce_slice.def \
+	  --lef-dir $(PLATFORM_DIR)/lef --pending $(SLICE)/checks/pending_bad
 
 slice-early: $(SLICE)/place/qce_slice.def
 	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/qce_slice.toml -j $(THREADS) \
