@@ -257,6 +257,18 @@ def chain_owners(text):
     return owners
 
 
+def read_pending(path, prefix):
+    items = {}
+    if not path:
+        return items
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith(prefix):
+                items[fields[0][len(prefix):]] = fields[1].strip() if len(fields) > 1 else ""
+    return items
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -269,11 +281,19 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--target", type=float, default=54.0)
     parser.add_argument("--tolerance", type=float, default=1.0)
+    parser.add_argument("--pending", help="open items, a row 'floorplan:NAME:ITEM reason' each")
+    parser.add_argument("--name", default="qce_slice")
     args = parser.parse_args()
 
     failures = []
+    listed = read_pending(args.pending, f"floorplan:{args.name}:")
+    opened = set()
 
-    def check(ok, text):
+    def check(ok, text, item=None):
+        if not ok and item in listed:
+            print(f"OPEN  {text} (listed: {listed[item]})")
+            opened.add(item)
+            return
         print(("pass  " if ok else "FAIL  ") + text)
         if not ok:
             failures.append(text)
@@ -292,7 +312,8 @@ def main():
     rows = row_area(start, cells)
     plan = 100.0 * logic / rows if rows else 0.0
     check(abs(plan - args.target) <= args.tolerance,
-          f"starting utilization {plan:.1f}% (cells {logic:.0f} um2 over rows {rows:.0f} um2; target {args.target:.0f}%)")
+          f"starting utilization {plan:.1f}% (cells {logic:.0f} um2 over rows {rows:.0f} um2; target {args.target:.0f}%)",
+          "starting_utilization")
     core = core_box(placed)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     everything = cell_area(placed, cells, lambda n, m, c: not FILL.match(m))
@@ -416,7 +437,12 @@ def main():
     first = [n for n in stitched if "first_stage" in n]
     check(not first, f"no first synchronizer stage on a chain ({len(first)} found)")
 
-    print(f"{len(failures)} failed")
+    # A listed item that passes must leave the list
+    for item in sorted(set(listed) - opened):
+        print(f"FAIL  floorplan:{args.name}:{item} is listed as open but passes or does not exist")
+        failures.append(item)
+
+    print(f"{len(failures)} failed, {len(opened)} open")
     return 1 if failures else 0
 
 
