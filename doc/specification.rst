@@ -620,12 +620,19 @@ results of the release run are given in the run records and the README.
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The flow's last stage downsizes cells on the routed database of each level
-until the setup slack at SS reaches 12 ps in the slice and 20 ps at the top,
+until the setup slack at SS reaches 12 ps in the slice and 40 ps at the top,
 keeps hold at the slack that the layout had, adds no SLVT cell and leaves
 registers, clock gates and clock tree cells as they are. It then routes the
 changed nets again, fills and connects the supplies. It is saved as its own
 database, from which the final stage writes the DEF, netlist, parasitics and
 GDS.
+
+The saving is small, as expected from section 8.1. In the slice it resized
+about 950 cells for 0.03 mW (0.5%), and took the setup slack from 44 to
+20 ps. At the top a margin of 20 ps left 11 ps of setup slack at sign-off
+for 0.05 mW, so the top keeps 40 ps. The slice's margin cannot be raised in
+small steps, because the repair takes a whole pass back when it ends below
+its margin, and at 15 ps it changed nothing.
 
 8.3 Power grid and IR drop
 --------------------------

@@ -135,10 +135,10 @@ export TNS_END_PERCENT       = 100
 # Routing and hand-off
 # ----------------------------------------------------------------------------
 # Power recovery after routing (flow/common/eco_power.tcl) downsizes cells
-# until setup slack at SS reaches ECO_SETUP_MARGIN (ps). The margin covers
-# the few picoseconds between the flow's extraction and sign-off's, and
-# flat timing across both levels.
-export ECO_SETUP_MARGIN      = 20
+# until setup slack at SS reaches ECO_SETUP_MARGIN (ps). At 20 ps it took
+# sign-off's setup slack from about 120 to 11 ps for 0.05 mW, under 0.1% of
+# the top's power, so the top keeps 40 ps.
+export ECO_SETUP_MARGIN      = 40
 
 # The PLL is a black box without a layout, and so are the fake memories
 # inside the slices' layout. The slices' layout is merged when it exists;

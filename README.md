@@ -155,20 +155,19 @@ ECO's unless the 1.0 top's are given too.
 ## Using the repository
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off
-command's lock, design, bench and mutants checks at both levels and on the
-ECO's patched sources, the four-state run of the control outputs, the slice
-flow through global placement with its checks and equivalence, the early
-sign-off of both levels, the floorplan check and the formal checks of the
-surviving mutants, and ends with a count of passed and failed steps. `make
-signoff` builds both levels and the ECO to GDS, checks the 1.0 databases
-against release 1.0, and runs the sign-off command on the three
-configurations and the project's own checks on both assemblies (`RELEASE=1`
-applies the release bars); `make handoff` collects the release 1.1 hand-off
-views in `build/handoff` from that build. Every stage's inputs include the
-thread count, so `make handoff` must run with the `THREADS` of `make
-signoff` (8 by default), or it rebuilds the layout. `make mutant-proofs`
-runs the formal checks of the surviving mutants. `make model` runs the
-protocol models, outside CI.
+command's lock, design, bench, mutants and coverage checks at both levels,
+the four-state run of the control outputs, the formal checks of the
+surviving mutants, the slice flow through global placement with its checks
+and equivalence, the early sign-off of both levels and the floorplan check,
+and ends with a count of passed and failed steps. `make signoff` builds both
+levels to GDS, each ending in the ECO stage on its routed database, and runs
+the sign-off command on both levels and the project's own checks on the
+routed assembly (`RELEASE=1` applies the release bars); `make handoff`
+collects the hand-off views in `build/handoff` from that build. Every
+stage's inputs include the thread count, so `make handoff` must run with
+the `THREADS` of `make signoff` (8 by default), or it rebuilds the layout.
+`make mutant-proofs` runs the formal checks of the surviving mutants. `make
+model` runs the protocol models, outside CI.
 
 `build/` is the only output folder; make it a link to a folder with room
 (the layouts take a few GB).
