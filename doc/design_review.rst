@@ -397,9 +397,9 @@ No.   Failing case                        Severity  Fix                         
       614 ps at the top, over the 600 ps            The slices stood 15 ps below the
       limit.                                        band leaves before the gates.
 
-40    With ICGx1 bank gates the slice's   high      Each bank gate is sized to ICGx4  Flat insertion at SS, 575 ps    fixed
-      tree grew two levels and its                  before the tree is built.         on the development layout, and
-      insertion from 156 to 210 ps. The                                               the release run.
+40    With ICGx1 bank gates the slice's   high      Each bank gate is sized to ICGx4  Flat insertion at SS, 576.1 ps  fixed
+      tree grew two levels and its                  before the tree is built.         in the release run R16.
+      insertion from 156 to 210 ps. The
       slices set the top's target, and
       its insertion reached 636 ps.
 

@@ -427,7 +427,7 @@ detected but not yet logged when core reset is asserted is either logged with
 its ``qid`` as usual or lost together with its ``qid``. Which of the two
 happens is free.
 
-In release 1.1, ``ERR_QID`` holds the ``qid`` of the first drop of bits 2 to
+From release 1.1, ``ERR_QID`` holds the ``qid`` of the first drop of bits 2 to
 7, so that a burst of drops does not overwrite the one that began it. A drop
 of bits 2 to 7 loads its ``qid`` if every bit from 2 to 7 that was set before
 its cycle is written 1 in that cycle, or if none was set. A drop of the same
@@ -435,12 +435,12 @@ cycle that sets such a bit again does not change this, so a drop logged in the
 cycle of the write that clears its own bit loads ``ERR_QID``, and its bit
 stays set. Otherwise ``ERR_QID`` keeps its value. Note that after a write that
 clears only some of bits 2 to 7, ``ERR_QID`` can name a drop whose bit is
-already cleared. Release 1.0, which the 1.0 database implements, loads
+already cleared. Release 1.2 keeps this rule. Release 1.0 loads
 ``ERR_QID`` at every drop of bits 2 to 7, so that it holds the last one. The
-outcomes in both releases are as follows.
+outcomes of both rules are as follows.
 
 =========================================================  ========================================  ======================================
-Case                                                       Release 1.1                               Release 1.0
+Case                                                       Releases 1.1 and 1.2                      Release 1.0
 =========================================================  ========================================  ======================================
 several drops of bits 2 to 7 logged in one cycle           if bits 2 to 7 are 0, or the write of     ``ERR_QID`` takes one of them, which
                                                            that cycle clears every one that is set,  one is free

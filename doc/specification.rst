@@ -413,6 +413,12 @@ The sign-off figure counts macros and taps over the whole core, so on the
 placed slice it reads about 9 points above the starting utilization. The
 README gives both.
 
+From release 1.2 the slice's register banks are clock gated (section
+11.1), which removes their hold multiplexers. With the outline fixed, the
+starting utilization of the release 1.2 slice is 43.7% (3,096 um2 of cells
+over the 7,082 um2 of rows), 45.9% once placed, and sign-off's figure is
+60.3% (run R16).
+
 Inside a slice, the context RAM stands upright at the outer edge, the two
 pointer macros stand in a second column with their pins toward the update
 pipeline, and the logic lies between them and the ports on the spine-side
@@ -614,7 +620,9 @@ after routing                    combinational 0.19 mW           (section 8.2.1)
 
 The register bank gates alone were expected to take a slice to about
 6 mW and the top to about 62 mW, below both limits by a wide margin. The
-results of the release run are given in the run records and the README.
+release 1.2 run R16 measured 5.43 mW in the slice and 57.30 mW at the top,
+55.7% and 48.9% below release 1.1. The slice's memories now draw 4.12 of
+its 5.43 mW, 3.10 of them assumed.
 
 8.2.1 Power recovery after routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -800,15 +808,16 @@ target                                                  518 ps
 
 The insertion and skew are measured flat on both levels' routed netlists
 with extracted parasitics, by the project's own script. The limits and the
-results of run R10 are as follows.
+results of runs R10 (release 1.0's tree) and R16 (release 1.2, with the
+slice's bank clock gates) are as follows.
 
-==================================================================  ======  ======  ======
-Quantity                                                            Limit   SS      FF
-==================================================================  ======  ======  ======
-insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579 ps  336 ps
-skew across both levels, ``func``                                   100 ps  60 ps   28 ps
-skew across both levels, ``shift``                                  100 ps  76 ps   55 ps
-==================================================================  ======  ======  ======
+==================================================================  ======  ===========  ===========
+Quantity                                                            Limit   R10 SS, FF   R16 SS, FF
+==================================================================  ======  ===========  ===========
+insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579, 336 ps  576, 347 ps
+skew across both levels, ``func``                                   100 ps  60, 28 ps    62, 39 ps
+skew across both levels, ``shift``                                  100 ps  76, 55 ps    62, 66 ps
+==================================================================  ======  ===========  ===========
 
 The insertion limit leaves little margin, because the trunk from the corner
 PLL to the slice clock pins is about 480 um long. Every leaf, the bottom
@@ -819,7 +828,9 @@ because a single tree for its 1,123 registers came out a level deeper than
 the station leaves in one layout, which raised the target of every group
 by 22 ps. ``scan_clk`` uses the same tree through the PLL bypass. The APB
 and reference domains have small trees of their own in the top band and
-the bottom band.
+the bottom band. From release 1.2 the slice pair branches set the target,
+at 529.3 ps, since the slice's bank clock gates raised its insertion at SS
+to 199 ps in its timing view (section 11.1).
 
 10 Resets
 =========
@@ -982,7 +993,7 @@ Slice                           Tree depth  Latest flop    Top insertion at SS
 ==============================  ==========  =============  ===================
 no bank gates (run R15)         3           156 ps         567 ps
 ICGx1 bank gates                5 to 6      210 ps         636 ps
-ICGx4 bank gates (release 1.2)  4 to 5      188 ps         575 ps
+ICGx4 bank gates (release 1.2)  4 to 5      188 ps         576 ps
 ==============================  ==========  =============  ===================
 
 Without the bank gates the top's balance target was set by the band
@@ -992,7 +1003,7 @@ that rises by less than that margin leaves the top's insertion as it was,
 and one that rises by more moves it by the excess. With ICGx1 the slices
 became the latest group by about 55 ps. With ICGx4 the slice pair branches
 set the target at 529.3 ps, within a picosecond of the band leaves, and the
-top's insertion stays at 575 ps, 25 ps within the limit.
+top's insertion stays at 576 ps, 24 ps within the limit (run R16).
 
 11.2 Spare cells
 ----------------
@@ -1097,6 +1108,10 @@ top, its own cells        16,000       32,000
 unique (one slice + top)  38,000
 placed (8 slices + top)   192,000
 ========================  ===========  ===============
+
+Release 1.2's slice synthesizes to 14,547 cells, against 22,416 in release
+1.1, because the bank clock gates removed the hold multiplexers of 5,543
+flops (section 11.1). Its outline stays as fixed at the RTL freeze.
 
 SLVT cells are at most 35% of the cells of each level, counted by the
 project's own script on the final netlist.

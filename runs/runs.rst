@@ -27,6 +27,8 @@ R11  both, SIGNOFF PASS, clean       7b45c4d         +120.4 ps   0    +8.5 ps   
 R12  both, write-count change        f6bf85c         +90.2 ps    0    +7.9 ps     0         0      5,668
 R13  both, release 1.0, PASS         9f793bc         +90.2 ps    0    +7.9 ps     0         0      5,667
 R14  all three, release 1.1, PASS    1e9e9c8, ECO    +90.1 ps    0    +7.9 ps     0         0      5,668
+R15  both, 1.1 folded, power only    e2b9955         n/a         n/a  n/a         0         n/a    n/a
+R16  both, release 1.2, PASS         829c887         +36.9 ps    0    +14.1 ps    0         0      5,517
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
 The RTL is frozen at commit 7b45c4d (record R06, section 3). One change
@@ -36,5 +38,9 @@ followed the freeze, for the failing held-completion case of R12 (section
 sign-off command's release bars from a clean checkout of commit 9f793bc.
 R14 is release 1.1: the slice and the 1.0 top rebuilt equal to R13, and
 the ECO on the routed 1.0 top that makes ``ERR_QID`` keep the first drop,
-with its RTL change and bench case as patches (``eco/``), signed off with
-the release bars from a clean checkout of commit 1e9e9c8.
+with its RTL change and bench case as patches (``eco/`` at that commit),
+signed off with the release bars from a clean checkout of commit 1e9e9c8.
+R15 laid out the sources with release 1.1's change folded in and measured
+their power. R16 is release 1.2, with the slice's bank clock gates and the
+flows' power recovery, signed off with the release bars from a clean
+checkout of commit 829c887.
