@@ -9,6 +9,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_check import def_units, statements
+
 # Base names of the kit's cells
 FUNCTIONS = {
     "inverter": re.compile(r"INVx\d+$"),
@@ -32,36 +35,6 @@ def read_sizes(paths):
                     sizes[master] = (float(words[1]), float(words[3]))
                     master = None
     return sizes
-
-
-def statements(path, section):
-    """Yields the statements (text up to ';') of one DEF section."""
-    inside = False
-    buffer = []
-    with open(path) as stream:
-        for line in stream:
-            stripped = line.strip()
-            if not inside:
-                if re.match(rf"{section}\s+\d+\s*;", stripped):
-                    inside = True
-                continue
-            if stripped.startswith(f"END {section}"):
-                return
-            buffer.append(stripped)
-            if stripped.endswith(";"):
-                yield " ".join(buffer)
-                buffer = []
-    if not inside:
-        raise ValueError(f"{path} has no {section} section")
-
-
-def def_units(path):
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                return int(match.group(1))
-    raise ValueError(f"{path} has no UNITS")
 
 
 PLACED = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
