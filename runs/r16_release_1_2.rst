@@ -32,14 +32,15 @@ INVx3, NAND2x2 and NOR2x2 first        reports it from the routed DEF
 top's hold margin in the repairs       ``flow/qce_top/config.mk``, 15 ps (was 8)
 =====================================  ============================================================
 
-The bank gates leave 481 of the slice's 6,040 flops on the free clock, those
-with a reset, and take synthesis from 22,416 to 14,547 cells, since the hold
+The bank gates leave 497 of the slice's 6,040 flops on the free clock, 481
+with a reset and the 16 of ``u_cplq.seen`` at two to an enable, and take
+synthesis from 22,416 to 14,547 cells, since the hold
 multiplexers go. With the outline fixed, the slice's starting utilization
 falls from 54.0% to 43.7% by the plan's definition (60.3% by sign-off's,
 cells, taps and macros over the core). The floorplan check still measures
 it against 54% and lists it as open (``tb/pending``).
 
-Two layouts before this run showed what the gates do to the clock tree.
+Development layouts before this run showed what the gates do to the clock tree.
 With the gates left at ICGx1 the slice's tree grew two levels and its
 latest register from 156 to 210 ps at SS, the slices became the latest
 group of the top's balance, and the top's insertion reached 636 ps against
@@ -129,8 +130,8 @@ clock skew at SS, ``func`` and ``shift``            69.3, 72.6 ps   62.0, 62.0 p
 ``core_clk_out`` offset at SS and FF, 0 to 62.5 ps  16.6, 10.3 ps   33.9, 18.9 ps
 slice clock latency (sign-off)                      140 ps          162 ps
 slice port registers from their mean (sign-off)     4.8 ps          11.4 ps
-IR drop, ``VDD``: slice, top, summed                0.23, 1.23,     0.17, IRTOP
-                                                    1.46%
+IR drop, ``VDD``: slice, top, summed                0.23, 1.23,     0.17, 0.56,
+                                                    1.46%           0.74%
 SLVT share, slice and top                           0.4%, 0.1%      0.3%, 0.1%
 slice cells, synthesized and placed                 22,416, 26,813  14,547, 22,646
 slice utilization, sign-off's                       65.1%           60.3%
