@@ -257,16 +257,18 @@ Hold and insertion. Top hold at FF was +7.9 ps in release 1.1 and is
 The sign-off command checks the top's DRC on 250 of its 1,248 windows of
 10 um a draw, weighted towards windows with many signal wires. Further
 draws were run on this run's GDS, each with its own output folder
-(``--only drc --seed N``), and the distinct windows were counted from their
+(``--only drc --seed N``, seeds 2 to 4), and the distinct windows were counted from their
 clips by ``scripts/drc_windows.py``:
 
 .. code-block:: text
 
    build/signoff/qce_top/drc: 250 clips, 247 placed, 247 not in earlier draws, 3 too sparse to place
    build/signoff/qce_top_drc_seed2/drc: 250 clips, 248 placed, 95 not in earlier draws, 2 too sparse to place
-   distinct placed windows 342 of 1248 (27.4%), at most 347 (27.8%) with the 5 unplaced clips
+   build/signoff/qce_top_drc_seed3/drc: 250 clips, 248 placed, 82 not in earlier draws, 2 too sparse to place
+   build/signoff/qce_top_drc_seed4/drc: 250 clips, 245 placed, 70 not in earlier draws, 5 too sparse to place
+   distinct placed windows 494 of 1248 (39.6%), at most 506 (40.5%) with the 12 unplaced clips
 
-Both draws were clean. The windows not counted lie mostly over the slices'
+Every draw was clean. The windows not counted lie mostly over the slices'
 bodies and the PLL, which few of the top's own wires cross.
 
 8 Not run and open

@@ -91,8 +91,9 @@ Listed, with their reasons:
   run again.
 - DRC of the top is judged on samples of 250 of its 1,248 windows, drawn
   with a weight that favours windows with many signal wires. The release
-  draw and a further draw (seed 2) on the 1.2 GDS, both clean, cover 342
-  windows (27.4%); the others were not run through the deck (R16, section 7).
+  draw and three further draws (seeds 2 to 4) on the 1.2 GDS, all clean,
+  cover at least 494 windows (39.6%); the others were not run through the
+  deck (R16, section 7).
 - The top's limit of 101.0 mW is 9.9% below release 1.1's 112.2 mW, and
   eight slices at their 11.0 mW limit would give 101.9 mW at the top
   (design review, row 41). Both figures are met by far.
@@ -153,7 +154,7 @@ on the routed assembly.
 | fetch and entry latency | 14 cycles | 12 and 11 cycles | R16 bench, latency run |
 | cells, slice and top (planned) | 22,000 and 16,000 | 14,547 and 28,856 synthesized | R16 |
 | completion FIFO depth | 4 to 16, nearest 22,000 slice cells | 9 (21,973 cells at first synthesis) | R01 |
-| DRC, LVS | none | clean at both levels; top DRC clean on 342 of 1,248 windows over two draws | R16 |
+| DRC, LVS | none | clean at both levels; top DRC clean on 494 of 1,248 windows over four draws | R16 |
 | mutants caught | 85% | 100% slice (30 of 30), 93.3% top (28 of 30) | R16 sign-off |
 | line and branch coverage | 90% | 100% and 100% slice, 99.6% and 99.2% top | R16 sign-off |
 
