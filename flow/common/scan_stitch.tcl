@@ -38,6 +38,27 @@ proc clock_root {net} {
   return [$net getName]
 }
 
+# Clock gate that drives a register, through buffers and inverters, or an
+# empty name where the register is on the free clock
+proc clock_gate {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
 # Removes cells left without loads behind a net, back to the first cell that
 # still drives something else
 proc remove_dead_cone {net} {
@@ -125,10 +146,17 @@ dict for {root bits} $chain_map {
 # Order by place and connect
 # ----------------------------------------------------------------------------
 
-# Each chain takes a horizontal strip of its domain's flops. It starts at the
-# spine-side edge, runs outwards through the upper half of the strip and back
-# through the lower half, in columns of alternating direction, so that both
-# ends lie near the scan ports.
+# The flops are first ordered by place. Each strip of a domain, one for each
+# of its chains, starts at the spine-side edge, runs outwards through its
+# upper half and back through its lower half, in columns of alternating
+# direction.
+#
+# A shift path between flops behind different clock gates diverges at the
+# root of the tree, so it carries both subtrees' skew and derate, and hold
+# repair buffered almost every such scan input. The flops are therefore
+# taken gate by gate, each gate's flops in their order by place and the
+# gates in the order of their flops' mean position, and the chains are cut
+# from that sequence in equal lengths.
 set column [expr {3.0 * $dbu}]
 set chains 0
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -142,16 +170,14 @@ foreach root $roots {
   set count  [llength $points]
   set bits   [dict get $chain_map $root]
   set parts  [llength $bits]
+
+  # Order by place
+  set located {}
   for {set part 0} {$part < $parts} {incr part} {
-    set chain [lindex $bits $part]
     set first [expr {$part * $count / $parts}]
     set last  [expr {($part + 1) * $count / $parts - 1}]
     set strip [lrange $points $first $last]
-    if {[llength $strip] > $max_length} {
-      utl::error FLW 912 "Chain $chain would hold [llength $strip] flops, over $max_length."
-    }
     set half  [expr {[llength $strip] / 2}]
-    set order {}
     foreach {range outward} [list [lrange $strip $half end] 1 [lrange $strip 0 [expr {$half - 1}]] 0] {
       set bins [dict create]
       foreach point $range {
@@ -167,9 +193,41 @@ foreach root $roots {
         if {!$upward} {
           set cells [lreverse $cells]
         }
-        lappend order {*}$cells
+        lappend located {*}$cells
         set upward [expr {!$upward}]
       }
+    }
+  }
+
+  # Gate by gate
+  set groups [dict create]
+  set position 0
+  foreach point $located {
+    dict lappend groups [clock_gate [[[lindex $point 0] findITerm CLK] getNet]] [list $position $point]
+    incr position
+  }
+  set ranks {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend ranks [list $gate [expr {double($sum) / [llength $members]}]]
+  }
+  set sequence {}
+  foreach rank [lsort -real -index 1 $ranks] {
+    foreach member [dict get $groups [lindex $rank 0]] {
+      lappend sequence [lindex $member 1]
+    }
+  }
+
+  for {set part 0} {$part < $parts} {incr part} {
+    set chain [lindex $bits $part]
+    set first [expr {$part * $count / $parts}]
+    set last  [expr {($part + 1) * $count / $parts - 1}]
+    set order [lrange $sequence $first $last]
+    if {[llength $order] > $max_length} {
+      utl::error FLW 912 "Chain $chain would hold [llength $order] flops, over $max_length."
     }
 
     set scan_in  [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
@@ -179,8 +237,15 @@ foreach root $roots {
       set net [odb::dbNet_create $block "$::env(SCAN_IN_PORT)\[$chain\]"]
       $scan_in connect $net
     }
+    set runs 0
+    set previous "-"
     foreach point $order {
       set inst [lindex $point 0]
+      set gate [clock_gate [[$inst findITerm CLK] getNet]]
+      if {$gate ne $previous} {
+        incr runs
+        set previous $gate
+      }
       [$inst findITerm SI] connect $net
       set net [output_net $inst]
     }
@@ -189,7 +254,7 @@ foreach root $roots {
     remove_dead_cone $old
     $scan_out connect $net
 
-    puts $report "chain $chain domain $root length [llength $order] first [[lindex $order 0 0] getName] last [[lindex $order end 0] getName]"
+    puts $report "chain $chain domain $root length [llength $order] first [[lindex $order 0 0] getName] last [[lindex $order end 0] getName] gate_runs $runs"
     incr chains
   }
 }
