@@ -125,144 +125,127 @@ reason = "fetch requests address 64-byte SQ entries, so each slice ties the low 
 # (power_sources.toml) and copied here unchanged.
 [power]
 sources.VDD = [
-  ["M9", 114.320, 19.890],
-  ["M9", 105.680, 19.890],
-  ["M9", 200.720, 19.890],
-  ["M9", 192.080, 19.890],
-  ["M9", 157.520, 59.670],
-  ["M9", 148.880, 59.670],
-  ["M9", 243.920, 59.670],
-  ["M9", 235.280, 59.670],
-  ["M9", 27.920, 99.450],
+  ["M9", 97.040, 19.890],
+  ["M9", 88.400, 19.890],
+  ["M9", 174.800, 19.890],
+  ["M9", 166.160, 19.890],
+  ["M9", 140.240, 59.670],
+  ["M9", 131.600, 59.670],
+  ["M9", 209.360, 59.670],
   ["M9", 19.280, 99.450],
-  ["M9", 114.320, 99.450],
-  ["M9", 105.680, 99.450],
-  ["M9", 200.720, 99.450],
-  ["M9", 192.080, 99.450],
-  ["M9", 71.120, 139.230],
+  ["M9", 97.040, 99.450],
+  ["M9", 88.400, 99.450],
+  ["M9", 174.800, 99.450],
+  ["M9", 166.160, 99.450],
   ["M9", 62.480, 139.230],
-  ["M9", 157.520, 139.230],
-  ["M9", 148.880, 139.230],
-  ["M9", 243.920, 139.230],
-  ["M9", 235.280, 139.230],
-  ["M9", 27.920, 179.010],
+  ["M9", 53.840, 139.230],
+  ["M9", 140.240, 139.230],
+  ["M9", 131.600, 139.230],
+  ["M9", 209.360, 139.230],
   ["M9", 19.280, 179.010],
-  ["M9", 114.320, 179.010],
-  ["M9", 105.680, 179.010],
-  ["M9", 200.720, 179.010],
-  ["M9", 192.080, 179.010],
-  ["M9", 71.120, 218.790],
+  ["M9", 97.040, 179.010],
+  ["M9", 88.400, 179.010],
+  ["M9", 174.800, 179.010],
+  ["M9", 166.160, 179.010],
   ["M9", 62.480, 218.790],
-  ["M9", 157.520, 218.790],
-  ["M9", 148.880, 218.790],
-  ["M9", 243.920, 218.790],
-  ["M9", 235.280, 218.790],
-  ["M9", 27.920, 258.570],
+  ["M9", 53.840, 218.790],
+  ["M9", 140.240, 218.790],
+  ["M9", 131.600, 218.790],
+  ["M9", 209.360, 218.790],
   ["M9", 19.280, 258.570],
-  ["M9", 114.320, 258.570],
-  ["M9", 105.680, 258.570],
-  ["M9", 200.720, 258.570],
-  ["M9", 192.080, 258.570],
-  ["M9", 71.120, 298.350],
+  ["M9", 97.040, 258.570],
+  ["M9", 88.400, 258.570],
+  ["M9", 174.800, 258.570],
+  ["M9", 166.160, 258.570],
   ["M9", 62.480, 298.350],
-  ["M9", 157.520, 298.350],
-  ["M9", 148.880, 298.350],
-  ["M9", 243.920, 298.350],
-  ["M9", 235.280, 298.350],
-  ["M9", 27.920, 338.130],
+  ["M9", 53.840, 298.350],
+  ["M9", 140.240, 298.350],
+  ["M9", 131.600, 298.350],
+  ["M9", 209.360, 298.350],
   ["M9", 19.280, 338.130],
-  ["M9", 114.320, 338.130],
-  ["M9", 105.680, 338.130],
-  ["M9", 200.720, 338.130],
-  ["M9", 192.080, 338.130],
-  ["M9", 71.120, 377.910],
+  ["M9", 97.040, 338.130],
+  ["M9", 88.400, 338.130],
+  ["M9", 174.800, 338.130],
+  ["M9", 166.160, 338.130],
   ["M9", 62.480, 377.910],
-  ["M9", 157.520, 377.910],
-  ["M9", 148.880, 377.910],
-  ["M9", 243.920, 377.910],
-  ["M9", 235.280, 377.910],
-  ["M9", 27.920, 417.690],
+  ["M9", 53.840, 377.910],
+  ["M9", 140.240, 377.910],
+  ["M9", 131.600, 377.910],
+  ["M9", 209.360, 377.910],
   ["M9", 19.280, 417.690],
-  ["M9", 114.320, 417.690],
-  ["M9", 105.680, 417.690],
-  ["M9", 200.720, 417.690],
-  ["M9", 192.080, 417.690],
-  ["M9", 71.120, 457.470],
+  ["M9", 97.040, 417.690],
+  ["M9", 88.400, 417.690],
+  ["M9", 174.800, 417.690],
+  ["M9", 166.160, 417.690],
   ["M9", 62.480, 457.470],
-  ["M9", 157.520, 457.470],
-  ["M9", 148.880, 457.470],
-  ["M9", 243.920, 457.470],
-  ["M9", 235.280, 457.470]
+  ["M9", 53.840, 457.470],
+  ["M9", 140.240, 457.470],
+  ["M9", 131.600, 457.470],
+  ["M9", 209.360, 457.470]
 ]
 sources.VSS = [
-  ["M9", 153.200, 19.890],
-  ["M9", 144.560, 19.890],
-  ["M9", 239.600, 19.890],
-  ["M9", 230.960, 19.890],
-  ["M9", 110.000, 59.670],
+  ["M9", 135.920, 19.890],
+  ["M9", 127.280, 19.890],
+  ["M9", 213.680, 19.890],
+  ["M9", 205.040, 19.890],
   ["M9", 101.360, 59.670],
-  ["M9", 196.400, 59.670],
-  ["M9", 187.760, 59.670],
-  ["M9", 66.800, 99.450],
+  ["M9", 92.720, 59.670],
+  ["M9", 170.480, 59.670],
   ["M9", 58.160, 99.450],
-  ["M9", 153.200, 99.450],
-  ["M9", 144.560, 99.450],
-  ["M9", 239.600, 99.450],
-  ["M9", 230.960, 99.450],
+  ["M9", 49.520, 99.450],
+  ["M9", 135.920, 99.450],
+  ["M9", 127.280, 99.450],
+  ["M9", 213.680, 99.450],
+  ["M9", 205.040, 99.450],
   ["M9", 23.600, 139.230],
   ["M9", 14.960, 139.230],
-  ["M9", 110.000, 139.230],
   ["M9", 101.360, 139.230],
-  ["M9", 196.400, 139.230],
-  ["M9", 187.760, 139.230],
-  ["M9", 66.800, 179.010],
+  ["M9", 92.720, 139.230],
+  ["M9", 170.480, 139.230],
   ["M9", 58.160, 179.010],
-  ["M9", 153.200, 179.010],
-  ["M9", 144.560, 179.010],
-  ["M9", 239.600, 179.010],
-  ["M9", 230.960, 179.010],
+  ["M9", 49.520, 179.010],
+  ["M9", 135.920, 179.010],
+  ["M9", 127.280, 179.010],
+  ["M9", 213.680, 179.010],
+  ["M9", 205.040, 179.010],
   ["M9", 23.600, 218.790],
   ["M9", 14.960, 218.790],
-  ["M9", 110.000, 218.790],
   ["M9", 101.360, 218.790],
-  ["M9", 196.400, 218.790],
-  ["M9", 187.760, 218.790],
-  ["M9", 66.800, 258.570],
+  ["M9", 92.720, 218.790],
+  ["M9", 170.480, 218.790],
   ["M9", 58.160, 258.570],
-  ["M9", 153.200, 258.570],
-  ["M9", 144.560, 258.570],
-  ["M9", 239.600, 258.570],
-  ["M9", 230.960, 258.570],
+  ["M9", 49.520, 258.570],
+  ["M9", 135.920, 258.570],
+  ["M9", 127.280, 258.570],
+  ["M9", 213.680, 258.570],
+  ["M9", 205.040, 258.570],
   ["M9", 23.600, 298.350],
   ["M9", 14.960, 298.350],
-  ["M9", 110.000, 298.350],
   ["M9", 101.360, 298.350],
-  ["M9", 196.400, 298.350],
-  ["M9", 187.760, 298.350],
-  ["M9", 66.800, 338.130],
+  ["M9", 92.720, 298.350],
+  ["M9", 170.480, 298.350],
   ["M9", 58.160, 338.130],
-  ["M9", 153.200, 338.130],
-  ["M9", 144.560, 338.130],
-  ["M9", 239.600, 338.130],
-  ["M9", 230.960, 338.130],
+  ["M9", 49.520, 338.130],
+  ["M9", 135.920, 338.130],
+  ["M9", 127.280, 338.130],
+  ["M9", 213.680, 338.130],
+  ["M9", 205.040, 338.130],
   ["M9", 23.600, 377.910],
   ["M9", 14.960, 377.910],
-  ["M9", 110.000, 377.910],
   ["M9", 101.360, 377.910],
-  ["M9", 196.400, 377.910],
-  ["M9", 187.760, 377.910],
-  ["M9", 66.800, 417.690],
+  ["M9", 92.720, 377.910],
+  ["M9", 170.480, 377.910],
   ["M9", 58.160, 417.690],
-  ["M9", 153.200, 417.690],
-  ["M9", 144.560, 417.690],
-  ["M9", 239.600, 417.690],
-  ["M9", 230.960, 417.690],
+  ["M9", 49.520, 417.690],
+  ["M9", 135.920, 417.690],
+  ["M9", 127.280, 417.690],
+  ["M9", 213.680, 417.690],
+  ["M9", 205.040, 417.690],
   ["M9", 23.600, 457.470],
   ["M9", 14.960, 457.470],
-  ["M9", 110.000, 457.470],
   ["M9", 101.360, 457.470],
-  ["M9", 196.400, 457.470],
-  ["M9", 187.760, 457.470]
+  ["M9", 92.720, 457.470],
+  ["M9", 170.480, 457.470]
 ]
 sources.VDDPLL = [
   ["M9", 19.280, 30.000],

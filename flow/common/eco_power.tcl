@@ -267,16 +267,32 @@ set hold_floor [expr {$hold_target - 1.0}]
 # Fillers come out so that grown cells can be placed. The global routes are
 # kept open, so that the nets whose pins change are routed again.
 set rerouted {}
-remove_fillers
-global_route -start_incremental
-set start [master_names]
-repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_target
-set recovered [figures]
-log "after recovery: [join [lmap {key value} $recovered {format "%s %.4g" $key $value}] {, }]"
-if {[lindex [missed $recovered $setup_margin $hold_target] 1]} {
-  repair_timing -hold -hold_margin $hold_target -setup_margin $setup_margin
+set fillers_out 0
+proc take_fillers_out {} {
+  if {!$::fillers_out} {
+    remove_fillers
+    set ::fillers_out 1
+  }
 }
-route_changes 1 $start
+
+# Power recovery runs only where ECO_RECOVER_POWER is 1
+if {[env_var_exists_and_non_empty ECO_RECOVER_POWER] && $::env(ECO_RECOVER_POWER)} {
+  take_fillers_out
+  global_route -start_incremental
+  set start [master_names]
+  repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_target
+  set recovered [figures]
+  log "after recovery: [join [lmap {key value} $recovered {format "%s %.4g" $key $value}] {, }]"
+  if {[lindex [missed $recovered $setup_margin $hold_target] 1]} {
+    repair_timing -hold -hold_margin $hold_target -setup_margin $setup_margin
+  }
+  route_changes 1 $start
+} else {
+  foreach corner $corners {
+    set setup_margin [expr {min($setup_margin, [dict get $before setup_$corner])}]
+  }
+  log [format "power recovery left out, setup kept at %.1f ps" $setup_margin]
+}
 
 # ----------------------------------------------------------------------------
 # Last repairs on extracted wires
@@ -294,6 +310,7 @@ while {1} {
     utl::error FLW 983 "ECO: timing or limits still missed after [expr {$round - 1}] rounds"
   }
   incr round
+  take_fillers_out
   global_route -start_incremental
   set start [master_names]
   if {[limit_violations] > $limits_before} {
@@ -312,8 +329,10 @@ while {1} {
 # Fillers, supplies, held cells released
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
-check_placement
+if {$fillers_out} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
 global_connect
 
 foreach inst $held {

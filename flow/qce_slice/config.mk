@@ -51,17 +51,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* 
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die and core in um. The scan netlist holds 3,824 um2 of cells, which at
-# 54% need 7,082 um2 of rows beside the memories and their halos. The
-# 104.976 um core gave 6,869 um2 (55.7%). All 332 rows reach the east edge,
-# so each site of width adds 332 x 0.0146 = 4.84 um2, and the missing
-# 213 um2 take 44 sites (2.376 um):
-#   core  104.976 + 2.376 = 107.352 um (1,988 sites), rows 7,082 um2, 54.0%
-#   die   107.352 + 2 x 1.08          = 109.512 um
+# Die and core in um, from the scan netlist's 3,096 um2 of cells at 54%,
+# which need 5,733 um2 of rows beside the memories and their halos. All 332
+# rows reach the east edge, so each site of width adds 332 x 0.0146 =
+# 4.84 um2. The 1,988-site core of release 1.2 held 7,082 um2 (43.7%), and
+# 279 sites fewer leave 5,732 um2:
+#   core  1,709 sites x 0.054         = 92.286 um, rows 5,732 um2, 54.0%
+#   die   92.286 + 2 x 1.08           = 94.446 um, 8,670 um2
 # The height and the 1.08 um margin (4 rows, 20 sites) on every side stay;
-# the core holds 332 rows of 1,988 sites.
-export DIE_AREA          ?= 0 0 109.512 91.800
-export CORE_AREA         ?= 1.080 1.080 108.432 90.720
+# the core holds 332 rows of 1,709 sites.
+export DIE_AREA          ?= 0 0 94.446 91.800
+export CORE_AREA         ?= 1.080 1.080 93.366 90.720
 export MACRO_ROWS_HALO_X  = 2.160
 export MACRO_ROWS_HALO_Y  = 1.080
 export MACRO_PLACE_HALO   = 2.160 1.080
@@ -147,10 +147,12 @@ export GRT_SETUP_FLOOR       = -20
 export GRT_HOLD_FLOOR        = 0
 
 # Power recovery after routing (flow/common/eco_power.tcl) downsizes cells
-# until setup slack at SS reaches ECO_SETUP_MARGIN (ps). The margin covers
-# the few picoseconds between the flow's extraction and sign-off's, and
-# flat timing across both levels.
-export ECO_SETUP_MARGIN      = 12
+# until setup slack at SS reaches ECO_SETUP_MARGIN (ps). It is left out,
+# since it may take sign-off's setup slack no lower than 40 ps and then has
+# less than 1% of the slice's power to save (specification, section 8.2.1).
+# The stage still times the routed slice on extracted wires.
+export ECO_RECOVER_POWER     = 0
+export ECO_SETUP_MARGIN      = 40
 
 # The stages' own metrics reports are left out; make's stage reports time
 # each stage at both corners (flow/common/report_stage.tcl)

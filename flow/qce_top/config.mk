@@ -51,8 +51,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* 
 # ----------------------------------------------------------------------------
 # Outline derived in floorplan.tcl. Rows fill the die; the slices and the PLL
 # stand flush with its edges.
-export DIE_AREA            = 0 0 257.904 477.36
-export CORE_AREA           = 0 0 257.904 477.36
+export DIE_AREA            = 0 0 227.772 477.36
+export CORE_AREA           = 0 0 227.772 477.36
 export MACRO_PLACEMENT_TCL = $(QCE_TOP)/floorplan.tcl
 # The macro step puts a soft blockage of this halo round every macro. The
 # station registers belong right at the slices' pins, so it is kept small.
@@ -135,9 +135,11 @@ export TNS_END_PERCENT       = 100
 # Routing and hand-off
 # ----------------------------------------------------------------------------
 # Power recovery after routing (flow/common/eco_power.tcl) downsizes cells
-# until setup slack at SS reaches ECO_SETUP_MARGIN (ps). At 20 ps it took
-# sign-off's setup slack from about 120 to 11 ps for 0.05 mW, under 0.1% of
-# the top's power, so the top keeps 40 ps.
+# until setup slack at SS reaches ECO_SETUP_MARGIN (ps). It is left out,
+# since it may take sign-off's setup slack no lower than 40 ps and then has
+# less than 1% of the top's power to save (specification, section 8.2.1).
+# The stage still times the routed top on extracted wires.
+export ECO_RECOVER_POWER     = 0
 export ECO_SETUP_MARGIN      = 40
 
 # The PLL is a black box without a layout, and so are the fake memories

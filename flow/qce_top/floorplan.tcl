@@ -13,7 +13,7 @@
 # Width: two slice columns and the spine, with no outer margin because the
 # slices have no pins on their outer edges. The slice width is read from its
 # abstract, and the configured die must leave exactly the planned spine.
-#   2 x 109.512 (slice) + 38.88 (spine)                       = 257.904 um
+#   2 x 94.446 (slice) + 38.88 (spine)                        = 227.772 um
 # The spine holds one station per row (about 1,200 flops and their merge
 # logic, some 750 um2, a quarter of its area beside one row), the vertical
 # buses (about 750 wires at the row 0 cut) and the wires to both slices'
@@ -25,7 +25,7 @@
 #   71.04 (bottom band: 60 PLL + 10 keep-out, on the 0.192 grid)
 #   + 3 x 99.264 (slice 91.8 + channel 7.464) + 91.8          = 460.632 um
 #   + 16.728 (top band: completion ingress and APB block)      = 477.36 um
-# The aspect ratio is 1.85. The bottom band is set by the PLL and its
+# The aspect ratio is 2.10. The bottom band is set by the PLL and its
 # keep-out, not by its logic, which fills about a tenth of the band right of
 # the PLL. The top band holds some 700 flops in a fifth of its area.
 
