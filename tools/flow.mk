@@ -276,6 +276,32 @@ $(SLICE)/%/qce_slice.png: $(SLICE)/%/qce_slice.def $(SLICE_STAMPS)/reports.sha25
 	@ls -l $@
 
 # ----------------------------------------------------------------------------
+# Hold buffers traced to their endpoints and clock branches
+# ----------------------------------------------------------------------------
+
+# Any stage's database can be traced; the routed one is read with its SPEF.
+# HOLD_TRACE_MIN_BUFFERS is the fewest hold buffers that the layout must hold.
+HOLD_TRACE_STAGE       ?= 6_final
+HOLD_TRACE_RESULTS     ?= $(SLICE_RESULTS)
+HOLD_TRACE_DB          ?= $(HOLD_TRACE_RESULTS)/$(HOLD_TRACE_STAGE).odb
+HOLD_TRACE_SDC         ?= $(HOLD_TRACE_RESULTS)/$(HOLD_TRACE_STAGE).sdc
+HOLD_TRACE_SPEF        ?= $(if $(filter 6_final,$(HOLD_TRACE_STAGE)),$(HOLD_TRACE_RESULTS)/6_final.spef)
+HOLD_TRACE_OUT         ?= $(SLICE)/hold_trace
+HOLD_TRACE_MIN_BUFFERS ?= 1
+
+.PHONY: slice-hold-trace
+slice-hold-trace:
+	@mkdir -p $(HOLD_TRACE_OUT)
+	@rm -f $(HOLD_TRACE_OUT)/summary.tsv
+	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hold_trace.tcl RUN_LOG_NAME_STEM=hold_trace \
+	  CORNERS="slow fast typ" TYP_LIB_FILES="$(TYPICAL_LIBS) $(SLICE_MEMORY_LIBS)" \
+	  TRACE_DB=$(HOLD_TRACE_DB) TRACE_SDC=$(HOLD_TRACE_SDC) TRACE_SPEF=$(HOLD_TRACE_SPEF) \
+	  TRACE_OUT=$(HOLD_TRACE_OUT) > $(HOLD_TRACE_OUT).log 2>&1 \
+	  || { grep -E '^\[(ERROR|WARNING FLW)|^Error' $(HOLD_TRACE_OUT).log; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/hold_trace.py $(HOLD_TRACE_OUT) --min-buffers $(HOLD_TRACE_MIN_BUFFERS) \
+	  > $(HOLD_TRACE_OUT)/tables.txt; status=$$?; cat $(HOLD_TRACE_OUT)/tables.txt; exit $$status
+
+# ----------------------------------------------------------------------------
 # Views for the top: abstract and timing models
 # ----------------------------------------------------------------------------
 

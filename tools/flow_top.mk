@@ -442,7 +442,7 @@ top-sources: $(TOP_FINAL)/qce_top.gds
 
 top-sources-bad: $(TOP_FINAL)/qce_top.gds
 	@mkdir -p $(TOP)/checks/sources_bad
-	sed 's/\["M9", 105.680, 19.890\]/["M9", 97.040, 19.890]/' signoff/qce_top.toml > $(TOP)/checks/sources_bad/qce_top.toml
+	sed 's/\["M9", 88.400, 19.890\]/["M9", 79.760, 19.890]/' signoff/qce_top.toml > $(TOP)/checks/sources_bad/qce_top.toml
 	! $(PYTHON) $(PROJECT_DIR)/scripts/power_sources_check.py $(TOP_REPORTS)/power_sources.toml $(TOP)/checks/sources_bad/qce_top.toml
 
 # ----------------------------------------------------------------------------
