@@ -132,7 +132,9 @@ sources.VDD = [
   ["M9", 140.240, 59.670],
   ["M9", 131.600, 59.670],
   ["M9", 209.360, 59.670],
+  ["M9", 200.720, 59.670],
   ["M9", 19.280, 99.450],
+  ["M9", 10.640, 99.450],
   ["M9", 97.040, 99.450],
   ["M9", 88.400, 99.450],
   ["M9", 174.800, 99.450],
@@ -142,7 +144,9 @@ sources.VDD = [
   ["M9", 140.240, 139.230],
   ["M9", 131.600, 139.230],
   ["M9", 209.360, 139.230],
+  ["M9", 200.720, 139.230],
   ["M9", 19.280, 179.010],
+  ["M9", 10.640, 179.010],
   ["M9", 97.040, 179.010],
   ["M9", 88.400, 179.010],
   ["M9", 174.800, 179.010],
@@ -152,7 +156,9 @@ sources.VDD = [
   ["M9", 140.240, 218.790],
   ["M9", 131.600, 218.790],
   ["M9", 209.360, 218.790],
+  ["M9", 200.720, 218.790],
   ["M9", 19.280, 258.570],
+  ["M9", 10.640, 258.570],
   ["M9", 97.040, 258.570],
   ["M9", 88.400, 258.570],
   ["M9", 174.800, 258.570],
@@ -162,7 +168,9 @@ sources.VDD = [
   ["M9", 140.240, 298.350],
   ["M9", 131.600, 298.350],
   ["M9", 209.360, 298.350],
+  ["M9", 200.720, 298.350],
   ["M9", 19.280, 338.130],
+  ["M9", 10.640, 338.130],
   ["M9", 97.040, 338.130],
   ["M9", 88.400, 338.130],
   ["M9", 174.800, 338.130],
@@ -172,7 +180,9 @@ sources.VDD = [
   ["M9", 140.240, 377.910],
   ["M9", 131.600, 377.910],
   ["M9", 209.360, 377.910],
+  ["M9", 200.720, 377.910],
   ["M9", 19.280, 417.690],
+  ["M9", 10.640, 417.690],
   ["M9", 97.040, 417.690],
   ["M9", 88.400, 417.690],
   ["M9", 174.800, 417.690],
@@ -181,7 +191,8 @@ sources.VDD = [
   ["M9", 53.840, 457.470],
   ["M9", 140.240, 457.470],
   ["M9", 131.600, 457.470],
-  ["M9", 209.360, 457.470]
+  ["M9", 209.360, 457.470],
+  ["M9", 200.720, 457.470]
 ]
 sources.VSS = [
   ["M9", 135.920, 19.890],
@@ -190,6 +201,7 @@ sources.VSS = [
   ["M9", 205.040, 19.890],
   ["M9", 101.360, 59.670],
   ["M9", 92.720, 59.670],
+  ["M9", 179.120, 59.670],
   ["M9", 170.480, 59.670],
   ["M9", 58.160, 99.450],
   ["M9", 49.520, 99.450],
@@ -201,6 +213,7 @@ sources.VSS = [
   ["M9", 14.960, 139.230],
   ["M9", 101.360, 139.230],
   ["M9", 92.720, 139.230],
+  ["M9", 179.120, 139.230],
   ["M9", 170.480, 139.230],
   ["M9", 58.160, 179.010],
   ["M9", 49.520, 179.010],
@@ -212,6 +225,7 @@ sources.VSS = [
   ["M9", 14.960, 218.790],
   ["M9", 101.360, 218.790],
   ["M9", 92.720, 218.790],
+  ["M9", 179.120, 218.790],
   ["M9", 170.480, 218.790],
   ["M9", 58.160, 258.570],
   ["M9", 49.520, 258.570],
@@ -223,6 +237,7 @@ sources.VSS = [
   ["M9", 14.960, 298.350],
   ["M9", 101.360, 298.350],
   ["M9", 92.720, 298.350],
+  ["M9", 179.120, 298.350],
   ["M9", 170.480, 298.350],
   ["M9", 58.160, 338.130],
   ["M9", 49.520, 338.130],
@@ -234,6 +249,7 @@ sources.VSS = [
   ["M9", 14.960, 377.910],
   ["M9", 101.360, 377.910],
   ["M9", 92.720, 377.910],
+  ["M9", 179.120, 377.910],
   ["M9", 170.480, 377.910],
   ["M9", 58.160, 417.690],
   ["M9", 49.520, 417.690],
@@ -245,6 +261,7 @@ sources.VSS = [
   ["M9", 14.960, 457.470],
   ["M9", 101.360, 457.470],
   ["M9", 92.720, 457.470],
+  ["M9", 179.120, 457.470],
   ["M9", 170.480, 457.470]
 ]
 sources.VDDPLL = [

@@ -17,6 +17,22 @@ proc instances_of {master_name} {
 # touch the PLL or its keep-out give way to the two PLL bumps over its body.
 # Each bump is written as the points where its pad covers the M9 straps of
 # its net, which are the supply sources of the grid analysis.
+
+proc m9_strap_centers {net_name} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                             [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+  return $straps
+}
+
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set die       [$block getDieArea]
@@ -34,10 +50,29 @@ set pll_y0    [expr {[$pll_box yMin] / double($dbu)}]
 set pll_x1    [expr {[$pll_box xMax] / double($dbu) + 10.0}]
 set pll_y1    [expr {[$pll_box yMax] / double($dbu) + 10.0}]
 
+# A column stands midway between a VDD and a VSS strap, nearest its place in
+# the array, so that every pad covers two M9 straps of its net. At the die's
+# width of 227.772 um the unsnapped columns fell beside a strap of the other
+# net in three columns, and 17 bumps had one feed point.
+set middles {}
+set centers [lsort -real -unique [lmap strap [concat [m9_strap_centers VDD] [m9_strap_centers VSS]] {lindex $strap 0}]]
+foreach left [lrange $centers 0 end-1] right [lrange $centers 1 end] {
+  lappend middles [expr {($left + $right) / 2.0}]
+}
+proc nearest {values target} {
+  set best [lindex $values 0]
+  foreach value $values {
+    if {abs($value - $target) < abs($best - $target)} {
+      set best $value
+    }
+  }
+  return $best
+}
+
 set bumps {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {($column + 0.5) * $pitch_x}]
+    set x [nearest $middles [expr {($column + 0.5) * $pitch_x}]]
     set y [expr {($row + 0.5) * $pitch_y}]
     if {$x - $pad_half < $pll_x1 && $y - $pad_half < $pll_y1} {
       continue
@@ -50,29 +85,19 @@ set pll_w     [expr {[$pll_box dx] / double($dbu)}]
 lappend bumps [list VDDPLL [expr {$pll_x0 + $pll_w / 4}]     $pll_mid_y]
 lappend bumps [list VSSPLL [expr {$pll_x0 + 3 * $pll_w / 4}] $pll_mid_y]
 
-proc m9_strap_centers {net_name} {
-  set block  [ord::get_db_block]
-  set dbu    [$block getDbUnitsPerMicron]
-  set straps {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                             [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-      }
-    }
-  }
-  return $straps
-}
-
 set sources [dict create]
 foreach bump $bumps {
   lassign $bump net x y
+  set points 0
   foreach strap [m9_strap_centers $net] {
     lassign $strap strap_x strap_y0 strap_y1
     if {abs($strap_x - $x) <= $pad_half && $y >= $strap_y0 && $y <= $strap_y1} {
       dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+      incr points
     }
+  }
+  if {$points < 2} {
+    utl::error FLW 932 [format "%s bump at (%.3f %.3f) covers %d M9 straps of its net, fewer than two" $net $x $y $points]
   }
 }
 

@@ -27,7 +27,8 @@
 #   + 16.728 (top band: completion ingress and APB block)      = 477.36 um
 # The aspect ratio is 2.10. The bottom band is set by the PLL and its
 # keep-out, not by its logic, which fills about a tenth of the band right of
-# the PLL. The top band holds some 700 flops in a fifth of its area.
+# the PLL. The top band's logic mostly moves into the spine beside row 3,
+# and the band keeps the cpl_ and apb_ pins.
 
 set track_grid    0.192
 set bottom_band   71.04

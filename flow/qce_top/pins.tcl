@@ -23,10 +23,10 @@ proc pin_group {region patterns} {
 # reference runs a few microns into the PLL. Ingress sits left of the spine
 # and egress under it and to its right, where the return chains end.
 pin_group bottom:60.5-66   {ref_clk rst_n}
-pin_group bottom:67-85     {test_mode scan_en scan_in* scan_out*}
-pin_group bottom:85-103    {db_valid db_ready db_data* fd_valid fd_ready fd_data*}
-pin_group bottom:103.5-105 {core_clk_out}
-pin_group bottom:106-222   {fetch_valid fetch_ready fetch_data* msix_valid msix_ready msix_data* \
+pin_group bottom:70-88     {test_mode scan_en scan_in* scan_out*}
+pin_group bottom:88-104    {db_valid db_ready db_data* fd_valid fd_ready fd_data*}
+pin_group bottom:104.5-106 {core_clk_out}
+pin_group bottom:107-222   {fetch_valid fetch_ready fetch_data* msix_valid msix_ready msix_data* \
                             cqe_valid cqe_ready cqe_data*}
 
 # ----------------------------------------------------------------------------
