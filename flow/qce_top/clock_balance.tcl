@@ -253,7 +253,7 @@ set port_cell [[$port_net getFirstOutput] getInst]
 lassign [iterm_xy [$port_cell findITerm Y]] pin_x pin_y
 set best ""
 set best_distance 1e9
-set nets [lmap region {bottom0 bottom1} {$block findNet [dict get $groups $region]}]
+set nets [lmap region [lsort -dictionary [dict keys $groups bottom*]] {$block findNet [dict get $groups $region]}]
 while {[llength $nets] > 0} {
   set net  [lindex $nets 0]
   set nets [lrange $nets 1 end]
@@ -316,6 +316,27 @@ foreach port [$block getBTerms] {
   set_dont_touch [list [get_full_name $buffer]]
   utl::info FLW 966 "[$port getName] buffered by [get_full_name $buffer]"
 }
+
+# The repair below removes buffers it finds needless, and on the 1.3 die it
+# took the port buffers of apb_paddr[1:0] out, which left both inputs on an
+# OR gate. Every buffer or inverter on a signal port's net is therefore kept
+# out of the repair.
+set kept 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ni {INPUT OUTPUT}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] \
+          && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+utl::info FLW 968 "$kept port buffers kept out of the repair"
 
 # ----------------------------------------------------------------------------
 # Repair on the built tree

@@ -95,14 +95,19 @@ if {$port_buffer eq ""} {
 # in two halves, the top band, and the spine beside each row with the
 # channel above it. One tree for the whole bottom band was a level deeper
 # than the station leaves at times (142 ps against 120), and it sets the
-# target to which every other leaf is delayed.
+# target to which every other leaf is delayed. The band's registers are
+# therefore split by x into leaves of at most band_leaf_sinks each. Halves
+# at the die's middle gave leaves of 407 and 560 in release 1.2; on the
+# 227.772 um die they held 396 and 962, and the larger tree came out a
+# level deeper and 73 ps later than the station leaves.
 set slice_ys    [lsort -real -unique [lmap inst [instances_of qce_slice] {expr {[lindex [$inst getLocation] 1] / double($dbu)}}]]
 set bottom_band [lindex $slice_ys 0]
 set row_pitch   [expr {[lindex $slice_ys 1] - [lindex $slice_ys 0]}]
 set slice_h  [expr {[[[lindex [instances_of qce_slice] 0] getMaster] getHeight] / double($dbu)}]
 set top_band [expr {$bottom_band + 3 * $row_pitch + $slice_h}]
-set middle_x [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
 set slice_pins [dict create]
+set band_sinks {}
+set band_leaf_sinks 560
 set leaves     [dict create]
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
@@ -116,7 +121,8 @@ foreach iterm [$root getITerms] {
   }
   lassign [iterm_xy $iterm] x y
   if {$y < $bottom_band} {
-    set region bottom[expr {$x < $middle_x ? 0 : 1}]
+    lappend band_sinks [list $x $iterm]
+    continue
   } elseif {$y >= $top_band} {
     set region top
   } else {
@@ -124,6 +130,17 @@ foreach iterm [$root getITerms] {
   }
   dict lappend leaves $region $iterm
 }
+set band_sinks  [lsort -real -index 0 $band_sinks]
+set band_leaves [expr {max(2, int(ceil([llength $band_sinks] / double($band_leaf_sinks))))}]
+set band_index  0
+foreach sink $band_sinks {
+  dict lappend leaves bottom[expr {$band_index * $band_leaves / [llength $band_sinks]}] [lindex $sink 1]
+  incr band_index
+}
+set band_regions [lmap leaf [lsort -dictionary [dict keys $leaves]] {
+  if {![string match bottom* $leaf]} continue
+  set leaf
+}]
 dict for {region iterms} $leaves {
   utl::info FLW 952 "core clock leaf $region: [llength $iterms] sinks"
 }
@@ -218,14 +235,17 @@ for {set half 0} {$half < 2} {incr half} {
     # estimate by some 60 ps, which left a leaf taken from the trunk early.
     set regions [list row$row]
     if {$row == 0} {
-      lappend regions bottom0 bottom1
+      lappend regions {*}$band_regions
     }
     if {$row == 3} {
       lappend regions top
     }
+    # A band leaf's first buffer drives the long wire down to its second
+    # buffer over the band's registers, so it is of the trunk's size.
     foreach region $regions {
       if {[dict exists $leaves $region]} {
-        lappend leaf_starts [list $region [clock_buffer clock_leaf_$region $leaf_cell $row_x $row_y $row_net]]
+        set cell [expr {$region in [concat $band_regions top] ? $trunk_cell : $leaf_cell}]
+        lappend leaf_starts [list $region [clock_buffer clock_leaf_$region $cell $row_x $row_y $row_net]]
       }
     }
   }
@@ -235,7 +255,7 @@ for {set half 0} {$half < 2} {incr half} {
 foreach start $leaf_starts {
   lassign $start region leaf_net
   set sinks [dict get $leaves $region]
-  if {$region in {bottom0 bottom1 top}} {
+  if {$region in [concat $band_regions top]} {
     set xs [lmap pin $sinks {lindex [iterm_xy $pin] 0}]
     set ys [lmap pin $sinks {lindex [iterm_xy $pin] 1}]
     set mid_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
