@@ -420,3 +420,100 @@ No.   Failing case                        Severity  Fix                         
       flops, 6,008, for a slice of                  stitching report.                 routed slice, chain lengths     text
       6,040 scan flops.                                                               against the stitching report.
 ====  ==================================  ========  ================================  ==============================  ================
+
+8 Release 1.3 floorplan
+=======================
+
+Release 1.3 derives the slice outline again at 54% starting utilization and
+lets the die follow (specification, sections 6.1 to 6.4). The change was
+read against the requirements, the specification and the change alone,
+working through the pin density and order on both narrower die edges, the
+spine's routing demand beside row 0, the trunk and insertion at the new
+width, the bumps' feed points, the bands' utilization, and the offsets and
+channels on the grid. Rows 44 to 50 are its faults. Rows 51 to 53 were found
+at layout, and row 54 by the trace of the slice's hold buffers on the
+release 1.2 layout. The cases worked without a fault were the bottom edge's
+675 pins in their regions at two M5 tracks apart, the top edge's 214 pins,
+each interface group against its logic, the spine's vertical tracks
+(about 2,500 before derating) and horizontal tracks at the slices' pin
+edges, the trunk's four buffers at most 100 um apart, the bands' room for the
+top's cells, the slice offsets (370 and 517 times 0.192 um), the channels of
+7.464 um, the die (4,218 sites) and the right-hand slices at 2,469 sites, the
+arithmetic of section 6.1, and the slice's 645 pins on its unchanged edge.
+The pin placer's clearance to the M5 straps was not worked through.
+
+The requirements fix the outline at RTL freeze. Release 1.3 keeps release
+1.2's RTL and takes its outline from the specification's release 1.3
+limits, which hold the new outline goals.
+
+====  ==================================  ========  ================================  ==============================  ================
+No.   Failing case                        Severity  Fix                               Covered by                      Status
+====  ==================================  ========  ================================  ==============================  ================
+44    At the die's width of 227.772 um    medium    Each bump column stands midway    Sign-off's IR group at the top  fixed
+      the bump columns (die width / 6)              between a VDD and a VSS strap     with the 140 feed points, and
+      fell beside an M9 strap of the                nearest its place, and the bump   the project's feed point check
+      other net in three columns, so 17             script stops on a bump with       (release run). The bump
+      of 68 core bumps covered one strap            fewer than two points.            script stopped on the
+      of their net instead of two (123                                                unsnapped array (VSS bump at
+      feed points against 140).                                                       170.829 um, one strap).
+
+45    Power recovery was left out in the  low       The text gives the reason and     Review of sections 8.2, 8.2.1   fixed in the
+      flow, while sections 8.2, 8.2.1               the figures with and without      and 11.1 against both           text
+      and 11.1 still described it at 12             recovery at each level.           configurations.
+      and 40 ps.
+
+46    The scan pin region began at        low       The scan region starts at 70 um,  Sign-off's placement and        fixed
+      67 um, 3 um inside the PLL's                  and the text gives the regions    routing groups, and the pin     
+      keep-out, and the text said that              as the script sets them.          positions in the integration
+      every region moved by 15.066 um.                                                notes (release run).
+
+47    The trunk's wire lengths in         low       The table gives the lengths of    The clock plan report of the    fixed in the
+      section 9.4 were those of the                 the 1.3 die.                      release run.                    text
+      wider die.
+
+48    Section 6.1 put sign-off's          low       About 9 points above the          Floorplan check of the release  fixed in the
+      utilization 7 points above the                starting utilization.             run (54.0%, 56.6% placed,       text
+      plan's figure, against 9.4.                                                     63.4% by sign-off's
+                                                                                      definition).
+
+49    Section 13 said that the slice's    low       Section 13 gives the corrected    Review of sections 6.1 and 13.  fixed in the
+      outline stays as fixed at RTL                 planned sizes and cites 6.1.                                      text
+      freeze, against section 6.1.
+
+50    The top's floorplan script still    low       The comment gives the band's      Review of the script.           fixed
+      said that the top band holds some             use on the new die.
+      700 flops.
+
+51    Global routing of the top           medium    M6 and M7, which hold no cell     Global route of every later     fixed
+      overflowed by one track on 1 to 4             pins, are not derated in global   top layout without overflow,
+      gcell edges in two of three runs,             routing.                          and detailed routing without
+      on M2 once and on M6 twice. The                                                 violations (release run).
+      M6 edges lie on the rows where
+      every M8 strap's via stacks leave
+      M6 pads 0.454 um tall every
+      2.16 um.
+
+52    On the narrower die the bottom      high      The band's registers are split    The project's clock script,     fixed
+      band held 1,358 core clock                    by x into leaves of at most 560,  flat insertion 580.4 ps at SS
+      registers, 962 of them in the                 and each band leaf's first        and skew 54.0 ps in ``func``,
+      right half's leaf, whose tree came            buffer is of the trunk's size.    81.3 ps in ``shift`` (release
+      out a level deeper and set the                The target fell to 528.2 ps.      run R18).
+      top's target at 573.4 ps. Flat
+      insertion at SS was 662.0 ps
+      (limit 600) and skew in shift
+      108.9 ps (limit 100).
+
+53    The bumps' feed points are copied   low       The feed point check compares     ``make top-sources`` and its    fixed
+      into the top's sign-off                       them with the floorplan's         bad case, in ``make signoff``.
+      configuration by hand, and the                report and fails on a moved
+      bad case named a point of the old             point of the new die.
+      die.
+
+54    Release 1.2's slice carried 6,098   medium    The slice's flops are stitched    The project's hold trace on     fixed
+      hold buffers, 4,541 of them on                gate by gate: 6,346 hold buffers  the release run's slice, and
+      scan inputs whose shift path                  on the 1.3 outline fall to        the shift simulation of every
+      crossed from one bank gate to                 2,442, and 71 shift paths cross   chain (8 x 755 flops).
+      another (80% of the shift paths,              gates.
+      median skew 19.9 ps against 10.8
+      under one gate).
+====  ==================================  ========  ================================  ==============================  ================

@@ -366,9 +366,12 @@ that ready is registered like valid and data.
 The completion FIFO sustains one completion per cycle into one slice only if
 its depth covers the FIFO's credit loop, from a grant to the freed slot seen
 again by the arbiter, which is about 6 cycles (estimate, to be counted in the
-RTL). ``CPL_FIFO_DEPTH`` is the slice's sizing parameter. It is planned at 8
-and is set after the first synthesis within 4 to 16, to the depth that brings
-the slice nearest 22,000 cells among the depths not below the credit loop.
+RTL). ``CPL_FIFO_DEPTH`` is the slice's sizing parameter. It was planned
+at 8 and set at the first synthesis to 9, the depth within 4 to 16 that
+brought the ungated slice nearest its first estimate of 22,000 cells
+(21,973) among the depths not below the credit loop. It stays 9. The clock
+gates of release 1.2 then took the slice to 14,547 cells, and the planned
+sizes in section 13 are now those of the gated design at this depth.
 The fetch request FIFO and the park FIFO have depths of their own in
 ``qce_pkg``. A fetch FIFO that is full costs only latency, because the
 request waits in the pending map.
@@ -382,42 +385,44 @@ request waits in the pending map.
 The slice outline is derived from the cell area of its scan netlist at a
 starting utilization of 54%. The starting utilization is the standard-cell
 area of the scan netlist over the row area outside the macros and their
-halos, measured by the project's own script. The outline is fixed at RTL
-freeze. The figures below are those of the current RTL.
+halos, measured by the project's own script. The outline was first fixed at
+RTL freeze and was derived again for release 1.3 from the gated scan
+netlist of release 1.2 (section 11.1), whose RTL release 1.3 keeps.
 
 =====================================  ==================  ===================================
 Quantity                               Value               Derivation
 =====================================  ==================  ===================================
-cell area of the scan netlist          3,824 um2           measured after the scan swap
-row area outside macros and halos      7,082 um2           cell area at 54%
+cell area of the scan netlist          3,096 um2           measured after the scan swap
+row area outside macros and halos      5,732 um2           cell area at 54.0%
 context RAM (fakeram_256x128)          1,404 um2           16.72 x 84.0 um
 pointer RAMs (2 x fakeregfile_128x64)  562 um2             2 x 8.36 x 33.6 um
-core                                   107.352 x 89.64 um  1,988 sites by 332 rows
-slice outline                          109.512 x 91.8 um   core and a 1.08 um margin all round
+core                                   92.286 x 89.64 um   1,709 sites by 332 rows
+slice outline                          94.446 x 91.8 um    core and a 1.08 um margin all round
+die area                               8,670 um2           limit 8,560 to 8,790 um2
 =====================================  ==================  ===================================
 
-The core keeps the kit's row height of 0.27 um and site width of 0.054 um.
-Every one of the 332 rows reaches the spine-side edge, so each site of width
-adds 4.84 um2 of rows. The first outline of 107.136 x 91.8 um gave
-6,869 um2 of rows, 55.7% once the RTL had grown, and 44 sites (2.376 um) of
-width bring the rows to 7,082 um2. The utilization then reads as follows.
+The core keeps the kit's row height of 0.27 um and site width of 0.054 um,
+the 1.08 um margin (4 rows, 20 sites) on every side and the height of
+release 1.2, which the context RAM with its halos sets. The macros stand at
+the outer edge, so every one of the 332 rows reaches the spine-side edge and
+each site of width adds 4.84 um2 of rows. At 54% the cells need 5,733 um2 of
+rows. Release 1.2's core of 1,988 sites held 7,082 um2, and 279 sites fewer
+(15.066 um) leave 5,732 um2. The outline of release 1.0 to 1.2 was
+109.512 x 91.8 um (10,053 um2), derived from the 3,824 um2 scan netlist of
+the ungated RTL.
+
+The utilization of the release 1.3 slice then reads as follows.
 
 ===============================================  =========  ======
 Definition                                       Floorplan  Placed
 ===============================================  =========  ======
-cells over rows outside macros and halos         54.0%      57.1%
-cells, taps and macros over the core (sign-off)             62.8%
+cells over rows outside macros and halos         54.0%      56.6%
+cells, taps and macros over the core (sign-off)             63.4%
 ===============================================  =========  ======
 
 The sign-off figure counts macros and taps over the whole core, so on the
 placed slice it reads about 9 points above the starting utilization. The
 README gives both.
-
-From release 1.2 the slice's register banks are clock gated (section
-11.1), which removes their hold multiplexers. With the outline fixed, the
-starting utilization of the release 1.2 slice is 43.7% (3,096 um2 of cells
-over the 7,082 um2 of rows), 45.9% once placed, and sign-off's figure is
-60.3% (run R16).
 
 Inside a slice, the context RAM stands upright at the outer edge, the two
 pointer macros stand in a second column with their pins toward the update
@@ -442,7 +447,8 @@ total                                             314     331
 ================================================  ======  =======
 
 At one pin every four tracks on M4 and M6 the edge holds about 9 pins per um,
-so the pins fill about 70 um of the 92 um edge (estimate).
+so the pins fill about 70 um of the 92 um edge (estimate). The edge is the
+slice's height, which release 1.3 keeps, so the pins stand as in release 1.2.
 
 6.2 Die
 -------
@@ -463,28 +469,43 @@ row pitch      99.264 um   91.8 um slice and 7.464 um channel (12 um at most), o
 slice rows     389.592 um  3 x 99.264 um + 91.8 um
 top band       16.728 um   at least 16 um, up to a whole number of cell rows
 height         477.36 um   1,768 rows of 0.27 um
-slice columns  219.024 um  2 x 109.512 um
+slice columns  188.892 um  2 x 94.446 um
 spine          38.88 um    wiring across the spine beside row 0 (below)
-width          257.904 um  no side margin, as the slices have no pins on their outer edges
+width          227.772 um  no side margin, as the slices have no pins on their outer edges
 =============  ==========  ===============================================================
 
-The die is 257.904 x 477.36 um, a ratio of 1.85. Rows of cells fill it from
-edge to edge.
+The die is 227.772 x 477.36 um (108,729 um2, limit 110,000 um2), a ratio of
+2.10. Rows of cells fill it from edge to edge, 4,218 sites wide. Release 1.3
+keeps the heights, the spine and the bands of release 1.2, whose die was
+257.904 x 477.36 um (123,113 um2), and takes 15.066 um out of each slice
+column. The right-hand slices stand at x = 133.326 um.
 
 Every vertical offset of a slice (the bottom band and the row pitch) is a
 multiple of 0.192 um, the least common multiple of the M4 pitch (48 nm) and
 the M6 pitch (64 nm). The slices' pins on M4 and M6 then lie on the top's
 tracks in both orientations. With offsets off this grid the router stopped
-on slice pins that were off its M6 tracks.
+on slice pins that were off its M6 tracks. The slices' height and pins are
+those of release 1.2, so the offsets stay.
 
 The spine carries about 330 broadcast bits (the slice input buses with their
 valids) and about 320 return bits (one chain of each stream) past each row,
 and the wires between each station and the 645 pins of both its slices.
 Beside row 0 about 3,040 nets cross the spine. A 30.24 um spine overflowed
 at global routing, on 281 to 366 gcell edges, and the spine was widened to
-38.88 um, which routes without overflow. Its width offers about 2,500
-vertical tracks on M3, M5 and M7. The broadcast wire stage from the bottom
-band to the station of row 3 is about 420 um long (estimate).
+38.88 um. Its width offers about 2,500 vertical tracks on M3, M5 and M7. The
+broadcast wire stage from the bottom band to the station of row 3 is about
+420 um long (estimate). None of this depends on the slices' width. At the
+width of release 1.3 the top's global route ends without overflow, with its
+tightest area at 112% of what detailed routing can fill and 0.7% of the die
+above 100%, once M6 and M7 are no longer derated in global routing (design
+review, row 51). With M6 derated by 5%, as before, two of three layouts
+ended with one track too many on 1 to 4 gcell edges, on the rows where every
+M8 strap's via stacks leave M6 pads.
+
+The top's own cells (5,711 um2 placed) lie mostly in the spine (4,611 um2,
+about a quarter of its 18,560 um2). The bottom band holds 1,029 um2 of cells
+on the 11,281 um2 of rows right of the PLL's keep-out (9%), and the top band
+71 um2 on 3,810 um2, so the narrower bands have room to spare.
 
 6.3 PLL corner
 --------------
@@ -501,11 +522,19 @@ to the PLL. The core clock leaves the PLL's right edge into the clock trunk
 
 The bottom edge holds 675 signal pins (the ``db_``, ``fd_``, ``fetch_``,
 ``cqe_`` and ``msix_`` streams, the 74 scan chains each way, ``ref_clk``,
-``rst_n``, ``core_clk_out``, ``test_mode`` and ``scan_en``), from 60.5 um to
-243 um, right of the PLL. The top edge holds the ``cpl_`` and ``apb_`` ports,
-214 pins, from 80 um to 210 um. The pin placer puts every signal pin on M5.
-The first estimate, at two tracks per pin on M5 and M7, was about 40 um of
-the bottom edge.
+``rst_n``, ``core_clk_out``, ``test_mode`` and ``scan_en``), in regions from
+60.5 um to 222 um, right of the PLL. The top edge holds the ``cpl_`` and
+``apb_`` ports, 214 pins, in regions from 65 um to 195 um. Both sets of
+regions stand in the same order as in release 1.2, and the regions right of
+the scan group moved about 15 um to the left with the spine. The scan group
+keeps out of the PLL's keep-out, which ends at 70 um, and takes 18 um
+(150 pins need 14.4 um at two tracks apart). The pin placer puts every signal pin on M5, at least two tracks
+apart, and packs each group from one end of its region. The bottom edge's
+pins then span 65.8 to 152.4 um (7.8 per um on average, 9.6 in the densest
+5 um), and the top edge's 65.1 to 163.9 um (9.6 per um in the densest 5 um).
+M5 has 20.8 tracks per um, so a pin takes at most one track in two. The
+first estimate, at two tracks per pin on M5 and M7, was about 40 um of the
+bottom edge.
 
 7 Layers
 ========
@@ -614,8 +643,8 @@ smaller clock tree buffers       under 0.3 mW per slice, most    no: the leaves 
 memories' access gating          none: the gated clocks draw     already in release 1.0 (section 11)
                                  1.02 mW per slice, against
                                  11 mW for five ungated pins
-downsizing cells with slack      a few percent of the            yes, in the flow's last stage
-after routing                    combinational 0.19 mW           (section 8.2.1)
+downsizing cells with slack      a few percent of the            in release 1.2 only; left out from
+after routing                    combinational 0.19 mW           release 1.3 (section 8.2.1)
 ===============================  ==============================  =========================================
 
 The register bank gates alone were expected to take a slice to about
@@ -623,24 +652,48 @@ The register bank gates alone were expected to take a slice to about
 release 1.2 run R16 measured 5.43 mW in the slice and 57.30 mW at the top,
 55.7% and 48.9% below release 1.1. The slice's memories now draw 4.12 of
 its 5.43 mW, 3.10 of them assumed.
+Release 1.3, in its smaller outline and without power recovery, measured
+5.48 mW in the slice and 58.23 mW at the top (run R18).
 
 8.2.1 Power recovery after routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The flow's last stage downsizes cells on the routed database of each level
-until the setup slack at SS reaches 12 ps in the slice and 40 ps at the top,
-keeps hold at the slack that the layout had, adds no SLVT cell and leaves
-registers, clock gates and clock tree cells as they are. It then routes the
-changed nets again, fills and connects the supplies. It is saved as its own
-database, from which the final stage writes the DEF, netlist, parasitics and
-GDS.
+Each level's flow ends in an ECO stage on its routed database, saved as its
+own database, from which the final stage writes the DEF, netlist, parasitics
+and GDS. The stage times the design on extracted wires and can recover
+power: it downsizes cells until the setup slack at SS reaches a margin,
+keeps hold at the slack that the layout had, adds no SLVT cell, leaves
+registers, clock gates and clock tree cells as they are, and routes the
+changed nets again. Power recovery may not take the setup slack at SS at
+sign-off below 40 ps at either level, and it is left out of a level where
+that leaves it less than 1% of the level's power to save. From release 1.3
+it is left out at both levels (``ECO_RECOVER_POWER`` of 0), and the stage
+writes the routed database unchanged.
 
-The saving is small, as expected from section 8.1. In the slice it resized
-about 950 cells for 0.03 mW (0.5%), and took the setup slack from 44 to
-20 ps. At the top a margin of 20 ps left 11 ps of setup slack at sign-off
-for 0.05 mW, so the top keeps 40 ps. The slice's margin cannot be raised in
-small steps, because the repair takes a whole pass back when it ends below
-its margin, and at 15 ps it changed nothing.
+In release 1.2 recovery ran to 12 ps in the slice and 40 ps at the top. It
+resized about 950 cells of the slice for 0.03 mW (0.5%) and took sign-off's
+setup slack to 19.6 ps, and at the top it saved 0.05 mW for setup slack of
+36.9 ps at sign-off. On the release 1.3 layouts it was measured as follows
+(power on the workload at the typical corner, setup slack at SS at
+sign-off).
+
+==============================  ==================  ==================
+Quantity                        Slice               Top
+==============================  ==================  ==================
+setup slack without recovery    +36.6 ps            +115.0 ps
+setup slack with recovery       same, nothing done  +41.9 ps
+power without recovery          5.484 mW            58.233 mW
+power saved with recovery       none                0.066 mW (0.11%)
+cells resized                   none                4,073
+==============================  ==================  ==================
+
+The slice's routed setup slack in the flow is 34.2 ps, below the margin
+that 40 ps at sign-off needs, so recovery has nothing to take there. At the
+top a flow margin of 45 ps ended with setup missed after three rounds of
+repair and routing, and a margin of 50 ps took the flow's setup slack from
+120.3 to 52.2 ps and sign-off's from 115.0 to 41.9 ps, for 0.066 mW of the
+top's own cells (12.958 to 12.892 mW), 0.11% of the top's power. Recovery
+is therefore left out at both levels.
 
 8.3 Power grid and IR drop
 --------------------------
@@ -653,6 +706,14 @@ array, and M7 only as via landings down to the slices' M6 pins. ``VDDPLL`` and
 the core mesh. Where an M5 strap meets an M8 strap of its net, the via stack
 between them holds at most six rows of cuts, because its M6 pad must stay
 under M6's 640 nm limit across the layer's direction.
+
+The bumps stand in an array of 6 x 12 sites, ``VDD`` and ``VSS`` in a
+checkerboard, with 16 um pads. A feed point is where a pad covers an M9
+strap of its net, and every bump covers two, 140 feed points in all with
+the PLL's four. On the die of release 1.3 the columns at a sixth of the
+die's width fell beside a strap of the other net in three columns, so each
+column stands midway between a ``VDD`` and a ``VSS`` strap nearest its
+place (design review, row 44).
 
 The static IR drop limit of 2% per rail is shared between the levels,
 because their drops add. The shares and the power assumptions are as follows.
@@ -677,6 +738,18 @@ power as well as the top's cells, because a slice's current flows through the
 top's mesh and the two drops add. The sign-off command's documentation states
 that a hardened block's own run's power is added at the top by default. This
 is to be confirmed at the first top-level IR run.
+
+The static drops of release 1.3, summed over both levels by the project's
+IR script, are as follows (run R18, release 1.2's run R16 beside them).
+
+==========  ==============  ==============  ==============  ==============
+Net         Top             Slice           Sum             Sum in R16
+==========  ==============  ==============  ==============  ==============
+``VDD``     0.60%           0.16%           0.76%           0.74%
+``VSS``     0.49%           0.16%           0.65%           0.73%
+``VDDPLL``  0.27%                           0.27%           0.27%
+``VSSPLL``  0.32%                           0.32%           0.31%
+==========  ==============  ==============  ==============  ==============
 
 9 Clocking
 ==========
@@ -745,6 +818,23 @@ port registers, 617, mean arrival      565.2    324.0
 offset                                 30.7 ps  17.3 ps
 =====================================  =======  =======
 
+The offset rose from 16.6 ps at SS in release 1.1 (run R14) to 33.9 ps in
+release 1.2 (run R16) because the tapped leaf was delayed, not because the
+port registers moved: their mean arrival at SS went from 561.7 to 560.8 ps,
+while ``core_clk_out`` went from 578.3 to 594.7 ps. In release 1.1 the
+bottom band set the balance target and got no delay buffer, and the tap sat
+10.5 ps ahead of the registers' mean. In release 1.2 the slices' gates
+raised their insertion from 176.9 to 199.0 ps, the slice pair branches set
+the target, and each bottom band leaf got a BUFx2 of 33.6 ps at SS (16.6 ps
+at FF), which overshot the target by 6 to 9 ps. The tap then lagged the mean
+by 8.7 ps, and the port buffer added 25.2 ps. The trunk and the port buffer
+were unchanged, and power recovery held every clock cell. The offset thus
+moves in steps of a delay buffer at the tapped leaf, about 17 ps at SS and
+8 ps at FF. In release 1.3 the bottom band leaves set the target again
+(section 9.4), the tapped leaf has no delay buffer, and the offset is
+23.4 ps at SS and 21.6 ps at FF in ``func`` (23.6 and 21.7 ps in
+``shift``).
+
 9.4 Clock tree
 --------------
 
@@ -765,8 +855,8 @@ trunk                4 x BUFx16f, at most 100 um apart  from the PLL keep-out al
 H-tree               7 x BUFx16f                        centre, two half taps and four row taps in the spine's middle
 slice pair branches  4 x BUFx16f                        at each row tap, to the ``clk`` pins of the row's two slices
 station leaves       BUFx4f and a leaf tree             at each row tap, for the spine beside the row and the channel above
-top band leaf        BUFx4f, BUFx16f and a leaf tree    from the tap of row 3, second buffer over the band's registers
-bottom band leaves   2 x (BUFx4f, BUFx16f, leaf tree)   from the tap of row 0, one for each half of the die, over its registers
+top band leaf        2 x BUFx16f and a leaf tree        from the tap of row 3, second buffer over the band's registers
+bottom band leaves   2 x BUFx16f and a leaf tree each   from the tap of row 0, one for every 560 registers by x, over them
 reference and APB    a leaf tree each                   from ``ref_clk`` beside the PLL and from ``apb_pclk``
 ===================  =================================  ===========================================================================
 
@@ -776,9 +866,9 @@ are as follows.
 =================  =====================
 Point              Wire from ``clk_out``
 =================  =====================
-foot of the spine  about 70 um
-tree centre        about 310 um
-slice clock pin    about 480 um
+foot of the spine  about 54 um
+tree centre        about 296 um
+slice clock pin    about 464 um
 =================  =====================
 
 The slice pair branch of each row holds only the two slice clock pins, so
@@ -808,25 +898,32 @@ target                                                  518 ps
 
 The insertion and skew are measured flat on both levels' routed netlists
 with extracted parasitics, by the project's own script. The limits and the
-results of runs R10 (release 1.0's tree) and R16 (release 1.2, with the
-slice's bank clock gates) are as follows.
+results of runs R10 (release 1.0's tree), R16 (release 1.2, with the
+slice's bank clock gates) and R18 (release 1.3, on the narrower die) are as
+follows.
 
-==================================================================  ======  ===========  ===========
-Quantity                                                            Limit   R10 SS, FF   R16 SS, FF
-==================================================================  ======  ===========  ===========
-insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579, 336 ps  576, 347 ps
-skew across both levels, ``func``                                   100 ps  60, 28 ps    62, 39 ps
-skew across both levels, ``shift``                                  100 ps  76, 55 ps    62, 66 ps
-==================================================================  ======  ===========  ===========
+==================================================================  ======  ===========  ===========  ===========
+Quantity                                                            Limit   R10 SS, FF   R16 SS, FF   R18 SS, FF
+==================================================================  ======  ===========  ===========  ===========
+insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579, 336 ps  576, 347 ps  580, 349 ps
+skew across both levels, ``func``                                   100 ps  60, 28 ps    62, 39 ps    54, 33 ps
+skew across both levels, ``shift``                                  100 ps  76, 55 ps    62, 66 ps    81, 58 ps
+==================================================================  ======  ===========  ===========  ===========
 
 The insertion limit leaves little margin, because the trunk from the corner
-PLL to the slice clock pins is about 480 um long. Every leaf, the bottom
+PLL to the slice clock pins is about 464 um long (480 um on the wider die of
+releases 1.0 to 1.2). Every leaf, the bottom
 band's included, starts below the H-tree, so that the difference between
 the routed H-tree and its placement estimate, about 60 ps, moves all port
-registers alike. The bottom band has a leaf for each half of the die,
+registers alike. The bottom band's registers are split by x into leaves of at most 560,
 because a single tree for its 1,123 registers came out a level deeper than
 the station leaves in one layout, which raised the target of every group
-by 22 ps. ``scan_clk`` uses the same tree through the PLL bypass. The APB
+by 22 ps. Up to release 1.2 the band was split at the die's middle. On the
+narrower die of release 1.3 the band held 1,358 registers, 962 of them in
+the right half, whose tree set the target at 573.4 ps, and the flat
+insertion at SS reached 662 ps (design review, row 52). With three leaves of
+about 453 registers, and each band leaf's first buffer of the trunk's size
+to drive the long wire down to the band, the target is 528.2 ps. ``scan_clk`` uses the same tree through the PLL bypass. The APB
 and reference domains have small trees of their own in the top band and
 the bottom band. From release 1.2 the slice pair branches set the target,
 at 529.3 ps, since the slice's bank clock gates raised its insertion at SS
@@ -910,7 +1007,10 @@ initial pointer word and firmware programs every context again.
 ========================
 
 Full scan replaces every flop except the first stage of each synchronizer.
-Chains hold at most 1,000 flops and never mix clock domains. The top has 8
+Chains hold at most 1,000 flops and never mix clock domains. In the slice
+the flops are stitched gate by gate (section 11.1): each bank gate's flops
+in their order by place, the gates in the order of their flops' mean
+position, and the chains cut from that sequence in equal lengths. The top has 8
 core chains, one APB chain and one reference chain, and each slice has 8
 chains of its own with scan ports declared in its RTL (interface
 specification, section 3.2). The slice's 8 chains hold up to 8,000 flops,
@@ -929,7 +1029,7 @@ inverted output) must match its stitching report.
 ==============================  ======  =====================
 Chains                          Bits    Flops per chain
 ==============================  ======  =====================
-top core, ``u_pll/clk_out``     7:0     951
+top core, ``u_pll/clk_out``     7:0     954 to 955
 top APB, ``apb_pclk``           8       419
 top reference, ``ref_clk``      9       35
 slices, 8 per slice             73:10   755
@@ -980,9 +1080,9 @@ enables, behind the CQ full check, are the deepest, and the enables fed
 from slice inputs carry the port budget as well. On the routed slice at SS
 the gates' clocks arrive about 113 ps before the flops', and the worst
 enable, from ``cpl_valid`` to a ``u_cplq`` entry gate, has 65.5 ps of slack
-(project's timing session on the final netlist and parasitics). The flow's
-power recovery keeps its setup margin on every endpoint, the gates' enables
-included.
+(project's timing session on the final netlist and parasitics). Release 1.2's
+power recovery kept its setup margin on every endpoint, the gates' enables
+included, and release 1.3 leaves it out (section 8.2.1).
 
 The gates in the netlist are ICGx1. Before the tree is built, each register
 bank gate is sized up to ICGx4 in LVT. The tree builder's latest register
@@ -1037,6 +1137,47 @@ release 1.1's change met there with the spares then placed. The spares are
 therefore INVx3, NAND2x2 and NOR2x2 first in each cluster, which can carry
 a net to registers on both sides of the cluster, followed by AOI22x1,
 OAI21x1, BUFx4, XOR2x2 and AND2x4.
+
+11.3 Hold repair buffers
+------------------------
+
+The slice's hold repair buffers rose from 1,926 in release 1.1 to 6,098 in
+release 1.2, and were traced on the routed slices by the project's hold
+trace (``make slice-hold-trace``). Each buffer is charged to the endpoint
+behind it with the worst hold slack at FF, and each endpoint's worst path
+gives its launch and capture branches (free clock, a bank gate, a memory
+gate or a port). In release 1.2, 4,541 buffers stood on scan inputs whose
+shift path ran from a flop under one bank gate to a flop under another.
+Stitching by place alone made 80% of the shift paths cross gates. Such a
+pair shares only the tree above the gates, so it takes both subtrees'
+offset and derate, and the median skew was 19.9 ps against 10.8 ps under
+one gate. The tree itself was balanced through the gates (free and gated
+flops averaged 89.6 and 89.5 ps at FF).
+
+The flops are therefore stitched gate by gate (section 11). The count and
+what the buffers carry are as follows (routed slice, hold at FF, power on
+the workload at the typical corner).
+
+==================================  =============  =================  ==================
+Quantity                            Release 1.1    Release 1.2        Release 1.3
+==================================  =============  =================  ==================
+hold buffers                        1,926          6,098              2,442
+on scan inputs                      1,103          4,764              1,008
+on SRAM inputs                      406            777                750
+on functional D pins                417            554                684
+shift paths crossing bank gates     none           4,829 of 6,032     71
+cell area                           151 um2        484 um2            198 um2
+power                               14.9 uW        29.3 uW            23.2 uW
+worst hold slack without buffers    -36.0 ps       -34.7 ps           -34.3 ps
+worst hold at FF, flow              13.2 ps        15.3 ps            13.8 ps
+==================================  =============  =================  ==================
+
+The remaining buffers are on the SRAM inputs, whose clock pins arrive about
+45 ps after the launching flops behind the memory gates and which need about
+50 ps of hold, on inputs from the ports (a minimum input delay of 0), and on
+scan inputs under one gate whose slack without buffers (median 17 ps) lies
+just below the flow's 20 ps margin. The slice's placed cells fell from
+22,646 to 18,930 with the change.
 
 12 Port budgets
 ===============
@@ -1096,22 +1237,30 @@ PLL arcs included, by the project's own script.
 ================================
 
 The cell counts are planning estimates. The locked ``cells`` setting of each
-level is twice its estimate, because synthesis settings alone move the count
-by half. A level that stays far from its estimate gets a corrected planned
-size, never padding or cut function.
+level was set at twice its first estimate, because synthesis settings alone
+move the count by half. A level that stays far from its estimate gets a
+corrected planned size, never padding or cut function.
 
-========================  ===========  ===============
-Quantity                  Estimate     Locked ``cells``
-========================  ===========  ===============
-slice                     22,000       44,000
-top, its own cells        16,000       32,000
-unique (one slice + top)  38,000
-placed (8 slices + top)   192,000
-========================  ===========  ===============
+The first estimates were 22,000 cells for a slice and 16,000 for the top's
+own logic. The slice's clock gates (section 11.1) removed the hold
+multiplexers of 5,543 flops and took its synthesis from 22,416 to 14,547
+cells, and the top's own logic has synthesized to about 28,900 cells since
+release 1.0. The planned sizes are therefore corrected to the design as it
+is, at ``CPL_FIFO_DEPTH`` of 9, and the locked settings stay as they were.
 
-Release 1.2's slice synthesizes to 14,547 cells, against 22,416 in release
-1.1, because the bank clock gates removed the hold multiplexers of 5,543
-flops (section 11.1). Its outline stays as fixed at the RTL freeze.
+========================  ==============  ================  ===============
+Quantity                  First estimate  Planned size      Locked ``cells``
+========================  ==============  ================  ===============
+slice                     22,000          14,500            44,000
+top, its own cells        16,000          29,000            32,000
+unique (one slice + top)  38,000          43,500
+all (8 slices + top)      192,000         145,000
+========================  ==============  ================  ===============
+
+The planned sizes count synthesized cells. The layout adds the clock tree,
+timing and hold repair buffers and spares: about 18,900 placed cells a slice
+and 38,500 at the top in release 1.3, 190,000 over the die, without taps and
+fillers. The README compares both with the measured figures.
 
 SLVT cells are at most 35% of the cells of each level, counted by the
 project's own script on the final netlist.

@@ -29,6 +29,8 @@ R13  both, release 1.0, PASS         9f793bc         +90.2 ps    0    +7.9 ps   
 R14  all three, release 1.1, PASS    1e9e9c8, ECO    +90.1 ps    0    +7.9 ps     0         0      5,668
 R15  both, 1.1 folded, power only    e2b9955         n/a         n/a  n/a         0         n/a    n/a
 R16  both, release 1.2, PASS         829c887         +36.9 ps    0    +14.1 ps    0         0      5,517
+R17  both, 1.3 outline layouts       829c887         +115.0 ps   0    +14.3 ps    0         0      5,711
+R18  both, release 1.3, PASS         f5d99c4         +115.0 ps   0    +14.3 ps    0         0      5,711
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
 The RTL is frozen at commit 7b45c4d (record R06, section 3). One change
@@ -43,4 +45,7 @@ signed off with the release bars from a clean checkout of commit 1e9e9c8.
 R15 laid out the sources with release 1.1's change folded in and measured
 their power. R16 is release 1.2, with the slice's bank clock gates and the
 flows' power recovery, signed off with the release bars from a clean
-checkout of commit 829c887.
+checkout of commit 829c887. R17 is the series of layouts that found release 1.3's smaller
+outline, with its failed runs, and the recording sign-off runs. R18 is
+release 1.3, signed off with the release bars from a clean checkout of
+commit f5d99c4.
