@@ -12,6 +12,7 @@ from pathlib import Path
 
 KIND_NAMES = {
     "sram": "SRAM input",
+    "block": "hardened block input",
     "d": "functional D",
     "si": "scan input SI",
 }
@@ -201,6 +202,41 @@ def main():
           ["launch -> capture", "kind", "endpoints", "buffered", "skew median", "max", "slack without min"], rows)
 
     # ------------------------------------------------------------------
+    # Endpoints whose worst hold path starts at an input port, by port
+    # ------------------------------------------------------------------
+
+    by_port = defaultdict(list)
+    for row in endpoints:
+        if row["launch"] == "port":
+            by_port[row["startpoint"].split("[")[0]].append(row)
+    rows = []
+    for port, members in sorted(by_port.items(), key=lambda item: -sum(int(row["buffers_attributed"]) for row in item[1])):
+        rows.append([port, len(members), sum(1 for row in members if int(row["buffers_attributed"]) > 0),
+                     sum(int(row["buffers_attributed"]) for row in members),
+                     f"{statistics.mean(float(row['capture_latency_ps']) for row in members):.1f}",
+                     f"{statistics.mean(float(row['slack_without_ps']) for row in members):.1f}",
+                     f"{statistics.mean(float(row['slack_ps']) for row in members):.1f}"])
+    table("Endpoints whose worst hold path starts at an input port, by port (means at the fast corner, ps)",
+          ["port", "endpoints", "buffered", "buffers", "capture clock", "slack without", "slack"], rows)
+
+    # ------------------------------------------------------------------
+    # Clock arrival by unit
+    # ------------------------------------------------------------------
+
+    by_unit = defaultdict(list)
+    for row in clock_pins:
+        if row["kind"] == "register":
+            by_unit[row["instance"].split(".")[0]].append(row)
+    rows = []
+    for unit, members in sorted(by_unit.items()):
+        if len(members) < 20:
+            continue
+        rows.append([unit, len(members), f"{statistics.mean(float(row['early_ps']) for row in members):.1f}",
+                     f"{statistics.mean(float(row['late_ps']) for row in members):.1f}"])
+    table("Register clock arrival by unit of 20 registers or more (mean, ps; early at the fast corner, late at the slow)",
+          ["unit", "registers", "early", "late"], rows)
+
+    # ------------------------------------------------------------------
     # Clock arrival by branch
     # ------------------------------------------------------------------
 
@@ -239,7 +275,7 @@ def main():
 
     buffered = [row for row in endpoints if int(row["buffers_attributed"]) > 0 and register_skew(row) is not None]
     buffered.sort(key=lambda row: -float(row["skew_ps"]))
-    for kind in ("si", "sram", "d"):
+    for kind in ("si", "sram", "block", "d"):
         rows = [[row["endpoint"], bank(row["launch"]), bank(row["capture"]), row["skew_ps"],
                  row["slack_without_ps"], row["buffers_attributed"]]
                 for row in buffered if row["kind"] == kind][: args.worst]

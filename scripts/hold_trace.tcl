@@ -12,6 +12,9 @@ foreach name {TRACE_DB TRACE_SDC} {
     utl::error FLW 991 "Hold trace: $::env($name) cannot be read."
   }
 }
+# Hardened blocks (TRACE_BLOCKS, master names) are told apart from the
+# memories among the macros, so that a top's partitions count on their own
+set ::trace_blocks [expr {[info exists ::env(TRACE_BLOCKS)] ? $::env(TRACE_BLOCKS) : ""}]
 set hold_pattern [expr {[info exists ::env(TRACE_HOLD_CELLS)] ? $::env(TRACE_HOLD_CELLS) : "hold*"}]
 set out $::env(TRACE_OUT)
 file mkdir $out
@@ -111,7 +114,7 @@ proc instance_branch {inst} {
 proc endpoint_kind {inst pin_name} {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    return sram
+    return [expr {[lsearch -exact $::trace_blocks [$master getName]] >= 0 ? "block" : "sram"}]
   }
   if {[is_register $master]} {
     switch -- $pin_name {
@@ -360,7 +363,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   puts $clock_file [join [list [key [$inst getName]] [clock_branch [$iterm getNet]] \
-    [expr {[$master isBlock] ? "sram" : "register"}] \
+    [expr {[$master isBlock] ? [endpoint_kind $inst CLK] : "register"}] \
     [format %.2f [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]] \
     [format %.2f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
     [format %.1f [get_property $pin arrival_min_rise]] [format %.1f [get_property $pin arrival_max_rise]]] \t]
