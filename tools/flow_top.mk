@@ -222,6 +222,33 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sha1
 	@cat $(TOP_REPORTS)/eco/eco_summary.rpt
 
 # ----------------------------------------------------------------------------
+# Hold buffers of the top traced to their endpoints and clock branches
+# ----------------------------------------------------------------------------
+
+# The slice's hold trace (scripts/hold_trace.tcl) on a top database; the
+# slices and the PLL count as hardened blocks. TOP_HOLD_TRACE_RESULTS and
+# TOP_SLICE_VIEWS may point at another build's top and slice views.
+TOP_HOLD_TRACE_STAGE       ?= 6_final
+TOP_HOLD_TRACE_RESULTS     ?= $(TOP_RESULTS)
+TOP_HOLD_TRACE_DB          ?= $(TOP_HOLD_TRACE_RESULTS)/$(TOP_HOLD_TRACE_STAGE).odb
+TOP_HOLD_TRACE_SDC         ?= $(TOP_HOLD_TRACE_RESULTS)/$(TOP_HOLD_TRACE_STAGE).sdc
+TOP_HOLD_TRACE_SPEF        ?= $(if $(filter 6_final,$(TOP_HOLD_TRACE_STAGE)),$(TOP_HOLD_TRACE_RESULTS)/6_final.spef)
+TOP_HOLD_TRACE_OUT         ?= $(TOP)/hold_trace
+TOP_HOLD_TRACE_MIN_BUFFERS ?= 1
+
+.PHONY: top-hold-trace
+top-hold-trace:
+	@mkdir -p $(TOP_HOLD_TRACE_OUT)
+	@rm -f $(TOP_HOLD_TRACE_OUT)/summary.tsv
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hold_trace.tcl RUN_LOG_NAME_STEM=hold_trace \
+	  CORNERS="slow fast typ" TYP_LIB_FILES="$(TOP_TYPICAL_LIBS)" TRACE_BLOCKS="qce_slice qce_pll" \
+	  TRACE_DB=$(TOP_HOLD_TRACE_DB) TRACE_SDC=$(TOP_HOLD_TRACE_SDC) TRACE_SPEF=$(TOP_HOLD_TRACE_SPEF) \
+	  TRACE_OUT=$(TOP_HOLD_TRACE_OUT) > $(TOP_HOLD_TRACE_OUT).log 2>&1 \
+	  || { grep -E '^\[(ERROR|WARNING FLW)|^Error' $(TOP_HOLD_TRACE_OUT).log; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/hold_trace.py $(TOP_HOLD_TRACE_OUT) --min-buffers $(TOP_HOLD_TRACE_MIN_BUFFERS) \
+	  > $(TOP_HOLD_TRACE_OUT)/tables.txt; status=$$?; cat $(TOP_HOLD_TRACE_OUT)/tables.txt; exit $$status
+
+# ----------------------------------------------------------------------------
 # Final database, DEF, netlist, parasitics and GDS with the slices merged
 # ----------------------------------------------------------------------------
 
