@@ -807,15 +807,14 @@ core-clock scan chains and ``walks_done``, which holds the ready and valid
 outputs low until the reset walks end. The project's clock script measures
 both flat on the routed assembly with extracted parasitics, in both modes
 and at SS and FF, and fails outside that window. The results on the
-assembly of run R10, where the script still took the 617 flops of the
-stream ports alone, are as follows.
+assembly of run R18 are as follows.
 
 =====================================  =======  =======
 Quantity (``func``)                    SS       FF
 =====================================  =======  =======
-port registers, 617, mean arrival      565.2    324.0
-``core_clk_out`` at its pin            595.9    341.3
-offset                                 30.7 ps  17.3 ps
+port registers, 645, mean arrival      563.7    325.8
+``core_clk_out`` at its pin            587.1    347.4
+offset                                 23.4 ps  21.6 ps
 =====================================  =======  =======
 
 The offset rose from 16.6 ps at SS in release 1.1 (run R14) to 33.9 ps in
@@ -1178,6 +1177,16 @@ The remaining buffers are on the SRAM inputs, whose clock pins arrive about
 scan inputs under one gate whose slack without buffers (median 17 ps) lies
 just below the flow's 20 ps margin. The slice's placed cells fell from
 22,646 to 18,930 with the change.
+
+The top's hold buffers, 1,933 in release 1.2 and 2,672 in release 1.3,
+were traced the same way (``make top-hold-trace``; Binturong-QCE runs, R18,
+section 7). In release 1.3, 1,481 stand on paths from the input ports to
+their registers, 1,233 of them on the completion data, whose skid
+registers take their bits straight from the top edge against a minimum
+input delay of 0 from the clock's mean arrival (section 12); 481 stand on
+paths from the slices' outputs that have 19.5 ps of hold slack or more
+without them at sign-off, placed on the wire estimates before routing; and
+539 on scan inputs. They are not reduced in release 1.3.
 
 12 Port budgets
 ===============

@@ -45,7 +45,10 @@ signed off with the release bars from a clean checkout of commit 1e9e9c8.
 R15 laid out the sources with release 1.1's change folded in and measured
 their power. R16 is release 1.2, with the slice's bank clock gates and the
 flows' power recovery, signed off with the release bars from a clean
-checkout of commit 829c887. R17 is the series of layouts that found release 1.3's smaller
-outline, with its failed runs, and the recording sign-off runs. R18 is
-release 1.3, signed off with the release bars from a clean checkout of
-commit f5d99c4.
+checkout of commit 829c887. R17 is the series of layouts that found
+release 1.3's smaller outline, with its failed runs, and the recording
+sign-off runs. R18 is release 1.3, signed off with the release bars from a
+clean checkout of commit f5d99c4; it was run a second time from another
+clean checkout after the first run's build was lost with its machine, with
+equal figures, and the second run's build gave the DRC draws, the hand-off
+set and the top's hold buffer trace.
