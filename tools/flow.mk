@@ -289,17 +289,21 @@ HOLD_TRACE_SPEF        ?= $(if $(filter 6_final,$(HOLD_TRACE_STAGE)),$(HOLD_TRAC
 HOLD_TRACE_OUT         ?= $(SLICE)/hold_trace
 HOLD_TRACE_MIN_BUFFERS ?= 1
 
+# $(call hold_trace,ORFS,SESSION,DB,SDC,SPEF,OUT,MIN_BUFFERS): the trace of a
+# database in one session of the layout tool, then its tables
+define hold_trace
+	@mkdir -p $(6)
+	@rm -f $(6)/summary.tsv
+	$(1) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hold_trace.tcl RUN_LOG_NAME_STEM=hold_trace $(2) \
+	  TRACE_DB=$(3) TRACE_SDC=$(4) TRACE_SPEF=$(5) TRACE_OUT=$(6) > $(6).log 2>&1 \
+	  || { grep -E '^\[(ERROR|WARNING FLW)|^Error' $(6).log; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/hold_trace.py $(6) --min-buffers $(7) \
+	  > $(6)/tables.txt; status=$$?; cat $(6)/tables.txt; exit $$status
+endef
+
 .PHONY: slice-hold-trace
 slice-hold-trace:
-	@mkdir -p $(HOLD_TRACE_OUT)
-	@rm -f $(HOLD_TRACE_OUT)/summary.tsv
-	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hold_trace.tcl RUN_LOG_NAME_STEM=hold_trace \
-	  CORNERS="slow fast typ" TYP_LIB_FILES="$(TYPICAL_LIBS) $(SLICE_MEMORY_LIBS)" \
-	  TRACE_DB=$(HOLD_TRACE_DB) TRACE_SDC=$(HOLD_TRACE_SDC) TRACE_SPEF=$(HOLD_TRACE_SPEF) \
-	  TRACE_OUT=$(HOLD_TRACE_OUT) > $(HOLD_TRACE_OUT).log 2>&1 \
-	  || { grep -E '^\[(ERROR|WARNING FLW)|^Error' $(HOLD_TRACE_OUT).log; exit 1; }
-	$(PYTHON) $(PROJECT_DIR)/scripts/hold_trace.py $(HOLD_TRACE_OUT) --min-buffers $(HOLD_TRACE_MIN_BUFFERS) \
-	  > $(HOLD_TRACE_OUT)/tables.txt; status=$$?; cat $(HOLD_TRACE_OUT)/tables.txt; exit $$status
+	$(call hold_trace,$(SLICE_ORFS),CORNERS="slow fast typ" TYP_LIB_FILES="$(TYPICAL_LIBS) $(SLICE_MEMORY_LIBS)",$(HOLD_TRACE_DB),$(HOLD_TRACE_SDC),$(HOLD_TRACE_SPEF),$(HOLD_TRACE_OUT),$(HOLD_TRACE_MIN_BUFFERS))
 
 # ----------------------------------------------------------------------------
 # Views for the top: abstract and timing models

@@ -238,15 +238,7 @@ TOP_HOLD_TRACE_MIN_BUFFERS ?= 1
 
 .PHONY: top-hold-trace
 top-hold-trace:
-	@mkdir -p $(TOP_HOLD_TRACE_OUT)
-	@rm -f $(TOP_HOLD_TRACE_OUT)/summary.tsv
-	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hold_trace.tcl RUN_LOG_NAME_STEM=hold_trace \
-	  CORNERS="slow fast typ" TYP_LIB_FILES="$(TOP_TYPICAL_LIBS)" TRACE_BLOCKS="qce_slice qce_pll" \
-	  TRACE_DB=$(TOP_HOLD_TRACE_DB) TRACE_SDC=$(TOP_HOLD_TRACE_SDC) TRACE_SPEF=$(TOP_HOLD_TRACE_SPEF) \
-	  TRACE_OUT=$(TOP_HOLD_TRACE_OUT) > $(TOP_HOLD_TRACE_OUT).log 2>&1 \
-	  || { grep -E '^\[(ERROR|WARNING FLW)|^Error' $(TOP_HOLD_TRACE_OUT).log; exit 1; }
-	$(PYTHON) $(PROJECT_DIR)/scripts/hold_trace.py $(TOP_HOLD_TRACE_OUT) --min-buffers $(TOP_HOLD_TRACE_MIN_BUFFERS) \
-	  > $(TOP_HOLD_TRACE_OUT)/tables.txt; status=$$?; cat $(TOP_HOLD_TRACE_OUT)/tables.txt; exit $$status
+	$(call hold_trace,$(TOP_ORFS),CORNERS="slow fast typ" TYP_LIB_FILES="$(TOP_TYPICAL_LIBS)" TRACE_BLOCKS="qce_slice qce_pll",$(TOP_HOLD_TRACE_DB),$(TOP_HOLD_TRACE_SDC),$(TOP_HOLD_TRACE_SPEF),$(TOP_HOLD_TRACE_OUT),$(TOP_HOLD_TRACE_MIN_BUFFERS))
 
 # ----------------------------------------------------------------------------
 # Final database, DEF, netlist, parasitics and GDS with the slices merged
