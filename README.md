@@ -13,87 +13,97 @@ integrated PLL (`qce_pll`). The core runs at 800 MHz in ASAP7.
 
 ![Routed top level with its eight slices](doc/images/qce_top.png)
 
-The routed top of release 1.2 (left, 257.9 x 477.4 um) and the slice
-(109.5 x 91.8 um, in [doc/images/qce_slice.png](doc/images/qce_slice.png))
-from the `make signoff RELEASE=1` run R16 of commit 829c887, drawn by
+The routed top of release 1.3 (left, 227.8 x 477.4 um) and the slice
+(94.4 x 91.8 um, in [doc/images/qce_slice.png](doc/images/qce_slice.png))
+from the `make signoff RELEASE=1` run R18 of commit f5d99c4, drawn by
 `flow/qce_top/picture.tcl` (cells and routing layers M2 to M7) and
 `flow/common/picture.tcl` from the final DEFs.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 829c887, run R16
-([runs/r16_release_1_2.rst](runs/r16_release_1_2.rst)), a full spin of
-both levels from the RTL. Its job is power: on the testbench's workload at
-the typical corner the slice draws 5.43 mW and the top 57.30 mW with its
-eight slices, against 12.28 and 112.2 mW in release 1.1 and the
-specification's limits of 11.0 and 101.0 mW. Function, clock, outline and
-the other limits are those of release 1.1, and the locked testbench is
-release 1.1's.
+Release 1.3 is commit f5d99c4, run R18
+([runs/r18_release_1_3.rst](runs/r18_release_1_3.rst)): release 1.2's
+design in a smaller outline. The slice is derived again from its gated scan netlist at 54%
+starting utilization, 94.446 x 91.8 um (8,670 um2, 10,053 in 1.2), and the
+die follows with release 1.2's spine, bands and channels, 227.772 x
+477.36 um (108,729 um2, 123,113 in 1.2). The RTL, the function, the clock,
+the locked testbench and every other limit are release 1.2's.
 
-`make signoff RELEASE=1` from a clean checkout of commit 829c887 built both
+`make signoff RELEASE=1` from a clean checkout of commit f5d99c4 built both
 levels and gave SIGNOFF PASS at both with the sign-off command's release
 bars; every own check and its bad case passed (11 steps):
 
     SIGNOFF PASS qce_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS qce_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-`make handoff RUN=R16` then collected the 1.2 hand-off set
-(doc/integration.rst, section 6).
+`make handoff RUN=R18` then collected the 1.3 hand-off set, with the new
+slice abstract and die (Binturong-QCE integration notes, section 6).
 
-Changed since 1.1:
+R18 was run twice. The first run's build was lost with its machine before
+its DRC draws and record landed; a second run from another clean checkout
+of the same commit gave the same sign-off lines and figures and the same
+hold buffer counts, and the DRC draws, the hand-off set and the top's hold
+buffer trace are from it.
 
-- Release 1.1's `ERR_QID` change is in `rtl/`, and `tb/` is the locked copy
-  of release 1.1's bench with the merge case that catches the top's mutant
-  8, which has now been through a whole `make signoff`. The 1.1 ECO, its
-  configuration and the release check have left the repository. `ID` still
-  reads 0x51CE0001, which the locked bench reads (design review, row 34).
-- Run R15 laid out the folded sources and measured where the power goes
-  (specification, section 8.1): 5,559 of the slice's 6,040 flops loaded on
-  an enable through a hold multiplexer and were clocked every cycle, and
-  with their clock leaves they drew about 7 mW of each slice's 12.28 mW.
-- 71 clock gates in the slice (`qce_clock_gate`, test enable from
-  `scan_en`) now clock 5,543 flops only in the cycles that load them: every
-  FIFO, queue, park and fetch store entry by its write decode, and the
-  output, marker, command head, update stage and held request banks by
-  their enables (specification, section 11.1). The gates are sized to ICGx4
-  before the tree, since at ICGx1 the tree grew two levels and the top's
-  insertion reached 636 ps. The change was read against the requirements
-  and the specification alone (design review, section 7).
-- Each level's flow ends in an ECO stage on its routed database
-  (`flow/common/eco_power.tcl`, database `5_4_eco.odb`): power recovery
-  down to a setup margin (12 ps slice, 40 ps top), hold kept, no SLVT
-  added, changed nets routed again. It saves little (0.03 mW a slice), as
-  R15's breakdown predicted.
-- Spares are placed by their distance to the registers at both levels,
-  with INVx3, NAND2x2 and NOR2x2 first, so that every register has each
-  within 30 um; `make slice-spares top-spares` report it from the routed
-  DEF (specification, section 11.2).
-- The top's repairs keep 15 ps of hold margin (8 before).
+Changed since 1.2:
+
+- The slice outline (specification, section 6.1): 279 sites fewer in the
+  core, 54.0% starting utilization by the plan's definition, 56.6% placed
+  and 63.4% by sign-off's. The floorplan check holds 54% with nothing
+  listed.
+- The die (section 6.2): 30.132 um narrower, ratio 2.10; the top's pin
+  regions move with the spine, the scan pins stay out of the PLL's
+  keep-out, and the bump columns stand midway between a VDD and a VSS M9
+  strap, so that every bump has two feed points (140). M6 and M7 are no
+  longer derated in the top's global routing, which otherwise overflowed by
+  a track at the M8 straps' via rows.
+- The slice's scan chains are stitched gate by gate. The hold buffer trace
+  (`make slice-hold-trace`, specification, section 11.3) put 4,541 of
+  release 1.2's 6,098 hold buffers on shift paths that crossed from one
+  bank gate to another; on the 1.3 outline the count falls from 6,346 to
+  2,442.
+- The top's bottom band clock leaves hold at most 560 registers each, with
+  a trunk-size first buffer, since on the narrower die one leaf of 962
+  registers took the flat insertion to 662 ps (limit 600); the insertion is
+  now 580.4 ps. The repair keeps every port buffer, after it removed those of
+  `apb_paddr[1:0]` in one layout.
+- Power recovery after routing is left out at both levels: kept above 40 ps
+  of setup at sign-off it has less than 1% of either level's power to save
+  (section 8.2.1). Setup slack at SS is +36.6 ps in the slice and
+  +115.0 ps at the top (1.2: +19.6 and +36.9 ps).
+- The planned cell counts are those of the gated design at
+  `CPL_FIFO_DEPTH` 9 (section 13), and `core_clk_out`'s offset rise in 1.2
+  is traced (section 9.3).
+- The design review's section 8 holds the review of the new floorplan and
+  the faults found at layout (rows 44 to 54).
 
 Listed, with their reasons:
 
-- The slice's starting utilization is 43.7% against the 54% at which its
-  outline was fixed, since the gates removed the hold multiplexers and the
-  outline stays (60.3% by sign-off's definition). The floorplan check
-  prints it as open from `tb/pending`.
-- Setup margins are thinner than in 1.1: +19.6 ps in the slice (+55.4 in
-  1.1) and +36.9 ps at the top (+90.1), spent by power recovery for a
-  saving under 1%.
 - Mutants. The top caught 28 of 30 (93.3%) and the slice 30 of 30. The
-  draw follows the RTL's text, so it changed with the slice's gates. The
-  top's survivors 16 (`release_age[1]` stuck at 1, proved to leave
-  `walks_done` unchanged in functional mode, ports argued, test mode not
-  covered) and 17 (bank 0 read of slice 5's pointer memory, proved equal
-  only after reads) are release 1.0's 15 and 16 (`make mutant-proofs`).
-  The merge case that caught 1.1's mutant 8 has been through this whole
-  `make signoff`: the bench's merge run passed and caught the draw's merge
-  buffer mutant (9). Release 1.1's mutant 8 is not in this draw and was not
-  run again.
-- DRC of the top is judged on samples of 250 of its 1,248 windows, drawn
-  with a weight that favours windows with many signal wires. The release
-  draw and three further draws (seeds 2 to 4) on the 1.2 GDS, all clean,
-  cover at least 494 windows (39.6%); the others were not run through the
-  deck (R16, section 7).
+  top's survivors 16 (`release_age[1]` stuck at 1, proved to leave `walks_done`
+  unchanged in functional mode, ports argued, test mode not covered) and 17
+  (bank 0 read of slice 5's pointer memory, proved equal only after reads)
+  are release 1.0's 15 and 16 (`make mutant-proofs`).
+- DRC of the top is judged on samples of its 1,104 windows of 10 um (221
+  a draw on the 1.3 die), drawn with a weight that favours windows with
+  many signal wires. The release draw and six further draws on the 1.3
+  GDS, all clean, cover 544 of the 1,104 windows (49.3%); the others were
+  not run through the deck (R18, section 6).
+- The slice's setup slack at sign-off is +36.6 ps without power recovery,
+  against +55.4 ps in release 1.1 before the clock gates. The worst path is
+  the same in both, from `msix_ready` through the MSI-X credit adder, and
+  its logic is 22.2 ps slower, with the adder's cells at RVT where 1.1's
+  were LVT (R18, section 8); why the repair left them was not traced.
+- 2,442 hold buffers remain in each slice, 750 of them on the SRAMs' inputs
+  behind the memory gates and 684 on inputs from the ports (specification,
+  section 11.3).
+- The top's hold buffers rose from 1,933 to 2,672 and were traced after
+  the release run (`make top-hold-trace`, R18, section 7): 1,233 stand on
+  the completion inputs, whose skid registers now take the clock with its
+  mean arrival, 123 on the doorbell inputs, whose registers now stand
+  near their pins, and 481 on paths from the slices' outputs that have
+  19.5 ps of hold slack or more without them at sign-off. None of the
+  three is fixed in 1.3.
 - The top's limit of 101.0 mW is 9.9% below release 1.1's 112.2 mW, and
   eight slices at their 11.0 mW limit would give 101.9 mW at the top
   (design review, row 41). Both figures are met by far.
@@ -108,10 +118,11 @@ Listed, with their reasons:
 - The top's timing models carry no on-chip variation derate, and each
   output's one table serves its earliest change too, so hold into the
   neighbours' registers read from the model is optimistic
-  (doc/integration.rst).
+  (Binturong-QCE integration notes).
 - The top's own registers (stations, egress, merge buffer) are not gated;
-  they draw about 7.6 mW, and gating them was left for a later release
-  (specification, section 8.2).
+  they draw about 7.7 mW (specification, section 8.2).
+- The spares' reach rests on their distance to the registers and a slew
+  estimate; no ECO net has been routed through them.
 
 ## Rebuilding a release
 
@@ -121,6 +132,7 @@ empty folder. The layouts repeat exactly at the default 8 threads.
 
 | Release | Commit | Run | Commands | What it is |
 |---|---|---|---|---|
+| 1.3 | f5d99c4 | R18 ([record](runs/r18_release_1_3.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R18` | release 1.2's design in a smaller outline: slice 94.446 x 91.8 um, die 227.772 x 477.36 um |
 | 1.2 | 829c887 | R16 ([record](runs/r16_release_1_2.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R16` | full spin: slice bank clock gates, power recovery, spares by distance |
 | 1.1 | 1e9e9c8 | R14 ([record](runs/r14_release_1_1.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R14` | 1.0 and an ECO on its routed top: `ERR_QID` keeps the first drop |
 | 1.0 | 9f793bc | R13 ([record](runs/r13_release.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R13` | first release |
@@ -128,35 +140,39 @@ empty folder. The layouts repeat exactly at the default 8 threads.
 ## Targets and results
 
 The figures below come from the runs named in the last column, recorded in
-[runs/runs.rst](runs/runs.rst). R16 is the release 1.2 run: `make signoff
-RELEASE=1` from a clean checkout of commit 829c887, the layouts of both
+[runs/runs.rst](runs/runs.rst). R18 is the release 1.3 run: `make signoff
+RELEASE=1` from a clean checkout of commit f5d99c4, the layouts of both
 levels, their sign-off with the release bars, and the project's own checks
 on the routed assembly.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| power on the workload, TT | 11.0 mW slice, 101.0 mW top | 5.43 mW slice, 57.30 mW top (1.1: 12.28, 112.2) | R16 sign-off |
-| core clock, SS, 5% OCV | 800 MHz | setup +36.9 ps top, +19.6 ps slice | R16 sign-off |
-| hold, FF | 0 | +14.1 ps top, +16.1 ps slice | R16 sign-off |
-| flat timing, both levels, SS and FF, func and shift | met | setup +16.8 ps, hold +14.4 ps | R16 flat script |
-| clock insertion from the PLL, flat | 600 ps | 576.1 ps SS, 347.2 ps FF | R16 clock script |
-| clock skew, both levels | 100 ps | 62.0 ps func, 65.9 ps shift (worst of SS and FF) | R16 clock script |
-| core_clk_out after the port registers' mean arrival | 0 to 62.5 ps | 33.9 ps SS, 18.9 ps FF (644 port registers) | R16 clock script |
-| port registers from the mean arrival (sign-off) | 5% of the period | 11.4 ps slice, 18.8 ps top on core_clk, 53.9 ps worst on the 10 ns clocks | R16 sign-off |
-| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.17% slice, 0.56% top, 0.74% sum (VDD) | R16 |
-| SLVT share | 35% | 0.3% slice, 0.1% top | R16 SLVT script |
-| slice starting utilization | 54% | 43.7%, listed (sign-off's figure 60.3%) | R16 floorplan check |
-| spare inverter, NAND2, NOR2 from any register | 30 um | 19.7 um slice, 24.5 um top | R16 spare script |
-| channels between slices | 12 um | 7.464 um | R16 channel script |
-| routing layers | M1-M6 slice, M1-M7 top | met | R16 layer script |
-| scan chains, flushed in simulation | every chain, 1,000 flops at most | 8 of 8 slice (755), 74 of 74 top (955 at most) | R16 scan targets |
-| doorbell and completion rate | 0.99 per cycle | 1.000 and 1.000 | R16 bench, workload run |
-| fetch and entry latency | 14 cycles | 12 and 11 cycles | R16 bench, latency run |
-| cells, slice and top (planned) | 22,000 and 16,000 | 14,547 and 28,856 synthesized | R16 |
-| completion FIFO depth | 4 to 16, nearest 22,000 slice cells | 9 (21,973 cells at first synthesis) | R01 |
-| DRC, LVS | none | clean at both levels; top DRC clean on 494 of 1,248 windows over four draws | R16 |
-| mutants caught | 85% | 100% slice (30 of 30), 93.3% top (28 of 30) | R16 sign-off |
-| line and branch coverage | 90% | 100% and 100% slice, 99.6% and 99.2% top | R16 sign-off |
+| slice outline | 8,560 to 8,790 um2 | 8,670 um2, 94.446 x 91.8 um (1.2: 10,053 um2) | R18 sign-off |
+| die | 110,000 um2 | 108,730 um2, 227.772 x 477.36 um (1.2: 123,113 um2) | R18 sign-off |
+| slice starting utilization | 54%, one point either way | 54.0%; 56.6% placed, 63.4% by sign-off's definition | R18 floorplan check |
+| power on the workload, TT | 11.0 mW slice, 101.0 mW top | 5.48 mW slice, 58.23 mW top (1.2: 5.43, 57.30) | R18 sign-off |
+| core clock, SS, 5% OCV | 800 MHz | setup +115.0 ps top, +36.6 ps slice | R18 sign-off |
+| hold, FF | 0 | +14.3 ps top, +13.9 ps slice | R18 sign-off |
+| flat timing, both levels, SS and FF, func and shift | met | setup +39.2 ps, hold +14.5 ps | R18 flat script |
+| clock insertion from the PLL, flat | 600 ps | 580.4 ps SS, 349.4 ps FF | R18 clock script |
+| clock skew, both levels | 100 ps | 54.0 ps func, 81.3 ps shift (worst of SS and FF) | R18 clock script |
+| core_clk_out after the port registers' mean arrival | 0 to 62.5 ps | 23.4 ps SS, 21.6 ps FF (645 port registers) | R18 clock script |
+| port registers from the mean arrival (sign-off) | 5% of the period | 6.6 ps slice, 14.5 ps top on core_clk, 58.1 ps worst on the 10 ns clocks | R18 sign-off |
+| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.16% slice, 0.60% top, 0.76% sum (VDD) | R18 |
+| SLVT share | 35% | 0.9% slice, 3.0% top | R18 SLVT script |
+| spare inverter, NAND2, NOR2 from any register | 30 um | 22.0 um slice, 25.6 um top | R18 spare script |
+| channels between slices | 12 um | 7.464 um | R18 channel script |
+| routing layers | M1-M6 slice, M1-M7 top | met | R18 layer script |
+| scan chains, flushed in simulation | every chain, 1,000 flops at most | 8 of 8 slice (755), 74 of 74 top (955 at most) | R18 scan targets |
+| doorbell and completion rate | 0.99 per cycle | 1.000 and 1.000 | R18 bench, workload run |
+| fetch and entry latency | 14 cycles | 12 and 11 cycles | R18 bench, latency run |
+| cells, slice and top's own, synthesized | planned 14,500 and 29,000 | 14,547 and 28,807 | R18 |
+| cells, slice and top's own, placed | none (190,000 over the die, planned) | 18,930 and 38,996; 190,436 over the die | R18 SLVT script |
+| completion FIFO depth | 9, at least the credit loop | 9 | R01 |
+| slice hold buffers | none | 2,442 (1.2: 6,098) | R18 hold trace |
+| DRC, LVS | none | clean at both levels; top DRC clean on 544 of 1,104 windows over seven draws | R18 |
+| mutants caught | 85% | 100% slice (30 of 30), 93.3% top (28 of 30) | R18 sign-off |
+| line and branch coverage | 90% | 100% and 100% slice, 99.6% and 99.2% top | R18 sign-off |
 
 ## Using the repository
 
