@@ -92,10 +92,12 @@ The slice's setup slack rose from +19.6 to +36.6 ps and the top's from
 (``excerpts/qce_*_power_units_r18.txt``, beside R16's) shows where the
 rest of the power went: the slice's clock tree draws 0.559 mW against
 0.503 mW and its hold buffers 0.023 against 0.029 mW, so each slice draws
-0.051 mW more; at the top the clock tree draws 4.000 against 3.580 mW,
-with the band leaves split and a BUFx16f at the head of each, and the hold
-buffers 0.105 against 0.067 mW, so that the top's own cells draw 0.52 mW
-more (12.958 against 12.437 mW without the PLL). The SLVT share rose at
+0.051 mW more; at the top the clock tree draws 4.000 against 3.580 mW in
+415 cells against 326, now that the bottom band's leaves are split and
+each is headed by a BUFx16f, and the hold buffers 0.105 against 0.067 mW;
+with smaller changes elsewhere the top's own cells draw 0.52 mW more
+(12.958 against 12.437 mW without the PLL). Which of the tree's new cells
+take the 0.42 mW was not traced. The SLVT share rose at
 both levels within its 35% limit; which repairs took the SLVT cells was not
 traced.
 
