@@ -6,7 +6,16 @@
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1250 [get_ports clk]
+# The speed grade (QCE_SPEED_GRADE, in MHz) sets the core period alone. Every
+# other figure here is in ps and stays as derived for the 800 MHz grade.
+set speed_grade  [expr {[info exists ::env(QCE_SPEED_GRADE)] ? $::env(QCE_SPEED_GRADE) : 800}]
+set core_periods [dict create 800 1250 900 1111]
+if {![dict exists $core_periods $speed_grade]} {
+  error "speed grade $speed_grade is not 800 or 900"
+}
+set core_period  [dict get $core_periods $speed_grade]
+
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold  10 [get_clocks core_clk]
 

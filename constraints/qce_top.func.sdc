@@ -6,9 +6,18 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
+# The speed grade (QCE_SPEED_GRADE, in MHz) sets the core period alone. Every
+# other figure here is in ps and stays as derived for the 800 MHz grade.
+set speed_grade  [expr {[info exists ::env(QCE_SPEED_GRADE)] ? $::env(QCE_SPEED_GRADE) : 800}]
+set core_periods [dict create 800 1250 900 1111]
+if {![dict exists $core_periods $speed_grade]} {
+  error "speed grade $speed_grade is not 800 or 900"
+}
+set core_period  [dict get $core_periods $speed_grade]
+
 # The core clock starts at the PLL output, the one inner pin that carries a
 # clock, since the PLL's Liberty has no arc from the reference while it runs.
-create_clock -name core_clk -period 1250  [get_pins u_pll/clk_out]
+create_clock -name core_clk -period $core_period [get_pins u_pll/clk_out]
 create_clock -name ref_clk  -period 10000 [get_ports ref_clk]
 create_clock -name apb_clk  -period 10000 [get_ports apb_pclk]
 

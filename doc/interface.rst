@@ -253,7 +253,7 @@ map is as follows.
 =======  =============  =====  ==========================================================
 Offset   Name           Type   Function
 =======  =============  =====  ==========================================================
-0x000    ``ID``         RO     0x51CE0001
+0x000    ``ID``         RO     part number, release and speed grade (section 5.5)
 0x004    ``STATUS``     RO     engine state (section 5.1)
 0x008    ``PLL_CTRL``   RW     PLL divider and reset (section 5.2)
 0x010    ``CTX0``       RW     context staging word, bits 31:0
@@ -294,9 +294,14 @@ Bits   Name        Reset  Meaning
 8      ``RESET``   0      1 holds the PLL in reset
 =====  ==========  =====  ====================================================
 
-A write with ``FB_DIV`` outside 1 to 8, or while ``PLL_BUSY`` is 1, is refused
-with ``apb_pslverr`` and changes nothing, so the core clock never exceeds
-800 MHz. A write that changes either field starts a PLL control change:
+The speed grade is fixed when the design is built (the ``qce_top`` parameter
+``SPEED_GRADE``, section 7.1) and sets the highest ``FB_DIV`` that is
+accepted, 8 at the 800 MHz grade and 9 at the 900 MHz grade. ``ID`` bits 5:0
+read it. A write with ``FB_DIV`` of 0 or above the grade's highest value, or
+while ``PLL_BUSY`` is 1, is refused with ``apb_pslverr`` and changes nothing,
+so the core clock never exceeds the grade's frequency. ``FB_DIV`` resets to 8
+at both grades, so every part starts at 800 MHz and firmware raises the
+divider to 9 on a part whose ``ID`` reads 9. A write that changes either field starts a PLL control change:
 core reset is asserted, the new values are applied to the PLL, and core reset
 is released once the PLL is locked (and not in reset). The reset walks then
 run. ``PLL_BUSY`` is 1 from the write until the new values are applied and
@@ -466,6 +471,26 @@ core reset or PLL control change                           ``ERR`` and ``ERR_QID
 APB reset                                                  ``ERR`` and ``ERR_QID`` are 0             as in release 1.1
 =========================================================  ========================================  ======================================
 
+5.5 ID
+------
+
+``ID`` reads a constant that tells the part, its release and its speed grade
+apart. Releases before 1.4 read 0x51CE0001 at every grade.
+
+=====  ===========  ==========================================================
+Bits   Field        Value
+=====  ===========  ==========================================================
+31:16  ``PART``     0x51CE
+15:8   ``RELEASE``  release, major in bits 15:12 and minor in bits 11:8 (0x14
+                    for release 1.4)
+7:6    reserved     0
+5:0    ``GRADE``    highest ``FB_DIV`` that ``PLL_CTRL`` accepts, 8 for the
+                    800 MHz grade and 9 for the 900 MHz grade
+=====  ===========  ==========================================================
+
+Release 1.4 therefore reads 0x51CE1408 at the 800 MHz grade and 0x51CE1409
+at the 900 MHz grade.
+
 6 Queue operation
 =================
 
@@ -604,7 +629,19 @@ a disable and a re-enable of its queue pair, is dropped and logged as
 ----------
 
 The core clock is the PLL output, 100 MHz times ``FB_DIV`` (800 MHz after
-reset). The APB clock is asynchronous to the core and reference clocks. In
+reset). The speed grade is chosen when the design is built, by the ``qce_top``
+parameter ``SPEED_GRADE`` (800 or 900, in MHz). Its default is the macro
+``QCE_SPEED_GRADE`` where that is defined and 800 otherwise, so a simulation
+can select a grade without overriding a parameter. The grades are as follows.
+
+==========  ============  =================  ===============  ==============
+Grade       ``FB_DIV``    Core clock         Core period      ``ID``
+==========  ============  =================  ===============  ==============
+800 MHz     1 to 8        100 to 800 MHz     1.25 ns at 8     0x51CE1408
+900 MHz     1 to 9        100 to 900 MHz     1.111 ns at 9    0x51CE1409
+==========  ============  =================  ===============  ==============
+
+The APB clock is asynchronous to the core and reference clocks. In
 ``test_mode`` the PLL is bypassed and the core clock is ``ref_clk``.
 
 7.2 Resets

@@ -17,6 +17,15 @@ package qce_pkg;
   localparam int PWORD_W        = 64;
   localparam int MERGE_ENTRIES  = 16;
 
+  // Identification: part number and release; the grade is the highest divider
+  localparam logic [15:0] ID_PART    = 16'h51CE;
+  localparam logic [7:0]  ID_RELEASE = 8'h14;
+
+  // Speed grade: core clock in MHz from the 100 MHz reference
+  function automatic logic [5:0] grade_divider(int unsigned grade);
+    return 6'(grade / 100);
+  endfunction
+
   // Scan chains
   localparam int TOP_CORE_CHAINS = 8;
   localparam int SLICE_CHAINS    = 8;

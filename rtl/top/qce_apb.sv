@@ -4,7 +4,9 @@
 
 module qce_apb
   import qce_pkg::*;
-(
+#(
+  parameter logic [5:0] MAX_DIVIDER = 6'd8
+) (
   input  logic                     clk,
   input  logic                     rst_n,
 
@@ -65,7 +67,7 @@ module qce_apb
   localparam logic [9:0] WORD_ERR_QID  = 10'h015;
   localparam logic [9:0] WORD_IRQ_EN   = 10'h016;
 
-  localparam logic [31:0] ID_VALUE      = 32'h51CE_0001;
+  localparam logic [31:0] ID_VALUE      = {ID_PART, ID_RELEASE, 2'd0, MAX_DIVIDER};
   localparam logic [5:0]  RESET_DIVIDER = 6'd8;
   localparam int          FLAGS         = ERR_CMD_ABORT + 1;
 
@@ -204,7 +206,7 @@ module qce_apb
       end
       WORD_PLL_CTRL: begin
         read_data     = {23'd0, pll_reset, 2'd0, pll_divider};
-        write_allowed = !pll_busy_status && (pwdata[5:0] != 6'd0) && (pwdata[5:0] <= RESET_DIVIDER);
+        write_allowed = !pll_busy_status && (pwdata[5:0] != 6'd0) && (pwdata[5:0] <= MAX_DIVIDER);
       end
       WORD_CTX0,
       WORD_CTX0 + 10'd1,

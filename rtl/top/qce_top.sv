@@ -2,9 +2,16 @@
 // qce_top.sv -- Binturong-QCE top level
 // ============================================================================
 
+// Speed grade in MHz, 800 unless the build names another
+`ifndef QCE_SPEED_GRADE
+`define QCE_SPEED_GRADE 800
+`endif
+
 module qce_top
   import qce_pkg::*;
-(
+#(
+  parameter int unsigned SPEED_GRADE = `QCE_SPEED_GRADE
+) (
   input  logic                  ref_clk,
   input  logic                  rst_n,
   output logic                  core_clk_out,
@@ -357,7 +364,9 @@ module qce_top
   // APB block
   // ==========================================================================
 
-  qce_apb u_apb (
+  qce_apb #(
+    .MAX_DIVIDER (grade_divider(SPEED_GRADE))
+  ) u_apb (
     .clk                 (apb_pclk),
     .rst_n               (apb_rst_n),
     .psel                (apb_psel),
