@@ -35,11 +35,19 @@ TYPICAL_LIBS = $(foreach vt,R L SL,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
 .PHONY: FORCE
 FORCE:
 
+# Speed grade in MHz. It reaches the constraints as QCE_SPEED_GRADE and
+# the top's synthesis as the parameter SPEED_GRADE, and every stamp holds it.
+SPEED_GRADE ?= 800
+ifeq ($(filter 800 900,$(SPEED_GRADE)),)
+$(error SPEED_GRADE is $(SPEED_GRADE), and the grades are 800 and 900)
+endif
+export QCE_SPEED_GRADE := $(SPEED_GRADE)
+
 # $(call write_checksums,FILES,SETTINGS) also records settings that the
 # make include itself passes to the stage.
 define write_checksums
 @mkdir -p $(@D)
-@cd $(PROJECT_DIR) && { sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(1)); echo 'settings: $(2)'; } > $@.new
+@cd $(PROJECT_DIR) && { sha256sum $(patsubst $(PROJECT_DIR)/%,%,$(1)); echo 'settings: $(2) grade $(SPEED_GRADE)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 

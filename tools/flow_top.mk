@@ -61,7 +61,7 @@ FORCE:
 define content_stamp
 $(TOP_STAMPS)/$(1).sha1: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha1sum $(2); echo '$(3)'; } > $$@.new
+	@{ sha1sum $(2); echo '$(3) grade $(SPEED_GRADE)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -91,6 +91,7 @@ $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha1
 	  SYNTH_OUT=$(TOP)/synth \
 	  SYNTH_MACRO_LIBS="$(TOP_SLICE_SLOW) $(TOP_PLL_SLOW)" \
 	  SYNTH_RESETS="rst_n apb_presetn" \
+	  SYNTH_PARAMETERS="SPEED_GRADE=$(SPEED_GRADE)" \
 	  SYNTH_THREADS=$(THREADS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PIN_CPUS) $(GATESYN) --run-record $(TOP)/synth/run.json \

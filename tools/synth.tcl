@@ -14,6 +14,7 @@ set boxes      [expr {[info exists env(SYNTH_BLACKBOXES)] ? $env(SYNTH_BLACKBOXE
 set threads    [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 set resets     [expr {[info exists env(SYNTH_RESETS)] ? $env(SYNTH_RESETS) : ""}]
 set sdc_dir    [expr {[info exists env(SYNTH_SDC_DIR)] ? $env(SYNTH_SDC_DIR) : "/opt/signoff"}]
+set parameters [expr {[info exists env(SYNTH_PARAMETERS)] ? $env(SYNTH_PARAMETERS) : ""}]
 
 set_thread_count $threads
 
@@ -48,6 +49,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF*}
 
 foreach box $boxes {
   read_rtl -blackbox $box
+}
+foreach parameter $parameters {
+  read_rtl -parameter $parameter
 }
 read_rtl -top $top -ignore_assertions {*}$sources
 
