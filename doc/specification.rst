@@ -768,7 +768,8 @@ Clock         Mode      Source                                         Period
 ``scan_clk``  shift     port ``ref_clk`` through the PLL bypass arc    10 ns
 ============  ========  =============================================  ========
 
-The slice's ``clk`` carries ``core_clk`` in ``func`` and ``scan_clk`` in
+The table gives the 800 MHz grade, whose core period is 1.25 ns (section
+9.5). The slice's ``clk`` carries ``core_clk`` in ``func`` and ``scan_clk`` in
 ``shift``. Uncertainty is 35 ps for setup and 10 ps for hold on every clock.
 The mode settings are in the interface specification, section 7.3.
 
@@ -927,6 +928,38 @@ and reference domains have small trees of their own in the top band and
 the bottom band. From release 1.2 the slice pair branches set the target,
 at 529.3 ps, since the slice's bank clock gates raised its insertion at SS
 to 199 ps in its timing view (section 11.1).
+
+9.5 Speed grades
+----------------
+
+The speed grade is a build parameter of ``qce_top``, ``SPEED_GRADE`` in MHz,
+which the make variable of the same name sets for synthesis and exports to
+the constraints as ``QCE_SPEED_GRADE``. Its default is 800. The grade sets
+three things, and nothing else in the design or its constraints.
+
+=============================================  ===============  ===============
+Item                                           800 MHz grade    900 MHz grade
+=============================================  ===============  ===============
+highest ``FB_DIV`` that ``PLL_CTRL`` accepts    8                9
+``core_clk`` period in ``func``, both levels    1.25 ns          1.111 ns
+``ID``                                         0x51CE1408       0x51CE1409
+=============================================  ===============  ===============
+
+``FB_DIV`` resets to 8 at both grades. The core then starts at 800 MHz on
+every part, which the 900 MHz grade is timed for as well, and the reset
+sequence, the reset walks and firmware's first accesses run at the same speed
+on both. Firmware reads the grade from ``ID`` bits 5:0 and may then raise the
+divider to it. The ``ID`` layout is given in the interface specification,
+section 5.5. The port budgets, uncertainties and derates are figures in ps
+and stay as derived for 800 MHz (section 12), so at 900 MHz each budget
+leaves 139 ps less inside the block. The ``shift`` mode has no core clock and
+does not change. The PLL's views cover an output of 100 to 900 MHz
+(``fb_div`` 1 to 9 from the 100 MHz reference), so both grades use the same
+macro and views.
+
+Only the 800 MHz grade is laid out and signed off. The 900 MHz grade was
+taken through placement and global routing at both levels in run R19, which
+gives the paths that it needs changed.
 
 10 Resets
 =========

@@ -2,6 +2,8 @@
 # qce_pll.lef -- abstract of the core clock PLL
 # ============================================================================
 
+# Output range 100 to 900 MHz (fb_div 1 to 9 from the 100 MHz reference)
+
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -2,6 +2,8 @@
 // qce_pll.sv -- behavioural model of the core clock PLL
 // ============================================================================
 
+// Output range 100 to 900 MHz (fb_div 1 to 9 from the 100 MHz reference).
+// The model runs at any nonzero divider and does not check the range.
 module qce_pll #(
   parameter int unsigned LOCK_CYCLES = 20
 ) (

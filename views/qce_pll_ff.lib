@@ -2,6 +2,9 @@
  * qce_pll_ff.lib -- timing view of the core clock PLL, fast corner
  * ========================================================================== */
 
+/* Output range 100 to 900 MHz: fb_div 1 to 9 times the 100 MHz reference,
+ * which covers the 800 MHz and 900 MHz speed grades. */
+
 library (qce_pll_FF_nldm) {
 
   /* Units and thresholds */
