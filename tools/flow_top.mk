@@ -363,8 +363,8 @@ top-flat-timing-bad:
 CLOCK_LIMIT_INSERTION_PS ?= 600
 CLOCK_LIMIT_SKEW_PS      ?= 100
 # core_clk_out may follow the port registers' mean arrival by at most 5% of
-# the core clock's period
-CLOCK_LIMIT_CLKOUT_PS    ?= 62.5
+# the core clock's period (1.25 ns at 800 MHz, 1.111 ns at 900 MHz)
+CLOCK_LIMIT_CLKOUT_PS    ?= $(if $(filter 900,$(SPEED_GRADE)),55.6,62.5)
 CLOCK_LIMITS = CLOCK_LIMIT_INSERTION_PS=$(CLOCK_LIMIT_INSERTION_PS) CLOCK_LIMIT_SKEW_PS=$(CLOCK_LIMIT_SKEW_PS) \
   CLOCK_LIMIT_CLKOUT_PS=$(CLOCK_LIMIT_CLKOUT_PS)
 
