@@ -958,8 +958,10 @@ does not change. The PLL's views cover an output of 100 to 900 MHz
 macro and views.
 
 Only the 800 MHz grade is laid out and signed off. The 900 MHz grade was
-taken through placement and global routing at both levels in run R19, which
-gives the paths that it needs changed.
+taken through placement and global routing at both levels in run R19. Both
+met setup there with no failing endpoint, the top's input ports with the
+least margin (+13.7 ps on ``cpl_data``), and the run gives the change that
+would widen the margin of each path class.
 
 10 Resets
 =========

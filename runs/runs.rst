@@ -31,6 +31,7 @@ R15  both, 1.1 folded, power only    e2b9955         n/a         n/a  n/a       
 R16  both, release 1.2, PASS         829c887         +36.9 ps    0    +14.1 ps    0         0      5,517
 R17  both, 1.3 outline layouts       829c887         +115.0 ps   0    +14.3 ps    0         0      5,711
 R18  both, release 1.3, PASS         f5d99c4         +115.0 ps   0    +14.3 ps    0         0      5,711
+R19  both, 900 MHz, global route     a3b3ebb         +12.4 ps    0    +14.7 ps    0         n/a    5,658
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
 The RTL is frozen at commit 7b45c4d (record R06, section 3). One change
@@ -51,4 +52,8 @@ sign-off runs. R18 is release 1.3, signed off with the release bars from a
 clean checkout of commit f5d99c4; it was run a second time from another
 clean checkout after the first run's build was lost with its machine, with
 equal figures, and the second run's build gave the DRC draws, the hand-off
-set and the top's hold buffer trace.
+set and the top's hold buffer trace. R19 is a placed trial of the 900 MHz grade from
+commit a3b3ebb: both levels taken through global routing at 1.111 ns and
+neither routed in detail nor signed off. Both met setup there (slice
++23.6 ps, top +12.4 ps by the flow's judge), and the top's input ports keep
+the least margin.
