@@ -132,8 +132,13 @@ export CTS_ARGS          = -buf_list BUFx12f_ASAP7_75t_L \
 # extracted layout reads about 7 ps below the global route's, and hold
 # inside a slice reads a few ps worse in the flat assembly than alone, so
 # the repairs keep 20 ps.
+#
+# Where no endpoint misses the setup margin at global routing, that repair
+# sizes cells down until the worst path is about 16 ps over the margin, and
+# sign-off reads some 11 ps more. The setup margin is 30 ps, since 10 ps left
+# 36.6 ps at sign-off that way (release 1.3).
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 10
+export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 20
 
 # ----------------------------------------------------------------------------
