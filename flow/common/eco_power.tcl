@@ -295,6 +295,15 @@ if {[env_var_exists_and_non_empty ECO_RECOVER_POWER] && $::env(ECO_RECOVER_POWER
 }
 
 # ----------------------------------------------------------------------------
+# Hold buffers that the routed wires do not need
+# ----------------------------------------------------------------------------
+
+# A level whose flow names a script for it in ECO_HOLD_TRIM_TCL
+if {[env_var_exists_and_non_empty ECO_HOLD_TRIM_TCL]} {
+  source $::env(ECO_HOLD_TRIM_TCL)
+}
+
+# ----------------------------------------------------------------------------
 # Last repairs on extracted wires
 # ----------------------------------------------------------------------------
 

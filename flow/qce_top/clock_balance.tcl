@@ -8,15 +8,9 @@ set ::clock_tree_built 1
 read_sdc $::env(QCE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Flat timing counts the input budgets from the mean arrival of both levels'
-# registers. At the fast corner that lies about 25 ps ahead of the top's own
-# mean, because the slices' trees are mostly cells and the top's mostly
-# wire, while this repair sees the slices through their views. The
-# core-clock inputs are therefore repaired for hold as if they arrived
-# 40 ps early. Sign-off reads the constraints unchanged.
-set early_inputs [get_ports -filter "direction == input" {db_* fd_* fetch_* cqe_* msix_* cpl_* scan_in*}]
-set early_inputs [lsearch -all -inline -not -regexp [lmap port $early_inputs {get_full_name $port}] {^scan_in\[(8|9)\]$}]
-set_input_delay {*}[at_mean_arrival core_clk] -min -40 [get_ports $early_inputs]
+# Hold of the core-clock inputs is repaired with flat timing's allowance
+source [file join [file dirname [info script]] input_hold.tcl]
+time_inputs_early
 
 # Delays are balanced on placement estimates. Balanced on global routes
 # instead, one delay buffer read up to 80 ps where detours of the crowded

@@ -129,6 +129,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold at FF came out at 7.9 ps in release 1.1 with a margin of 8 ps. The
 # repairs keep 15 ps so that sign-off and flat timing keep a margin.
 export HOLD_SLACK_MARGIN     = 15
+# Hold of the core-clock inputs is repaired this much earlier than the
+# constraints set them (input_hold.tcl), since flat timing's reference
+# register leads the top's own at the fast corner.
+export INPUT_HOLD_EARLY      = 15
 export TNS_END_PERCENT       = 100
 
 # ----------------------------------------------------------------------------
@@ -141,6 +145,12 @@ export TNS_END_PERCENT       = 100
 # The stage still times the routed top on extracted wires.
 export ECO_RECOVER_POWER     = 0
 export ECO_SETUP_MARGIN      = 40
+
+# The repairs before routing place hold buffers on wire estimates, and
+# routing leaves many of them needless. The ECO takes out each one whose
+# paths keep the hold margin and HOLD_TRIM_GUARD (ps) more without it.
+export ECO_HOLD_TRIM_TCL     = $(QCE_TOP)/hold_trim.tcl
+export HOLD_TRIM_GUARD       = 2
 
 # The PLL is a black box without a layout, and so are the fake memories
 # inside the slices' layout. The slices' layout is merged when it exists;
