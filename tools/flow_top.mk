@@ -160,7 +160,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha1
 # ----------------------------------------------------------------------------
 
 $(eval $(call content_stamp,cts,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_SETTINGS) \
-  $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_balance.tcl,$(THREADS) $(TOP_TOOL_SETTINGS)))
+  $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/input_hold.tcl,$(THREADS) $(TOP_TOOL_SETTINGS)))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha1
 	$(TOP_ORFS) do-cts
@@ -215,7 +215,7 @@ TOP_ECO_SESSION  = CORNERS="slow fast typ" TYP_LIB_FILES="$(TOP_TYPICAL_LIBS)" \
                    ECO_SDC=$(TOP_SDC) ECO_REPORTS=$(TOP_REPORTS)/eco
 
 $(eval $(call content_stamp,eco,$(TOP_RESULTS)/5_route.odb $(TOP_SETTINGS) $(TOP_SDC) \
-  $(COMMON_FLOW)/eco_power.tcl $(TOP_TYPICAL_LIBS),$(THREADS) $(TOP_TOOL_SETTINGS)))
+  $(COMMON_FLOW)/eco_power.tcl $(TOP_FLOW)/hold_trim.tcl $(TOP_FLOW)/input_hold.tcl $(TOP_TYPICAL_LIBS),$(THREADS) $(TOP_TOOL_SETTINGS)))
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco.sha1
 	rm -f $@
