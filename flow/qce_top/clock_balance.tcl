@@ -336,9 +336,13 @@ utl::info FLW 968 "$kept port buffers kept out of the repair"
 # Repair on the built tree
 # ----------------------------------------------------------------------------
 
+# With no setup miss to fix, this repair only resizes, and it took some 800
+# cells on paths that met to SLVT. SLVT is left to the later repairs.
 detailed_placement
 estimate_parasitics -placement
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 repair_timing_helper
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 detailed_placement
 estimate_parasitics -placement
 

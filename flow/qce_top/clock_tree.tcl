@@ -305,5 +305,8 @@ lappend leaf_roots [[[$block findBTerm apb_pclk] getNet] getName]
 # Leaf trees
 # ----------------------------------------------------------------------------
 
-set ::env(CTS_ARGS) [list -clk_nets $leaf_roots -root_buf $trunk_cell -max_skew 25]
+# The leaves are balanced against each other by clock_balance.tcl, so each
+# leaf tree only keeps its own skew. At 25 ps the builder gave the bottom
+# band's leaves a fourth level of BUFx24 (0.5 mW) to balance them inside.
+set ::env(CTS_ARGS) [list -clk_nets $leaf_roots -root_buf $trunk_cell -max_skew 55]
 utl::info FLW 953 "core clock trunk of [llength $points] buffers, H-tree of 7, leaf roots: $leaf_roots"
