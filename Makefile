@@ -17,13 +17,14 @@ include tests/mutants/mutants.mk
 .PHONY: help
 help:
 	@echo "make ci          checks run by continuous integration"
-	@echo "make sim         testbench runs in the simulator"
+	@echo "make xcheck      four-state run of the control outputs"
 	@echo "make model       protocol and pipeline models (not in CI)"
 	@echo "make slice-place slice from RTL through detailed placement"
 	@echo "make signoff     every level from a clean build, then sign-off"
 	@echo "                 (RELEASE=1 applies the release bars)"
 	@echo "make handoff     hand-off views in build/handoff"
 	@echo "make mutant-proofs  formal proofs of the surviving mutants (-bad: their bad cases)"
+	@echo "SPEED_GRADE=900  builds the 900 MHz grade (default 800, the signed-off one)"
 
 # ============================================================================
 # Continuous integration
@@ -31,7 +32,7 @@ help:
 
 CI_OUT = $(BUILD_DIR)/ci
 
-.PHONY: ci ci-function ci-slice-flow ci-early ci-floorplan
+.PHONY: ci ci-function ci-function-g900 ci-slice-flow ci-early ci-floorplan
 ci:
 	@mkdir -p $(CI_OUT)
 	bash $(PROJECT_DIR)/scripts/ci_steps.sh $(CI_OUT)
@@ -41,6 +42,10 @@ ci-function:
 	$(SIGNOFF) run signoff/qce_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_OUT)/top-function
 
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
+
+# The 900 MHz grade: design and bench only
+ci-function-g900:
+	$(SIGNOFF) run signoff/qce_top_g900.toml -j $(THREADS) --only design,bench --out $(CI_OUT)/top-function-g900
 
 ci-slice-flow: slice-ci
 

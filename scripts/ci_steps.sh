@@ -26,6 +26,9 @@ step() {
 # Function: lock, design, testbench and mutants at both levels
 step function make ci-function
 
+# Design and testbench at the 900 MHz grade
+step function-g900 make ci-function-g900
+
 # Four-state run: control outputs known after reset, and its bad case
 step xcheck make xcheck xcheck-bad
 
