@@ -338,9 +338,9 @@ No.   Failing case                        Severity  Fix                         
       outcome.                                      together with its ``qid``.        reset swept over a drop's
                                                                                       crossing.
 
-34    Firmware cannot tell the release    low       None now. A change of ``ID``      None.                           open
-      from the engine, since ``ID``                 needs its own metal change of
-      reads 0x51CE0001 in both.                     the constant, so firmware must
+34    Firmware cannot tell the release    low       None now. A change of ``ID``      None until release 1.4, whose   fixed in 1.4
+      from the engine, since ``ID``                 needs its own metal change of     ``ID`` gives the release
+      reads 0x51CE0001 in both.                     the constant, so firmware must    (row 55).
                                                     know the release from the
                                                     product's documentation.
                                                     Release 1.2 keeps 0x51CE0001,
@@ -516,4 +516,55 @@ No.   Failing case                        Severity  Fix                         
       another (80% of the shift paths,              gates.
       median skew 19.9 ps against 10.8
       under one gate).
+====  ==================================  ========  ================================  ==============================  ================
+
+9 Release 1.4 speed grade
+=========================
+
+Release 1.4 makes the speed grade a build parameter of ``qce_top``
+(specification, section 9.5). The change was read against the interface
+specification, sections 5.2, 5.5 and 7.1, the constraints and the
+testbench, working through a divider write at and above each grade's
+limit, the reset value after each reset at both grades, firmware that
+reads ``ID`` as earlier releases did, the constraints and checks that carry
+the period, and the bench's waits at a shorter period. Rows 55 to 60 are its
+faults. The cases worked without a fault were the divider limit at both
+grades, the reset value of 8 after ``rst_n`` and after ``apb_presetn``, and
+the period checks of the bench, which follow the divider.
+
+====  ==================================  ========  ================================  ==============================  ================
+No.   Failing case                        Severity  Fix                               Covered by                      Status
+====  ==================================  ========  ================================  ==============================  ================
+55    Firmware of releases 1.0 to 1.3     low       Section 5.5 gives the layout and  ``+test=pll`` and the ``ID``    fixed in the
+      compares ``ID`` with 0x51CE0001               the earlier value, and the        reads of every run at both      text
+      and rejects release 1.4, which                integration notes tell firmware   grades (0x51CE1408 and
+      reads 0x51CE1408.                             to read ``PART`` and ``GRADE``.   0x51CE1409).
+
+56    A part of the 900 MHz grade runs    low       ``FB_DIV`` resets to 8 at both    ``+test=pll`` at 900 MHz: the   fixed in the
+      at 900 MHz after firmware raises              grades, and sections 5.2 and      divider raised to 9 in          text
+      the divider, and an APB reset                 7.2 give the return to 800 MHz    traffic and an APB reset with
+      then returns it to 800 MHz with a             with its core reset.              a changed divider.
+      core reset that firmware may not
+      expect.
+
+57    A divider one above the grade's     high      The limit comes from the          ``+test=pll`` at both grades    fixed
+      limit (9 at 800 MHz, 10 at                    parameter, and every refused      (9 and 10 refused in traffic,
+      900 MHz) must be refused, and a               value (the next, 0, 63, the next  core undisturbed), and the
+      fixed limit of 8 would refuse                 with ``RESET``) is tested at      faults accepting 9 at 800 MHz
+      the 900 MHz grade's own 9.                    both grades.                      and 10 at 900 MHz.
+
+58    The clock check held                low       The window follows the grade      The clock check's settings at   fixed
+      ``core_clk_out`` to 62.5 ps, 5%               (55.6 ps at 900 MHz).             both grades.
+      of 1.25 ns, at both grades.
+
+59    The constraints' bounds of one      low       None in release 1.4, since the    R19 record, section 4 (budgets  open for the
+      core period on ``rst_n``,                     other figures are fixed in ps     at 900 MHz).                    900 MHz grade
+      ``apb_presetn`` and the crossings             and only the 800 MHz grade is
+      stay at 1,250 ps at 900 MHz,                  signed off. The grade's own
+      more than its period.                         release must derive them again.
+
+60    A grade other than 800 or 900       low       Make and the constraints stop     Make's and the constraints'     fixed in the
+      would build with a divider limit              on any other grade. The RTL       errors on another grade.        flow
+      of its hundreds and an unchanged              itself does not check the
+      period.                                       value.
 ====  ==================================  ========  ================================  ==============================  ================
