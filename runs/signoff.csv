@@ -1,36 +1,36 @@
 name,figure,value
 qce_slice,bench_completion_rate,1
-qce_slice,bench_cycles,20139
+qce_slice,bench_cycles,20219
 qce_slice,bench_doorbell_rate,1
 qce_slice,bench_entry_latency_cycles,11
 qce_slice,bench_fetch_latency_cycles,12
-qce_slice,cell_area_um2,3516.11
+qce_slice,cell_area_um2,3527.82
 qce_slice,core_area_um2,8272.52
 qce_slice,die_area_um2,8670.14
 qce_slice,excepted_endpoints,0
 qce_slice,exceptions,2
-qce_slice,hold_slack_ns,0.013928
+qce_slice,hold_slack_ns,0.017743
 qce_slice,period_ns,1.25
-qce_slice,power_mw,5.48435
-qce_slice,setup_slack_ns,0.036617
+qce_slice,power_mw,5.36209
+qce_slice,setup_slack_ns,0.076092
 qce_slice,synth_cells,14547
 qce_slice,timed_endpoints,25486
-qce_slice,wire_length_um,140009
+qce_slice,wire_length_um,140037
 qce_top,bench_completion_rate,1
-qce_top,bench_cycles,20139
+qce_top,bench_cycles,20219
 qce_top,bench_doorbell_rate,1
 qce_top,bench_entry_latency_cycles,11
 qce_top,bench_fetch_latency_cycles,12
-qce_top,cell_area_um2,5710.9
+qce_top,cell_area_um2,5540.92
 qce_top,core_area_um2,108729
 qce_top,die_area_um2,108729
 qce_top,excepted_endpoints,1502
 qce_top,exceptions,24
-qce_top,hold_slack_ns,0.014299
+qce_top,hold_slack_ns,0.012895
 qce_top,max_delays_ns,11.25
 qce_top,period_ns,10
-qce_top,power_mw,58.2325
-qce_top,setup_slack_ns,0.114962
-qce_top,synth_cells,28807
+qce_top,power_mw,56.7624
+qce_top,setup_slack_ns,0.131366
+qce_top,synth_cells,28849
 qce_top,timed_endpoints,38194
-qce_top,wire_length_um,630366
+qce_top,wire_length_um,634985
