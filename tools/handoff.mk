@@ -3,7 +3,7 @@
 # ============================================================================
 
 # The release handed off and the top's results that it takes
-HANDOFF_RELEASE    ?= 1.3
+HANDOFF_RELEASE    ?= 1.4
 HANDOFF_TOP_FINAL   = $(TOP_FINAL)
 HANDOFF_TOP_DB      = $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_CHECKS  = $(TOP_CHECKS)
