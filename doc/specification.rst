@@ -653,7 +653,9 @@ release 1.2 run R16 measured 5.43 mW in the slice and 57.30 mW at the top,
 55.7% and 48.9% below release 1.1. The slice's memories now draw 4.12 of
 its 5.43 mW, 3.10 of them assumed.
 Release 1.3, in its smaller outline and without power recovery, measured
-5.48 mW in the slice and 58.23 mW at the top (run R18).
+5.48 mW in the slice and 58.23 mW at the top (run R18). Release 1.4 measured 5.36 mW
+and 56.76 mW (run R20), with the top's smaller clock tree and fewer hold
+buffers (sections 9.4 and 11.3).
 
 8.2.1 Power recovery after routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -693,7 +695,9 @@ top a flow margin of 45 ps ended with setup missed after three rounds of
 repair and routing, and a margin of 50 ps took the flow's setup slack from
 120.3 to 52.2 ps and sign-off's from 115.0 to 41.9 ps, for 0.066 mW of the
 top's own cells (12.958 to 12.892 mW), 0.11% of the top's power. Recovery
-is therefore left out at both levels.
+is therefore left out at both levels. Release 1.4 keeps it out. Its slice reaches
++76.1 ps at sign-off with the repairs' larger setup margin, and recovery
+was not measured again on that layout.
 
 8.3 Power grid and IR drop
 --------------------------
@@ -899,16 +903,16 @@ target                                                  518 ps
 The insertion and skew are measured flat on both levels' routed netlists
 with extracted parasitics, by the project's own script. The limits and the
 results of runs R10 (release 1.0's tree), R16 (release 1.2, with the
-slice's bank clock gates) and R18 (release 1.3, on the narrower die) are as
-follows.
+slice's bank clock gates), R18 (release 1.3, on the narrower die) and R20
+(release 1.4, with the leaf trees' skew bound of 55 ps) are as follows.
 
-==================================================================  ======  ===========  ===========  ===========
-Quantity                                                            Limit   R10 SS, FF   R16 SS, FF   R18 SS, FF
-==================================================================  ======  ===========  ===========  ===========
-insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579, 336 ps  576, 347 ps  580, 349 ps
-skew across both levels, ``func``                                   100 ps  60, 28 ps    62, 39 ps    54, 33 ps
-skew across both levels, ``shift``                                  100 ps  76, 55 ps    62, 66 ps    81, 58 ps
-==================================================================  ======  ===========  ===========  ===========
+==================================================================  ======  ===========  ===========  ===========  ===========
+Quantity                                                            Limit   R10 SS, FF   R16 SS, FF   R18 SS, FF   R20 SS, FF
+==================================================================  ======  ===========  ===========  ===========  ===========
+insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579, 336 ps  576, 347 ps  580, 349 ps  593, 355 ps
+skew across both levels, ``func``                                   100 ps  60, 28 ps    62, 39 ps    54, 33 ps    69, 45 ps
+skew across both levels, ``shift``                                  100 ps  76, 55 ps    62, 66 ps    81, 58 ps    75, 64 ps
+==================================================================  ======  ===========  ===========  ===========  ===========
 
 The insertion limit leaves little margin, because the trunk from the corner
 PLL to the slice clock pins is about 464 um long (480 um on the wider die of
@@ -928,6 +932,14 @@ and reference domains have small trees of their own in the top band and
 the bottom band. From release 1.2 the slice pair branches set the target,
 at 529.3 ps, since the slice's bank clock gates raised its insertion at SS
 to 199 ps in its timing view (section 11.1).
+
+The tree builder builds each leaf's tree to a skew of 55 ps, since the leaves
+are balanced against each other by the tree script's delays. At 25 ps, in
+release 1.3, it gave the bottom band's leaves a fourth level of BUFx24 to
+balance them inside, 89 more cells and 0.42 mW. The repair on the built tree
+uses no SLVT cell. With no setup miss to fix it only resizes, and in release
+1.3 it took about 800 cells on paths that met to SLVT, which LVT cells serve
+as well.
 
 9.5 Speed grades
 ----------------
@@ -1211,17 +1223,56 @@ The remaining buffers are on the SRAM inputs, whose clock pins arrive about
 50 ps of hold, on inputs from the ports (a minimum input delay of 0), and on
 scan inputs under one gate whose slack without buffers (median 17 ps) lies
 just below the flow's 20 ps margin. The slice's placed cells fell from
-22,646 to 18,930 with the change.
+22,646 to 18,930 with the change. Release 1.4's slice, with the repairs' setup margin
+of 30 ps, has 2,441 (975 on scan inputs, 796 on SRAM inputs, 668 on
+functional D pins and 2 on scan enables), 200 um2 and 0.029 mW on the
+workload (run R20).
 
 The top's hold buffers, 1,933 in release 1.2 and 2,672 in release 1.3,
-were traced the same way (``make top-hold-trace``; Binturong-QCE runs, R18,
-section 7). In release 1.3, 1,481 stand on paths from the input ports to
-their registers, 1,233 of them on the completion data, whose skid
-registers take their bits straight from the top edge against a minimum
-input delay of 0 from the clock's mean arrival (section 12); 481 stand on
-paths from the slices' outputs that have 19.5 ps of hold slack or more
-without them at sign-off, placed on the wire estimates before routing; and
-539 on scan inputs. They are not reduced in release 1.3.
+were traced the same way (``make top-hold-trace``, and
+``scripts/hold_classes.py`` for the classes below; Binturong-QCE runs, R18,
+section 7, and R20). Two causes were found in the flow.
+
+- The repairs timed every core-clock input 40 ps earlier than the
+  constraints, as an allowance for flat timing, whose reference register
+  leads the top's own at FF because the slices' trees are mostly cells and
+  the top's mostly wire. On a routed top built while release 1.4 was
+  prepared, the lead measured 11.5 ps on the completion inputs, so the allowance is
+  15 ps (``flow/qce_top/input_hold.tcl``). The completion inputs took most
+  of the surplus, since their skid registers take their bits straight from
+  the top edge.
+- The repairs before routing place hold buffers on wire estimates, and
+  routing leaves many with slack to spare. The routed ECO stage now takes
+  out each hold buffer whose paths keep the 15 ps margin and 2 ps more at
+  every corner without its delay, on extracted wires, one at a time with
+  the slack read again before each (``flow/qce_top/hold_trim.tcl``), and
+  routes the joined nets again.
+
+The doorbell inputs' rise of release 1.3 (123 buffers) does not recur in
+release 1.4, whose doorbell registers stand a median 342 um from their pins
+again. The count by class is as follows (routed top, hold at FF, power at
+the typical corner with the flow's default activity).
+
+=========================================  ============  ============
+Endpoint class                             Release 1.3   Release 1.4
+=========================================  ============  ============
+input port to D, ``cpl_data``              1,233         671
+input port to D, ``db_data``               123           0
+input port to D, ``fd_data``               84            87
+input port to D, other ports               41            13
+D from a slice output                      481           4
+other D                                    121           16
+scan inputs SI                             539           333
+slice inputs and untraced chain heads      50            0
+total                                      2,672         1,124
+power of the buffers                       1.74 mW       0.78 mW
+=========================================  ============  ============
+
+The scan inputs' buffers sit mostly on shift paths between the top's clock
+leaves. Stitching by place crosses the leaves that the tree script draws
+later, and such hops have a median skew of about 32 ps at FF against 10 ps
+inside a leaf. Stitching the top leaf by leaf would remove most of them
+and is not done in release 1.4.
 
 12 Port budgets
 ===============
@@ -1302,8 +1353,8 @@ all (8 slices + top)      192,000         145,000
 ========================  ==============  ================  ===============
 
 The planned sizes count synthesized cells. The layout adds the clock tree,
-timing and hold repair buffers and spares: about 18,900 placed cells a slice
-and 38,500 at the top in release 1.3, 190,000 over the die, without taps and
+timing and hold repair buffers and spares: about 19,100 placed cells a slice
+and 36,700 at the top in release 1.4, 190,000 over the die, without taps and
 fillers. The README compares both with the measured figures.
 
 SLVT cells are at most 35% of the cells of each level, counted by the

@@ -32,6 +32,7 @@ R16  both, release 1.2, PASS         829c887         +36.9 ps    0    +14.1 ps  
 R17  both, 1.3 outline layouts       829c887         +115.0 ps   0    +14.3 ps    0         0      5,711
 R18  both, release 1.3, PASS         f5d99c4         +115.0 ps   0    +14.3 ps    0         0      5,711
 R19  both, 900 MHz, global route     a3b3ebb         +12.4 ps    0    +14.7 ps    0         n/a    5,658
+R20  both, release 1.4, PASS         8433a51         +131.4 ps   0    +12.9 ps    0         0      5,541
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
 The RTL is frozen at commit 7b45c4d (record R06, section 3). One change
@@ -56,4 +57,7 @@ set and the top's hold buffer trace. R19 is a placed trial of the 900 MHz grade 
 commit a3b3ebb: both levels taken through global routing at 1.111 ns and
 neither routed in detail nor signed off. Both met setup there (slice
 +23.6 ps, top +12.4 ps by the flow's judge), and the top's input ports keep
-the least margin.
+the least margin. R20 is release 1.4, with the speed grade as a build
+parameter, the slice's larger setup margin and the top's hold buffers and
+clock tree fixed at their causes, signed off with the release bars from a
+clean checkout of commit 8433a51.
