@@ -194,7 +194,7 @@ The top's bench reached 99.6% of the lines and 99.0% of the branches
 unit that release 1.3 reached is no longer reached
 (``rtl/slice/qce_slice_update.sv``, line 461, a pick of the fetch scheduler
 that does not fire). The testbench's waits changed for the speed grade
-(section 8), and which wait moved the case was not traced. No test covers
+(section 9), and which wait moved the case was not traced. No test covers
 that branch now.
 
 5 Hand-off
@@ -340,8 +340,43 @@ gave R18's database again exactly before each change was tried.
   not adopted, because it needs the neighbour to launch these inputs no
   sooner than 20 ps after ``core_clk_out`` in both modes.
 
-9 Not run and open
-==================
+9 Testbench for the speed grade
+===============================
+
+The bench's changes were written from the interface specification
+(sections 5.2, 5.5 and 7.1), not from the RTL. The bench reads the macro
+``QCE_SPEED_GRADE`` (800 when undefined), checks ``ID`` at every power-on
+and after each reset, runs traffic at the grade's highest divider, and
+checks that the next value, 0, 63 and the next value with ``RESET`` are
+refused in traffic with ``PLL_CTRL``, ``STATUS`` and the ports unchanged.
+Before the changes the bench failed all 12 runs on the new ``ID``. To be
+locked for a faster grade, the bench now waits on the specification's
+bounds, not on the RTL's cycle counts, at the following places.
+
+- The lock rise: the ports open no earlier than 2 cycles and the 256-cycle
+  walk after it, and then within a time-out of 20 us, where the bench had
+  counted the RTL's exact cycles.
+- The completion entry wait: the specification's 80 cycles, where the
+  bench had computed the figure from the pipeline.
+- The waits for ``ERR``: 12 APB cycles and 9 core cycles of the crossing
+  plus the 14-cycle latency at the current divider (148.75 ns at 8),
+  where the bench had waited 120 or 150 ns.
+- Fixed waits before a step that needs completions written or parked
+  (overflow past full, a blocked CQ, park before disable, re-enable,
+  squash and replay): all completions taken, then 80 cycles.
+- The marker case waits for the first filler's fetch request before its
+  20 cycles.
+
+Kept are the specification's own figures (14 cycles of latency, the
+258-cycle walk, the APB release of 3 cycles), the FIFO and park depths read
+from the package, traffic lengths and time-outs, windows in which nothing
+may leave, and the spacings that aim cases at collisions inside the
+pipeline (merge spacing 30, model offsets -4 to 8, the held-case delays).
+A deeper pipeline would change which collisions these spacings hit, not
+the outcomes checked.
+
+10 Not run and open
+===================
 
 - The top's DRC windows outside the draws of section 6 were not run
   through the deck.
