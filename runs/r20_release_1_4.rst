@@ -224,7 +224,7 @@ manifest does not list, failed as it must.
 The sign-off command checks the top's DRC on 221 of its 1,104 windows of
 10 um a draw, weighted towards windows with many signal wires. Further
 draws ran on this run's GDS, each with its own output folder (``--only drc
---seed N``, seeds 2, 3, 4, 5 and 6, five cores each, 40 to 60 minutes a draw beside
+--seed N``, seeds 2, 3, 4, 5, 6 and 7, five cores each, 40 to 60 minutes a draw beside
 the other work), and ``scripts/drc_windows.py`` counted the distinct
 windows from their clips:
 
@@ -236,9 +236,10 @@ windows from their clips:
    build/signoff/qce_top_drc_seed4/drc: 221 clips, 218 placed, 54 not in earlier draws, 3 too sparse to place
    build/signoff/qce_top_drc_seed5/drc: 221 clips, 221 placed, 49 not in earlier draws, 0 too sparse to place
    build/signoff/qce_top_drc_seed6/drc: 221 clips, 219 placed, 31 not in earlier draws, 2 too sparse to place
-   distinct placed windows 499 of 1104 (45.2%), at most 511 (46.3%) with the 12 unplaced clips
+   build/signoff/qce_top_drc_seed7/drc: 221 clips, 220 placed, 42 not in earlier draws, 1 too sparse to place
+   distinct placed windows 541 of 1104 (49.0%), at most 554 (50.2%) with the 13 unplaced clips
 
-Every draw was clean. Each also held 187,352 to 190,366 markers in
+Every draw was clean. Each also held 185,871 to 190,366 markers in
 15 rules that stock blocks break too, which the command does not
 judge. The other windows were not run through the deck. Release 1.3's
 draws lay on another GDS and are not counted here.

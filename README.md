@@ -76,7 +76,8 @@ Changed since 1.3:
 Listed, with their reasons:
 
 - Top DRC is judged on samples of its 1,104 windows of 10 um. The release
-  draw and further draws on the 1.4 GDS, all clean, cover 499 of the 1,104 windows (45.2%, at most 46.3% with the unplaced clips) in 6 draws; the
+  draw and further draws on the 1.4 GDS, all clean, cover 541 of the 1,104
+  windows (49.0%, at most 50.2% with the unplaced clips) in 7 draws; the
   others were not run through the deck (R20, section 6).
 - The top's 1,124 hold buffers include 671 on the completion inputs, which
   take a minimum input delay of 0, and 333 on scan inputs, most on shift
@@ -167,7 +168,7 @@ on the routed assembly.
 | cells, slice and top's own, placed | none (190,000 over the die, planned) | 19,146 and 36,657; 189,825 over the die | R20 SLVT script |
 | completion FIFO depth | 9, at least the credit loop | 9 | R01 |
 | hold buffers, slice and top | none | 2,441 and 1,124 (1.3: 2,442 and 2,672) | R20 hold traces |
-| DRC, LVS | none | clean at both levels; top DRC clean on 499 of 1,104 windows over 6 draws | R20 |
+| DRC, LVS | none | clean at both levels; top DRC clean on 541 of 1,104 windows over 7 draws | R20 |
 | mutants caught | 85% | 100% slice (30 of 30), 93.3% top (28 of 30) | R20 sign-off |
 | line and branch coverage | 90% | 100% and 99.6% slice, 99.6% and 99.0% top | R20 sign-off |
 | speed grade 900 MHz, placed and globally routed | none | setup +23.6 ps slice, +12.4 ps top at global route | R19 |
