@@ -42,6 +42,7 @@ ifeq ($(filter 800 900,$(SPEED_GRADE)),)
 $(error SPEED_GRADE is $(SPEED_GRADE), and the grades are 800 and 900)
 endif
 export QCE_SPEED_GRADE := $(SPEED_GRADE)
+GRADE_SUFFIX ?= $(if $(filter 900,$(SPEED_GRADE)),_g900)
 
 # $(call write_checksums,FILES,SETTINGS) also records settings that the
 # make include itself passes to the stage.
@@ -370,7 +371,7 @@ slice-check-floorplan-bad: $(SLICE)/place/qce_slice.def
 	  --lef-dir $(PLATFORM_DIR)/lef --pending $(SLICE)/checks/pending_bad
 
 slice-early: $(SLICE)/place/qce_slice.def
-	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/qce_slice.toml -j $(THREADS) \
+	cd $(PROJECT_DIR) && $(SIGNOFF) run signoff/qce_slice$(GRADE_SUFFIX).toml -j $(THREADS) \
 	  --early $(SLICE)/place/qce_slice.def --out $(SLICE)/signoff-early
 
 # ----------------------------------------------------------------------------

@@ -385,6 +385,21 @@ top-clock-check:
 	  ! grep -q '^CLOCK.*FAIL$$' $$log || status=1; \
 	done; exit $$status
 
+# Insertion by segment (trunk, H-tree, slice branch, slice tree, leaves) at
+# each corner of func, a trace beside the check
+.PHONY: top-clock-segments
+top-clock-segments:
+	@mkdir -p $(TOP_CHECKS)/clock
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then top_spef=$(TOP_SPEF_SLOW); slice_spef=$(SLICE_SPEF_SLOW); \
+	  else top_spef=$(TOP_SPEF_FAST); slice_spef=$(SLICE_SPEF_FAST); fi; \
+	  $(PIN_CPUS) env $(call FLAT_ENV,$(TOP_FINAL_NETLIST),$(SLICE_FINAL_NETLIST),$$top_spef,$$slice_spef,func,$$corner,$(TOP_CHECKS)/clock) \
+	    $(STA) -no_init -exit $(PROJECT_DIR)/scripts/clock_segments.tcl > $(TOP_CHECKS)/clock/func.$$corner.segments.log 2>&1 & \
+	done; wait; status=0; for corner in slow fast; do \
+	  grep -h '^SEGMENTS' $(TOP_CHECKS)/clock/func.$$corner.segments.log || status=1; \
+	  grep -q '^SEGMENTS.*written' $(TOP_CHECKS)/clock/func.$$corner.segments.log || status=1; \
+	done; exit $$status
+
 # The same assembly with a slower trunk and H-tree must fail
 top-clock-check-bad:
 	@mkdir -p $(TOP_CHECKS)/clock-bad
@@ -440,8 +455,8 @@ top-layers-bad:
 
 # Static IR drop of each rail, summed over the slice and the top, read from
 # both levels' sign-off reports
-TOP_SIGNOFF_REPORT   ?= $(BUILD_DIR)/signoff/qce_top/report.json
-SLICE_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/qce_slice/report.json
+TOP_SIGNOFF_REPORT   ?= $(BUILD_DIR)/signoff/qce_top$(GRADE_SUFFIX)/report.json
+SLICE_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/qce_slice$(GRADE_SUFFIX)/report.json
 IR_LIMIT_PCT ?= 2.0
 
 .PHONY: top-ir top-ir-bad
@@ -458,11 +473,11 @@ top-ir-bad:
 # The sign-off configuration's supply sources are the bumps' feed points
 .PHONY: top-sources top-sources-bad
 top-sources: $(TOP_FINAL)/qce_top.gds
-	$(PYTHON) $(PROJECT_DIR)/scripts/power_sources_check.py $(TOP_REPORTS)/power_sources.toml signoff/qce_top.toml
+	$(PYTHON) $(PROJECT_DIR)/scripts/power_sources_check.py $(TOP_REPORTS)/power_sources.toml signoff/qce_top$(GRADE_SUFFIX).toml
 
 top-sources-bad: $(TOP_FINAL)/qce_top.gds
 	@mkdir -p $(TOP)/checks/sources_bad
-	sed 's/\["M9", 88.400, 19.890\]/["M9", 79.760, 19.890]/' signoff/qce_top.toml > $(TOP)/checks/sources_bad/qce_top.toml
+	sed 's/\["M9", 88.400, 19.890\]/["M9", 79.760, 19.890]/' signoff/qce_top$(GRADE_SUFFIX).toml > $(TOP)/checks/sources_bad/qce_top.toml
 	! $(PYTHON) $(PROJECT_DIR)/scripts/power_sources_check.py $(TOP_REPORTS)/power_sources.toml $(TOP)/checks/sources_bad/qce_top.toml
 
 # ----------------------------------------------------------------------------

@@ -3,12 +3,12 @@
 # ============================================================================
 
 # The release handed off and the top's results that it takes
-HANDOFF_RELEASE    ?= 1.4
+HANDOFF_RELEASE    ?= 1.5
 HANDOFF_TOP_FINAL   = $(TOP_FINAL)
 HANDOFF_TOP_DB      = $(TOP_RESULTS)/6_final.odb
 HANDOFF_TOP_CHECKS  = $(TOP_CHECKS)
 HANDOFF_TOP_REPORT  = $(TOP_SIGNOFF_REPORT)
-HANDOFF_TOP_CONFIG  = qce_top
+HANDOFF_TOP_CONFIG  = qce_top$(GRADE_SUFFIX)
 HANDOFF_TOP_STEP    = top-signoff
 TOP_VIEWS_DIR       = $(TOP)/views
 HANDOFF_TOP_NETLIST = $(HANDOFF_TOP_FINAL)/qce_top.v

@@ -19,10 +19,10 @@ $(XCHECK)/files.f: $(XCHECK_FILES)
 	@printf '%s\n' $(XCHECK_FILES) > $@
 
 xcheck: $(XCHECK)/files.f
-	cd $(PROJECT_DIR) && $(POPPY) sim -f $(XCHECK)/files.f --top qce_xcheck_tb --seed 1 > $(XCHECK)/run.log 2>&1; \
+	cd $(PROJECT_DIR) && $(POPPY) sim -f $(XCHECK)/files.f -D QCE_SPEED_GRADE=$(SPEED_GRADE) --top qce_xcheck_tb --seed 1 > $(XCHECK)/run.log 2>&1; \
 	  tail -3 $(XCHECK)/run.log; grep -q '^XCHECK PASS' $(XCHECK)/run.log
 
 # Without the resets the outputs stay unknown, and the check must say so
 xcheck-bad: $(XCHECK)/files.f
-	cd $(PROJECT_DIR) && $(POPPY) sim -f $(XCHECK)/files.f --top qce_xcheck_tb --seed 1 +no_reset > $(XCHECK)/bad.log 2>&1; \
+	cd $(PROJECT_DIR) && $(POPPY) sim -f $(XCHECK)/files.f -D QCE_SPEED_GRADE=$(SPEED_GRADE) --top qce_xcheck_tb --seed 1 +no_reset > $(XCHECK)/bad.log 2>&1; \
 	  tail -3 $(XCHECK)/bad.log; grep -q '^XCHECK FAIL' $(XCHECK)/bad.log
