@@ -3,7 +3,12 @@
 # ============================================================================
 
 PROJECT_DIR := $(abspath .)
-BUILD_DIR   ?= $(PROJECT_DIR)/build
+
+# Speed grade in MHz, 800 or 900. Each grade builds in a folder of its own,
+# and its sign-off configurations carry the suffix _g900 at 900 MHz.
+SPEED_GRADE  ?= 800
+GRADE_SUFFIX  = $(if $(filter 900,$(SPEED_GRADE)),_g900)
+BUILD_DIR    ?= $(PROJECT_DIR)/build$(if $(filter 900,$(SPEED_GRADE)),/g900)
 
 include tools/flow.mk
 -include tools/flow_top.mk
@@ -24,7 +29,8 @@ help:
 	@echo "                 (RELEASE=1 applies the release bars)"
 	@echo "make handoff     hand-off views in build/handoff"
 	@echo "make mutant-proofs  formal proofs of the surviving mutants (-bad: their bad cases)"
-	@echo "SPEED_GRADE=900  builds the 900 MHz grade (default 800, the signed-off one)"
+	@echo "SPEED_GRADE=900  builds, checks and hands off the 900 MHz grade in build/g900"
+	@echo "                 (default 800 in build; make signoff builds both)"
 
 # ============================================================================
 # Continuous integration
@@ -43,9 +49,11 @@ ci-function:
 
 CI_FUNCTION ?= lock,design,bench,mutants,coverage
 
-# The 900 MHz grade: design and bench only
+# The 900 MHz grade: the lock of both configurations, and the top's design
+# and bench
 ci-function-g900:
-	$(SIGNOFF) run signoff/qce_top_g900.toml -j $(THREADS) --only design,bench --out $(CI_OUT)/top-function-g900
+	$(SIGNOFF) run signoff/qce_slice_g900.toml -j $(THREADS) --only lock --out $(CI_OUT)/slice-lock-g900
+	$(SIGNOFF) run signoff/qce_top_g900.toml -j $(THREADS) --only lock,design,bench --out $(CI_OUT)/top-function-g900
 
 ci-slice-flow: slice-ci
 
@@ -70,9 +78,13 @@ SIGNOFF_JOBS ?= 8
 # configuration
 RELEASE ?=
 
+# Both grades, each in its own build folder (SIGNOFF_GRADES=800 or 900 for
+# one alone)
+SIGNOFF_GRADES ?= 800 900
+
 .PHONY: signoff
 signoff:
-	bash $(PROJECT_DIR)/scripts/signoff_steps.sh $(BUILD_DIR)/signoff-steps $(SIGNOFF_JOBS) $(if $(RELEASE),release)
+	bash $(PROJECT_DIR)/scripts/signoff_steps.sh $(PROJECT_DIR)/build $(SIGNOFF_JOBS) '$(SIGNOFF_GRADES)' $(if $(RELEASE),release)
 
 # ============================================================================
 # Hand-off views: assembled GDS, abstracts, timing views, netlists,
@@ -132,7 +144,7 @@ HANDOFF_FILES += $(foreach run,$(HANDOFF_RUNS), \
                    reports/clock/$(run).log=$(HANDOFF_TOP_CHECKS)/clock/$(run).log \
                    reports/clock/$(run).arrivals.rpt=$(HANDOFF_TOP_CHECKS)/clock/$(run).arrivals.rpt) \
                  reports/signoff/$(HANDOFF_TOP_CONFIG).report.json=$(HANDOFF_TOP_REPORT) \
-                 reports/signoff/qce_slice.report.json=$(SLICE_SIGNOFF_REPORT)
+                 reports/signoff/qce_slice$(GRADE_SUFFIX).report.json=$(SLICE_SIGNOFF_REPORT)
 
 # The flat and clock reports must be newer than both levels' netlists and
 # parasitics, and the files that sign-off read must be unchanged since
@@ -160,7 +172,7 @@ handoff: top-views handoff-sdc top-model-check
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_budgets.py $(PROJECT_DIR)/doc/specification.rst \
 	  $(HANDOFF_WORK)/sdc/port_budgets.txt || status=1; \
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_reports.py --out $(HANDOFF_WORK)/reports \
-	  qce_slice=$(SLICE_SIGNOFF_REPORT),$(SIGNOFF_STEPS)/slice-signoff.log \
+	  qce_slice$(GRADE_SUFFIX)=$(SLICE_SIGNOFF_REPORT),$(SIGNOFF_STEPS)/slice-signoff.log \
 	  $(HANDOFF_TOP_CONFIG)=$(HANDOFF_TOP_REPORT),$(SIGNOFF_STEPS)/$(HANDOFF_TOP_STEP).log || status=1; \
 	$(PYTHON) $(PROJECT_DIR)/scripts/ir_total.py --limit $(IR_LIMIT_PCT) \
 	  --top $(HANDOFF_TOP_REPORT) --block $(SLICE_SIGNOFF_REPORT) --pll-net VDDPLL --pll-net VSSPLL \
@@ -169,7 +181,7 @@ handoff: top-views handoff-sdc top-model-check
 	  || { cat $(HANDOFF_WORK)/reports/ir/ir_sum.txt; status=1; }; \
 	[ $$status = 0 ] || { echo "Hand-off incomplete, what was collected is in $(HANDOFF_WORK)"; exit 1; }
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py write $(HANDOFF_WORK) --release $(HANDOFF_RELEASE) \
-	  --run '$(RUN)' --project $(PROJECT_DIR)
+	  --grade $(SPEED_GRADE) --run '$(RUN)' --project $(PROJECT_DIR)
 	mv $(HANDOFF_WORK) $(HANDOFF)
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py check $(HANDOFF)
 	@cat $(HANDOFF)/reports/signoff/verdicts.txt $(HANDOFF)/reports/flat/*.summary \

@@ -43,8 +43,8 @@ def commit_of(project):
     return head.stdout.strip() + ("-dirty" if status.stdout.strip() else "")
 
 
-def write(folder, release, run, project):
-    for what, value in (("release", release), ("run name", run)):
+def write(folder, release, grade, run, project):
+    for what, value in (("release", release), ("speed grade", grade), ("run name", run)):
         if not value or any(character.isspace() for character in value):
             print(f"MANIFEST cannot be written: {what} '{value}' is empty or holds a space")
             return 1
@@ -73,13 +73,13 @@ def write(folder, release, run, project):
         return 1
     titles = ("# " + COLUMNS[0],) + COLUMNS[1:]
     widths = [max(len(row[column]) for row in rows + [titles]) for column in range(len(COLUMNS))]
-    lines = [TITLE, f"# release {release}, run {run}, commit {commit}",
+    lines = [TITLE, f"# release {release}, speed grade {grade} MHz, run {run}, commit {commit}",
              "  ".join(title.ljust(width) for title, width in zip(titles, widths)).rstrip()]
     for row in rows:
         lines.append("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
     with open(os.path.join(folder, NAME), "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"MANIFEST {len(rows)} files, release {release}, run {run}, commit {commit}")
+    print(f"MANIFEST {len(rows)} files, release {release}, speed grade {grade} MHz, run {run}, commit {commit}")
     return 0
 
 
@@ -132,13 +132,14 @@ def main():
     writing = commands.add_parser("write", help="list every file with its run, commit and SHA-256")
     writing.add_argument("folder")
     writing.add_argument("--release", required=True, help="release that the hand-off carries")
+    writing.add_argument("--grade", required=True, help="speed grade in MHz that the hand-off carries")
     writing.add_argument("--run", required=True, help="name of the run the build comes from")
     writing.add_argument("--project", required=True, help="git checkout the hand-off is made from")
     checking = commands.add_parser("check", help="compare the folder with its manifest")
     checking.add_argument("folder")
     args = parser.parse_args()
     if args.command == "write":
-        return write(args.folder, args.release, args.run, args.project)
+        return write(args.folder, args.release, args.grade, args.run, args.project)
     return check(args.folder)
 
 
