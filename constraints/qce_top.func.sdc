@@ -129,35 +129,45 @@ set_output_delay {*}$reference -min 0    [get_ports {scan_out[9]}]
 # counts from the pin.
 set_input_delay 0 [get_ports {rst_n apb_presetn}]
 
-# rst_n clears the core and reference reset synchronizers at any time. One
-# core period bounds its wire to the synchronizers beside the PLL, and the
-# synchronizers take care of the release.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1250
+# rst_n clears the core and reference reset synchronizers at any time. The
+# core reset synchronizer releases two core cycles after rst_n rises, so its
+# wire is bounded by one core period of the grade: the change then reaches
+# both stages of each synchronizer in the same core cycle, and the release
+# comes a full cycle later.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 
 # apb_presetn clears the APB and reference reset synchronizers at any time.
-# The bound is one core period, as for rst_n, since it reaches the same
-# corner of the die and its release is synchronized.
-set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 1250
+# The bound is one core period of the grade, as for rst_n, since it reaches
+# the same corner of the die and the port reset synchronizer on the core
+# clock takes it two core cycles later.
+set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] $core_period
 set_false_path -hold -from [get_ports apb_presetn]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# APB to core: handshake levels into two-flop synchronizers, and command
-# words that the APB block holds while the handshake is open. One core
-# period bounds their skew well below the synchronizer's two cycles.
-set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] 1250
+# APB to core: handshake levels into two-flop core-clock synchronizers, and
+# command words that the APB block holds while the handshake is open and
+# the core takes after the synchronized request. One core period of the
+# grade bounds the words' skew against the request, well below the
+# synchronizer's two core cycles.
+set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] $core_period
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Core to APB: handshake levels and the read-back word, held the same way.
-set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] 1250
+# They launch on the core clock, so the same one core period of the grade
+# bounds their skew against the acknowledge, far below the APB
+# synchronizer's two APB cycles.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] $core_period
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # Reference to core: the PLL control's hold and the PLL's lock, which clear
-# the core reset synchronizers at any time and are released through them.
-set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk] 1250
+# the core reset synchronizers at any time and are released through them
+# two core cycles later. One core period of the grade bounds the wire, as
+# for rst_n.
+set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk] $core_period
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 
 # Reference to APB: the PLL control's acknowledge and hold and the PLL's lock
