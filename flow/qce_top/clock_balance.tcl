@@ -149,6 +149,14 @@ set arrivals [dict create]
 dict for {region net_name} $groups {
   dict set arrivals $region [group_arrival $region [clock_pins_of $net_name]]
 }
+# The slices hang on the row taps, so each row's pair is a group of its own
+# pins, which sets the target and is never delayed
+set slice_groups [dict create]
+dict for {region names} $::qce_clock_slice_rows {
+  set pins [get_pins $names]
+  dict set slice_groups $region $pins
+  dict set arrivals $region [group_arrival $region $pins]
+}
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set slice_pins [get_pins u_slice_*/clk]
 utl::info FLW 962 [format "slice clock pins at %.1f ps, slice insertion %.1f ps, target %.1f ps" \
@@ -352,6 +360,11 @@ estimate_parasitics -placement
 
 set lines [list [format "%-12s %8s %10s %10s %10s %12s" group pins early_ps mean_ps late_ps registers_ps]]
 lappend lines [format "%-12s %8s %10s %10s %10s %12.1f" target "" "" "" "" $target]
+dict for {region pins} $slice_groups {
+  lassign [spread $pins] early late
+  lappend lines [format "%-12s %8d %10.1f %10.1f %10.1f %12.1f" $region [llength $pins] $early \
+    [mean_arrival $pins] $late [group_arrival $region $pins]]
+}
 dict for {region net_name} $groups {
   set pins [clock_pins_of $net_name]
   lassign [spread $pins] early late

@@ -12,6 +12,7 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set tech   [ord::get_db_tech]
 set ::qce_clock_groups [dict create]
+set ::qce_clock_slice_rows [dict create]
 
 set trunk_cell   BUFx16f_ASAP7_75t_R
 set leaf_cell    BUFx4f_ASAP7_75t_R
@@ -221,13 +222,16 @@ for {set half 0} {$half < 2} {incr half} {
     lassign [lindex $rows $row] row_x row_y
     set row_net [clock_buffer clock_row_$row $trunk_cell $row_x $row_y $half_net $rule]
 
-    # The slices of a row hang on a branch of their own, so that they can be
-    # delayed apart from the station leaf
-    set slice_net [clock_buffer clock_slices_$row $trunk_cell $row_x $row_y $row_net]
+    # The slices of a row hang on the row tap itself. Their arrival sets the
+    # target to which every leaf is delayed, so they never need delay of
+    # their own, and a branch buffer of their own (release 1.4) added 31 to
+    # 33 ps to every sink of both levels.
     foreach pin [dict get $slice_pins $row] {
-      $pin connect $slice_net
+      $pin connect $row_net
     }
-    dict set ::qce_clock_groups slices$row [$slice_net getName]
+    dict set ::qce_clock_slice_rows slices$row [lmap pin [dict get $slice_pins $row] {
+      format "%s/%s" [[$pin getInst] getName] [[$pin getMTerm] getName]
+    }]
 
     # The station leaf starts at the row tap, and each band's leaf at the tap
     # of the row beside it. The bottom band then shares the H-tree with the
