@@ -271,6 +271,18 @@ $(SLICE)/final/timing.rpt: $(SLICE_RESULTS)/6_final.def $(SLICE_STAMPS)/reports.
 	@cat $@
 
 # The layout tool draws no pictures: OpenROAD draws one from the DEF
+# Worst setup path of every endpoint at a saved stage (STAGE, default the
+# global route), for the path classes of scripts/path_classes.py
+.PHONY: slice-endpoints
+slice-endpoints:
+	@mkdir -p $(SLICE)/endpoints
+	$(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/endpoint_slacks.tcl RUN_LOG_NAME_STEM=$(or $(STAGE),5_1_grt)_endpoints \
+	  REPORT_STAGE=$(or $(STAGE),5_1_grt) REPORT_SDC=$(SLICE_SDC) \
+	  REPORT_SPEF=$(if $(filter 6_final,$(STAGE)),$(SLICE_FINAL)/qce_slice.slow.spef) \
+	  REPORT_OUT=$(SLICE)/endpoints/$(or $(STAGE),5_1_grt).txt > $(SLICE)/endpoints/$(or $(STAGE),5_1_grt).log 2>&1 \
+	  || { tail -20 $(SLICE)/endpoints/$(or $(STAGE),5_1_grt).log; exit 1; }
+	@grep '^ENDPOINTS' $(SLICE)/endpoints/$(or $(STAGE),5_1_grt).log
+
 .PHONY: slice-picture slice-picture-final
 slice-picture: $(SLICE)/place/qce_slice.png
 slice-picture-final: $(SLICE)/final/qce_slice.png

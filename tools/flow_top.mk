@@ -277,6 +277,18 @@ top-report:
 	  REPORT_STAGE=$(STAGE) REPORT_PARASITICS=$(or $(PARASITICS),placement)
 	@cat $(TOP_REPORTS)/$(STAGE)_judge.rpt
 
+# Worst setup path of every endpoint at a saved stage (STAGE, default the
+# global route), for the path classes of scripts/path_classes.py
+.PHONY: top-endpoints
+top-endpoints:
+	@mkdir -p $(TOP)/endpoints
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/endpoint_slacks.tcl RUN_LOG_NAME_STEM=$(or $(STAGE),5_1_grt)_endpoints \
+	  REPORT_STAGE=$(or $(STAGE),5_1_grt) REPORT_SDC=$(TOP_SDC) \
+	  REPORT_SPEF=$(if $(filter 6_final,$(STAGE)),$(TOP_FINAL)/qce_top.spef) \
+	  REPORT_OUT=$(TOP)/endpoints/$(or $(STAGE),5_1_grt).txt > $(TOP)/endpoints/$(or $(STAGE),5_1_grt).log 2>&1 \
+	  || { tail -20 $(TOP)/endpoints/$(or $(STAGE),5_1_grt).log; exit 1; }
+	@grep '^ENDPOINTS' $(TOP)/endpoints/$(or $(STAGE),5_1_grt).log
+
 # The layout tool draws no pictures: OpenROAD draws one from the DEF
 .PHONY: top-picture
 top-picture: $(TOP_FINAL)/qce_top.gds
