@@ -4,7 +4,11 @@
 # ============================================================================
 
 # The same slice as signoff/qce_slice.toml, built with SPEED_GRADE=900 into
-# build/g900, whose constraints read the grade from QCE_SPEED_GRADE
+# build/g900, whose constraints read the grade from QCE_SPEED_GRADE. The
+# design's clock states 1.25 ns: the testbench runs the slice in place in
+# the top, whose core clock starts at the reset divider of 8 at both
+# grades, and it accepts only that period or the reference clock's. The
+# 1.111 ns of the timing comes from the limits and the constraints.
 
 include = "signoff/qce_slice_g900.limits.toml"
 design  = "designs/qce_slice_g900.json"
