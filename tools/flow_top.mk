@@ -481,6 +481,17 @@ top-ir-bad:
 	  --top $(TOP_CASES)/ir_bad/qce_top.json --block $(TOP_CASES)/ir_bad/qce_slice.json \
 	  --pll-net VDDPLL --pll-net VSSPLL
 
+# A level's IR drop that sign-off left unmeasured makes the sum open only
+# under a pending row for that check
+.PHONY: top-ir-open-bad
+top-ir-open-bad:
+	$(PYTHON) $(PROJECT_DIR)/scripts/ir_total.py --limit $(IR_LIMIT_PCT) --pending $(TOP_CASES)/ir_open/pending_listed \
+	  --top $(TOP_CASES)/ir_bad/qce_top.json --block $(TOP_CASES)/ir_open/qce_slice.json \
+	  --pll-net VDDPLL --pll-net VSSPLL | grep -q '^IR drop per rail open$$'
+	! $(PYTHON) $(PROJECT_DIR)/scripts/ir_total.py --limit $(IR_LIMIT_PCT) --pending $(TOP_CASES)/ir_open/pending_unlisted \
+	  --top $(TOP_CASES)/ir_bad/qce_top.json --block $(TOP_CASES)/ir_open/qce_slice.json \
+	  --pll-net VDDPLL --pll-net VSSPLL
+
 .PHONY: top-checks top-checks-bad
 # The sign-off configuration's supply sources are the bumps' feed points
 .PHONY: top-sources top-sources-bad
@@ -510,4 +521,4 @@ top-spares-bad:
 	  echo "$$out"; [ $$status != 0 ] && echo "$$out" | grep -q '^qce_top *inverter .*u_err_far  FAIL$$'
 
 top-checks: top-flat-timing top-clock-check top-slvt top-channels top-layers top-ir top-sources top-spares
-top-checks-bad: top-flat-timing-bad top-clock-check-bad top-clock-out-bad top-slvt-bad top-channels-bad top-layers-bad top-ir-bad top-sources-bad top-spares-bad
+top-checks-bad: top-flat-timing-bad top-clock-check-bad top-clock-out-bad top-slvt-bad top-channels-bad top-layers-bad top-ir-bad top-ir-open-bad top-sources-bad top-spares-bad
