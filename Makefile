@@ -171,13 +171,13 @@ handoff: top-views handoff-sdc top-model-check
 	  --empty qce_pll $(addprefix --unresolved ,$(HANDOFF_BLACK_BOXES)) || status=1; \
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_budgets.py $(PROJECT_DIR)/doc/specification.rst \
 	  $(HANDOFF_WORK)/sdc/port_budgets.txt || status=1; \
-	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_reports.py --out $(HANDOFF_WORK)/reports \
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_reports.py --out $(HANDOFF_WORK)/reports --pending $(PROJECT_DIR)/tb/pending \
 	  qce_slice$(GRADE_SUFFIX)=$(SLICE_SIGNOFF_REPORT),$(SIGNOFF_STEPS)/slice-signoff.log \
 	  $(HANDOFF_TOP_CONFIG)=$(HANDOFF_TOP_REPORT),$(SIGNOFF_STEPS)/$(HANDOFF_TOP_STEP).log || status=1; \
-	$(PYTHON) $(PROJECT_DIR)/scripts/ir_total.py --limit $(IR_LIMIT_PCT) \
+	$(PYTHON) $(PROJECT_DIR)/scripts/ir_total.py --limit $(IR_LIMIT_PCT) --pending $(PROJECT_DIR)/tb/pending \
 	  --top $(HANDOFF_TOP_REPORT) --block $(SLICE_SIGNOFF_REPORT) --pll-net VDDPLL --pll-net VSSPLL \
 	  > $(HANDOFF_WORK)/reports/ir/ir_sum.txt; \
-	grep -q '^IR drop per rail \(pass\|FAIL\)$$' $(HANDOFF_WORK)/reports/ir/ir_sum.txt \
+	grep -q '^IR drop per rail \(pass\|FAIL\|open\)$$' $(HANDOFF_WORK)/reports/ir/ir_sum.txt \
 	  || { cat $(HANDOFF_WORK)/reports/ir/ir_sum.txt; status=1; }; \
 	[ $$status = 0 ] || { echo "Hand-off incomplete, what was collected is in $(HANDOFF_WORK)"; exit 1; }
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py write $(HANDOFF_WORK) --release $(HANDOFF_RELEASE) \

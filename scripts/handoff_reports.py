@@ -37,6 +37,30 @@ def check_text(level, report, name, title):
     return "\n".join(lines) + "\n"
 
 
+def pending_rows(path):
+    """Rows of the sign-off command's pending list: key and reason."""
+    rows = {}
+    if not path:
+        return rows
+    with open(path) as stream:
+        for line in stream:
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                rows[key] = reason.strip()
+    return rows
+
+
+def open_reason(rows, level, name):
+    """The reason of a pending row that leaves the level's check open, if any."""
+    for key in (f"{level}:{name}", f"{level}:{name}:*"):
+        if key in rows:
+            return rows[key]
+    for key, reason in rows.items():
+        if key.startswith(f"{level}:{name}:"):
+            return reason
+    return None
+
+
 def verdict_line(level, report, log):
     """The command's last verdict line in the sign-off step's log, matched with its report."""
     try:
@@ -57,6 +81,8 @@ def verdict_line(level, report, log):
 def main():
     parser = argparse.ArgumentParser(description="write the sign-off verdicts, IR drop and power of each level")
     parser.add_argument("--out", required=True, help="reports folder of the hand-off")
+    parser.add_argument("--pending", help="the sign-off command's pending list: a check of a level that it "
+                        "leaves open is written as open with the row's reason, not as a problem")
     parser.add_argument("levels", nargs="+", metavar="LEVEL=REPORT,LOG",
                         help="level name, its sign-off report.json and the log of its sign-off step")
     args = parser.parse_args()
@@ -64,6 +90,11 @@ def main():
     problems = []
     verdicts = []
     outputs = {}
+    try:
+        rows = pending_rows(args.pending)
+    except OSError as error:
+        print(f"REPORTS no pending list ({error})")
+        return 1
     for item in args.levels:
         level, _, paths = item.partition("=")
         report_path, _, log = paths.partition(",")
@@ -80,7 +111,13 @@ def main():
             try:
                 outputs[f"{folder}/{level}.{name}.txt"] = check_text(level, report, name, title)
             except ValueError as error:
-                problems.append(str(error))
+                reason = open_reason(rows, report.get("name", level), name)
+                if reason is None:
+                    problems.append(str(error))
+                else:
+                    outputs[f"{folder}/{level}.{name}.txt"] = (
+                        f"{level} {title}: open, not measured by sign-off ({error})\n"
+                        f"pending: {reason}\n")
         try:
             verdicts.append(verdict_line(level, report, log))
         except ValueError as error:

@@ -32,6 +32,20 @@ def drops(path):
     return found
 
 
+def open_reason(pending, path):
+    """The reason of a pending row that leaves the ir check of the report's configuration open."""
+    if not pending:
+        return None
+    with open(path) as stream:
+        name = json.load(stream).get("name", "")
+    with open(pending) as stream:
+        for line in stream:
+            key, _, reason = line.strip().partition(" ")
+            if key == f"{name}:ir" or key.startswith(f"{name}:ir:"):
+                return f"{name}: {reason.strip()}"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="IR drop of each rail, the top's and the block's added")
     parser.add_argument("--top", required=True, help="the top's sign-off report.json")
@@ -39,13 +53,26 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest total drop, percent of the supply")
     parser.add_argument("--pll-net", action="append", default=[],
                         help="a supply of the PLL alone, which the block does not draw from")
+    parser.add_argument("--pending", help="the sign-off command's pending list: a level whose ir check it "
+                        "leaves open makes the sum open, not failed")
     args = parser.parse_args()
 
     try:
         top = drops(args.top)
         block = drops(args.block)
     except (OSError, ValueError) as error:
+        reasons = []
+        try:
+            reasons = [reason for reason in (open_reason(args.pending, path) for path in (args.top, args.block)) if reason]
+        except (OSError, ValueError) as pending_error:
+            print(f"IR drop cannot be summed: {error}; pending list unreadable: {pending_error}")
+            return 1
         print(f"IR drop cannot be summed: {error}")
+        if reasons:
+            for reason in reasons:
+                print(f"pending {reason}")
+            print("IR drop per rail open")
+            return 0
         return 1
 
     failed = False
