@@ -60,29 +60,45 @@ done
 # Sign-off and own checks, in two lanes side by side
 # ----------------------------------------------------------------------------
 
-# Lane one: the sign-off command on each level of each grade in turn. Its
-# top-level run takes about 27 GB, so nothing else of that size runs beside
-# it.
+# Lane one: the sign-off command on the first grade's slice and on each
+# grade's top in turn. A top-level run takes about 27 GB, so no two run side
+# by side. A top waits for its own grade's slice, whose run it reads.
+first_grade=${grades%% *}
+other_grades=${grades#"$first_grade"}
+slice_signoff() {
+  local grade=$1 suffix
+  suffix=$(suffix_of "$grade")
+  step "$grade" slice-signoff "${pin[@]}" signoff run "signoff/qce_slice$suffix.toml" -j "$jobs" "${flags[@]}" \
+    --out "$(folder_of "$grade")/signoff/qce_slice$suffix"
+}
 (
   pin=(taskset -c 0-7)
+  slice_signoff "$first_grade"
   for grade in $grades; do
     suffix=$(suffix_of "$grade")
-    out=$(folder_of "$grade")/signoff
-    step "$grade" slice-signoff "${pin[@]}" signoff run "signoff/qce_slice$suffix.toml" -j "$jobs" "${flags[@]}" --out "$out/qce_slice$suffix"
-    step "$grade" top-signoff "${pin[@]}" signoff run "signoff/qce_top$suffix.toml" -j "$jobs" "${flags[@]}" --out "$out/qce_top$suffix"
+    while [ ! -e "$(folder_of "$grade")/signoff-steps/slice-signoff.result" ]; do
+      sleep 10
+    done
+    step "$grade" top-signoff "${pin[@]}" signoff run "signoff/qce_top$suffix.toml" -j "$jobs" "${flags[@]}" \
+      --out "$(folder_of "$grade")/signoff/qce_top$suffix"
   done
 ) &
 
-# Lane two: the own checks that need no sign-off report, on cores of their
-# own. The mutants' proofs read the RTL alone, which is one design for both
-# grades, at its default parameters, so they run once, with the first grade.
+# Lane two: the other grades' slices, then the own checks that need no
+# sign-off report, on cores of their own. The mutants' proofs read the RTL
+# alone, which is one design for both grades, at its default parameters, so
+# they run once, with the first grade.
 (
+  pin=(taskset -c 8-14)
+  for grade in $other_grades; do
+    slice_signoff "$grade"
+  done
   export PIN_CPUS="taskset -c 8-14"
   first=1
   for grade in $grades; do
     step "$grade" slice-scan make slice-scan-check slice-scan-check-bad SPEED_GRADE="$grade"
     step "$grade" slice-floorplan make slice-check-floorplan slice-check-floorplan-bad slice-spares slice-spares-bad SPEED_GRADE="$grade"
-    step "$grade" top-checks make top-flat-timing top-clock-check top-slvt top-channels top-layers top-sources top-spares top-checks-bad SPEED_GRADE="$grade"
+    step "$grade" top-checks make top-flat-timing top-clock-check top-clock-segments top-slvt top-channels top-layers top-sources top-spares top-checks-bad SPEED_GRADE="$grade"
     step "$grade" top-scan make top-scan-check top-scan-check-bad SPEED_GRADE="$grade"
     step "$grade" xcheck make xcheck xcheck-bad SPEED_GRADE="$grade"
     if [ $first = 1 ]; then
