@@ -557,14 +557,86 @@ No.   Failing case                        Severity  Fix                         
       ``core_clk_out`` to 62.5 ps, 5%               (55.6 ps at 900 MHz).             both grades.
       of 1.25 ns, at both grades.
 
-59    The constraints' bounds of one      low       None in release 1.4, since the    R19 record, section 4 (budgets  open for the
-      core period on ``rst_n``,                     other figures are fixed in ps     at 900 MHz).                    900 MHz grade
-      ``apb_presetn`` and the crossings             and only the 800 MHz grade is
-      stay at 1,250 ps at 900 MHz,                  signed off. The grade's own
-      more than its period.                         release must derive them again.
+59    The constraints' bounds of one      low       Release 1.5 derives them from     Sign-off's sdc, exceptions and  fixed in 1.5
+      core period on ``rst_n``,                     the grade's period (1,111 ps at   slack checks and flat timing
+      ``apb_presetn`` and the crossings             900 MHz), each with the reason    at 900 MHz (R21).
+      stay at 1,250 ps at 900 MHz,                  of the synchronizer it serves
+      more than its period.                         (section 10).
 
 60    A grade other than 800 or 900       low       Make and the constraints stop     Make's and the constraints'     fixed in the
       would build with a divider limit              on any other grade. The RTL       errors on another grade.        flow
       of its hundreds and an unchanged              itself does not check the
       period.                                       value.
+====  ==================================  ========  ================================  ==============================  ================
+
+10 Release 1.5 grades signed off
+================================
+
+Release 1.5 lays out and signs off the 900 MHz grade beside the 800 MHz
+grade, from one set of sources. It changes no RTL: the worst paths by class
+at 900 MHz (R21 record, section 4) met setup at global routing and at
+sign-off, so no path called for a change, and none of the candidates of the
+R19 record, section 6, was taken. The changes are in the constraints (row
+59), the top's clock tree and the sign-off configurations. They were read
+against the requirements, the specification and the locked testbench,
+working through the reset sequence at both grades (the core starts at the
+reset divider of 8 on every part), the testbench's stated clock period, the
+``ID`` value that the bench checks, and the clock tree's balance with one
+stage fewer on the slices' branch. Rows 61 to 67 are its findings.
+
+====  ==================================  ========  ================================  ==============================  ================
+No.   Failing case                        Severity  Fix                               Covered by                      Status
+====  ==================================  ========  ================================  ==============================  ================
+61    The clock insertion at SS was       medium    The slices hang on the row taps,  The clock check at both grades  fixed
+      592.8 ps against 600 ps in                    without the branch buffer that    and both modes (R21), with the
+      release 1.4. The slices' branch               could delay them apart from the   insertion by segment.
+      buffer at each row tap added 31               station leaves. They set the
+      to 33 ps to every sink of both                target, so they never took a
+      levels, and no group needed it.               delay (specification, section
+                                                    9.4).
+
+62    The bottom band's leaves cannot     low       None: a finer delay at the band   The clock check's skew at both  open
+      take one delay buffer without                 leaves' root would need a delay   grades and both modes (R21).
+      overshooting the target, so they              cell of about 10 ps on a long
+      stand 10 to 20 ps ahead of the                net. The skew stays within its
+      other groups.                                 limit.
+
+63    The slice configuration of the      low       The 900 MHz slice's design        Sign-off's bench at             fixed
+      900 MHz grade states 1.111 ns as              clock states 1.25 ns, the core    ``qce_slice_g900`` (15 of 15
+      its design clock, and the locked              period at the reset divider at    items, R21).
+      testbench fails every run at 0 ns,            which the bench runs the slice;
+      since it accepts only the                     the 1.111 ns of its timing comes
+      reference period or 1.25 ns.                  from the limits.
+
+64    ``ID`` bit field ``RELEASE`` reads  low       The field names the RTL's         ``+test=pll`` and every run's   open by choice
+      0x14 in release 1.5, so firmware              release, which 1.5 does not       ``ID`` read at both grades.
+      cannot tell a 1.5 part from a 1.4             change, and the locked bench
+      part.                                         checks 0x14 (interface
+                                                    specification, section 5.5).
+
+65    ``cpl_data`` carries 671 hold       low       None: the specification's limits  The hold trace by class (R21    open
+      buffers at the top, because its               give the ``cpl_`` ports a         record, section 5).
+      minimum input delay is 0 and the              minimum input delay of 0, and no
+      flops sit beside the pins. A                  neighbour's guarantee is stated.
+      kinder minimum delay needs the
+      neighbour's hold guarantee.
+
+66    The slice's fetch scheduler pick    low       None: the bench is locked. The    Coverage at both levels and     open, listed
+      that does not fire                            branch is reached by seeds 1, 2,  grades (line 461 of
+      (``qce_slice_update.sv`` line                 4, 9, 11, 12 and 13 of the        ``qce_slice_update.sv``
+      461) is no longer reached. The                random test, which the run list   uncovered).
+      1.4 bench's longer error-log wait             does not hold, and no directed
+      shifted its shared random stream,             test reaches it.
+      and the two random runs that met
+      the two-cycle race in 1.3 no
+      longer do.
+
+67    The specification's limits judge    medium    None in release 1.5: the bench    Sign-off's power and ir checks  open, listed
+      power and IR drop on the workload             is locked. The 800 MHz            at ``qce_slice_g900`` (R21),
+      run, which the locked testbench               workload's figures, scaled by     which fail on the period; the
+      runs at the reset divider of 8                9/8 for the dynamic part, stand   top's are judged at 1.25 ns.
+      (1.25 ns) at both grades. The                 in as an estimate (R21 record).
+      slice at 900 MHz has no workload
+      power, and the top's leaves out
+      the slices.
 ====  ==================================  ========  ================================  ==============================  ================

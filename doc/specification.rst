@@ -856,8 +856,8 @@ the leaf trees below them. The parts are as follows.
 Part                 Cells                              Placement
 ===================  =================================  ===========================================================================
 trunk                4 x BUFx16f, at most 100 um apart  from the PLL keep-out along the bottom band, then up the spine
-H-tree               7 x BUFx16f                        centre, two half taps and four row taps in the spine's middle
-slice pair branches  4 x BUFx16f                        at each row tap, to the ``clk`` pins of the row's two slices
+H-tree               7 x BUFx16f                        centre, two half taps and four row taps in the spine's middle; each row tap
+                                                        drives the ``clk`` pins of the row's two slices
 station leaves       BUFx4f and a leaf tree             at each row tap, for the spine beside the row and the channel above
 top band leaf        2 x BUFx16f and a leaf tree        from the tap of row 3, second buffer over the band's registers
 bottom band leaves   2 x BUFx16f and a leaf tree each   from the tap of row 0, one for every 560 registers by x, over them
@@ -875,16 +875,20 @@ tree centre        about 296 um
 slice clock pin    about 464 um
 =================  =====================
 
-The slice pair branch of each row holds only the two slice clock pins, so
-it can be delayed apart from the station leaf. Each slice adds its own
-insertion behind its pin, which the top reads from the slice's timing view
-(the clock tree delay at the slew seen at the pin). The balance counts each
-group by the mean clock arrival at its pins, plus the slice insertion for a
-slice pair branch. The latest group sets the target, and every other group
-is delayed to it by buffers at its root, which move all its registers
-alike. A first buffer that would leave a group further from the target is
-taken out again, since one buffer on a slice pair's long branch adds about
-80 ps. The reference leaf is counted from the PLL output less the wire to
+The two slice clock pins of each row hang on the row tap itself. Up to
+release 1.4 they had a branch buffer of their own at the tap, so that they
+could be delayed apart from the station leaf; they always set the target
+and never took a delay, and the buffer added 31 to 33 ps at SS to every
+sink of both levels, since every other group is delayed to the slices
+(design review, row 61). Each slice adds its own insertion behind its pin,
+which the top reads from the slice's timing view (the clock tree delay at
+the slew seen at the pin). The balance counts each group by the mean clock
+arrival at its pins, plus the slice insertion for a row's slice pins. The
+latest group sets the target, and every other group is delayed to it by
+buffers at its root, which move all its registers alike. A first buffer
+that would leave a group further from the target is taken out again: on
+the bottom band's long leaf roots one buffer adds about 40 ps, so those
+leaves stay 10 to 20 ps ahead of the target (design review, row 62). The reference leaf is counted from the PLL output less the wire to
 the PLL's reference pin and the bypass arc, since in ``shift`` its
 registers share the scan clock with the core. On the placed top of run R10
 at SS the slice view gives an insertion of 180 ps, and the groups stand as
@@ -903,20 +907,41 @@ target                                                  518 ps
 The insertion and skew are measured flat on both levels' routed netlists
 with extracted parasitics, by the project's own script. The limits and the
 results of runs R10 (release 1.0's tree), R16 (release 1.2, with the
-slice's bank clock gates), R18 (release 1.3, on the narrower die) and R20
-(release 1.4, with the leaf trees' skew bound of 55 ps) are as follows.
+slice's bank clock gates), R18 (release 1.3, on the narrower die), R20
+(release 1.4, with the leaf trees' skew bound of 55 ps) and R21 (release
+1.5, without the slices' branch buffers, at both grades) are as follows.
 
-==================================================================  ======  ===========  ===========  ===========  ===========
-Quantity                                                            Limit   R10 SS, FF   R16 SS, FF   R18 SS, FF   R20 SS, FF
-==================================================================  ======  ===========  ===========  ===========  ===========
-insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579, 336 ps  576, 347 ps  580, 349 ps  593, 355 ps
-skew across both levels, ``func``                                   100 ps  60, 28 ps    62, 39 ps    54, 33 ps    69, 45 ps
-skew across both levels, ``shift``                                  100 ps  76, 55 ps    62, 66 ps    81, 58 ps    75, 64 ps
-==================================================================  ======  ===========  ===========  ===========  ===========
+==================================================================  ======  ===========  ===========  ===========  ===========  ===========  ===========
+Quantity                                                            Limit   R10 SS, FF   R16 SS, FF   R18 SS, FF   R20 SS, FF   R21 800 MHz  R21 900 MHz
+==================================================================  ======  ===========  ===========  ===========  ===========  ===========  ===========
+insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579, 336 ps  576, 347 ps  580, 349 ps  593, 355 ps  560, 338 ps  557, 329 ps
+skew across both levels, ``func``                                   100 ps  60, 28 ps    62, 39 ps    54, 33 ps    69, 45 ps    61, 41 ps    59, 33 ps
+skew across both levels, ``shift``                                  100 ps  76, 55 ps    62, 66 ps    81, 58 ps    75, 64 ps    70, 63 ps    71, 70 ps
+==================================================================  ======  ===========  ===========  ===========  ===========  ===========  ===========
 
-The insertion limit leaves little margin, because the trunk from the corner
-PLL to the slice clock pins is about 464 um long (480 um on the wider die of
-releases 1.0 to 1.2). Every leaf, the bottom
+The insertion by segment at SS in ``func`` (``make top-clock-segments``,
+``scripts/clock_segments.tcl``) on the 800 MHz assembly of R20 and R21 is
+as follows. The arrival is at the end of the segment, from the PLL output.
+
+========================================  ============  ============
+Segment end                               R20           R21
+========================================  ============  ============
+trunk, four buffers (``clock_trunk_3``)   163.0 ps      167.2 ps
+H-tree centre                             218.4 ps      221.4 ps
+H-tree row taps                           326 to 342    332 to 344
+slice pair branch buffers                 357 to 375    none
+slices' first cells inside                not read      336 to 348
+slices' flops, latest                     537 to 555    511 to 525
+slices' memory clock pins, latest         572 to 590    547 to 560
+top's leaves, latest sink                 560 to 593    531 to 559
+========================================  ============  ============
+
+The insertion is set by the trunk from the corner PLL to the slice clock
+pins, about 464 um long (480 um on the wider die of releases 1.0 to 1.2),
+through seven buffers of 29 to 69 ps each, and by the slices' own trees
+behind their pins, 175 ps to their latest flop and 211 ps to their memories'
+clock pins. Without the slices' branch buffers the margin under the limit is
+about 40 ps at both grades. Every leaf, the bottom
 band's included, starts below the H-tree, so that the difference between
 the routed H-tree and its placement estimate, about 60 ps, moves all port
 registers alike. The bottom band's registers are split by x into leaves of at most 560,
@@ -969,11 +994,38 @@ does not change. The PLL's views cover an output of 100 to 900 MHz
 (``fb_div`` 1 to 9 from the 100 MHz reference), so both grades use the same
 macro and views.
 
-Only the 800 MHz grade is laid out and signed off. The 900 MHz grade was
-taken through placement and global routing at both levels in run R19. Both
-met setup there with no failing endpoint, the top's input ports with the
-least margin (+13.7 ps on ``cpl_data``), and the run gives the change that
-would widen the margin of each path class.
+Up to release 1.4 only the 800 MHz grade was laid out and signed off; the
+900 MHz grade was taken through placement and global routing in run R19.
+From release 1.5 both grades are built from the same sources, each in a
+build folder of its own (``build`` and ``build/g900``), with sign-off
+configurations of their own (``qce_slice`` and ``qce_top``,
+``qce_slice_g900`` and ``qce_top_g900``) and hand-off sets of their own. The
+constraints' bounds of one core period, on ``rst_n``, ``apb_presetn`` and
+the crossings between ``apb_clk``, ``ref_clk`` and ``core_clk``, follow the
+grade's period (1,111 ps at 900 MHz). No RTL changed for the grade: the
+worst paths by class met setup at global routing and at sign-off, so none
+of the changes that R19 priced was taken. The 900 MHz grade's figures in
+run R21, measured on the working builds and repeated by the release run,
+are as follows.
+
+=================================================  ==================  ==================
+Figure                                             800 MHz             900 MHz
+=================================================  ==================  ==================
+slice setup at SS, hold at FF (sign-off)           +76.1, +17.7 ps     +40.3, +15.0 ps
+top setup at SS, hold at FF (sign-off)             +140.1, +6.8 ps     +69.1, +13.5 ps
+flat setup, ``func``, SS; flat hold, FF            +98.2, +10.6 ps     +66.5, +9.8 ps
+clock insertion at SS and FF, limit 600 ps         560.2, 338.3 ps     556.8, 328.9 ps
+clock skew at SS, ``func`` and ``shift``           60.5, 69.8 ps       58.9, 71.2 ps
+``core_clk_out`` offset at SS, window              20.3 ps, 62.5 ps    22.6 ps, 55.6 ps
+=================================================  ==================  ==================
+
+The testbench is the one of release 1.4 at both grades. It runs its
+workload at the reset divider of 8, so the core runs at 1.25 ns in the
+workload at both grades, and at 1.111 ns only in the ``pll`` run's traffic
+at divider 9. The sign-off command therefore has no workload power of the
+slice at 1.111 ns, and the slice's power and IR drop at 900 MHz stay open
+(design review, row 67). The top's power and IR drop at 900 MHz are judged
+on the same workload at 1.25 ns.
 
 10 Resets
 =========
