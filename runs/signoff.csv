@@ -16,21 +16,55 @@ qce_slice,setup_slack_ns,0.076092
 qce_slice,synth_cells,14547
 qce_slice,timed_endpoints,25486
 qce_slice,wire_length_um,140037
+qce_slice_g900,bench_completion_rate,1
+qce_slice_g900,bench_cycles,20219
+qce_slice_g900,bench_doorbell_rate,1
+qce_slice_g900,bench_entry_latency_cycles,11
+qce_slice_g900,bench_fetch_latency_cycles,12
+qce_slice_g900,cell_area_um2,3550.68
+qce_slice_g900,core_area_um2,8272.52
+qce_slice_g900,die_area_um2,8670.14
+qce_slice_g900,excepted_endpoints,0
+qce_slice_g900,exceptions,2
+qce_slice_g900,hold_slack_ns,0.014968
+qce_slice_g900,period_ns,1.111
+qce_slice_g900,setup_slack_ns,0.040339
+qce_slice_g900,synth_cells,14581
+qce_slice_g900,timed_endpoints,25486
+qce_slice_g900,wire_length_um,139671
 qce_top,bench_completion_rate,1
 qce_top,bench_cycles,20219
 qce_top,bench_doorbell_rate,1
 qce_top,bench_entry_latency_cycles,11
 qce_top,bench_fetch_latency_cycles,12
-qce_top,cell_area_um2,5540.92
+qce_top,cell_area_um2,5516.46
 qce_top,core_area_um2,108729
 qce_top,die_area_um2,108729
 qce_top,excepted_endpoints,1502
 qce_top,exceptions,24
-qce_top,hold_slack_ns,0.012895
+qce_top,hold_slack_ns,0.006819
 qce_top,max_delays_ns,11.25
 qce_top,period_ns,10
-qce_top,power_mw,56.7624
-qce_top,setup_slack_ns,0.131366
+qce_top,power_mw,56.6909
+qce_top,setup_slack_ns,0.140081
 qce_top,synth_cells,28849
 qce_top,timed_endpoints,38194
-qce_top,wire_length_um,634985
+qce_top,wire_length_um,631907
+qce_top_g900,bench_completion_rate,1
+qce_top_g900,bench_cycles,20219
+qce_top_g900,bench_doorbell_rate,1
+qce_top_g900,bench_entry_latency_cycles,11
+qce_top_g900,bench_fetch_latency_cycles,12
+qce_top_g900,cell_area_um2,5493.07
+qce_top_g900,core_area_um2,108729
+qce_top_g900,die_area_um2,108729
+qce_top_g900,excepted_endpoints,1502
+qce_top_g900,exceptions,24
+qce_top_g900,hold_slack_ns,0.013505
+qce_top_g900,max_delays_ns,11.111
+qce_top_g900,period_ns,10
+qce_top_g900,power_mw,13.781
+qce_top_g900,setup_slack_ns,0.069062
+qce_top_g900,synth_cells,28821
+qce_top_g900,timed_endpoints,38194
+qce_top_g900,wire_length_um,611279
