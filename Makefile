@@ -147,7 +147,9 @@ HANDOFF_FILES += $(foreach run,$(HANDOFF_RUNS), \
                  reports/signoff/qce_slice$(GRADE_SUFFIX).report.json=$(SLICE_SIGNOFF_REPORT)
 
 # The flat and clock reports must be newer than both levels' netlists and
-# parasitics, and the files that sign-off read must be unchanged since
+# parasitics, and the files that sign-off read must be unchanged since. The
+# sign-off configurations name their files under the project's build
+# folder at both grades, so build/ in a report stands for that folder.
 HANDOFF_LAYOUT = $(HANDOFF_TOP_NETLIST) $(SLICE_FINAL_NETLIST) $(HANDOFF_TOP_SPEF) \
                  $(SLICE_SPEF_SLOW) $(SLICE_SPEF_FAST)
 
@@ -162,7 +164,7 @@ handoff: top-views handoff-sdc top-model-check
 	@mkdir -p $(HANDOFF_WORK)/sdc $(HANDOFF_WORK)/reports/ir
 	@status=0; \
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_collect.py --out $(HANDOFF_WORK) \
-	  --project $(PROJECT_DIR) --build $(BUILD_DIR) \
+	  --project $(PROJECT_DIR) --build $(PROJECT_DIR)/build \
 	  --judged $(SLICE_SIGNOFF_REPORT) --judged $(HANDOFF_TOP_REPORT) \
 	  $(addprefix --after ,$(HANDOFF_LAYOUT)) --fresh 'reports/flat/*' --fresh 'reports/clock/*' \
 	  $(HANDOFF_FILES) || status=1; \
