@@ -33,6 +33,8 @@ R17  both, 1.3 outline layouts       829c887         +115.0 ps   0    +14.3 ps  
 R18  both, release 1.3, PASS         f5d99c4         +115.0 ps   0    +14.3 ps    0         0      5,711
 R19  both, 900 MHz, global route     a3b3ebb         +12.4 ps    0    +14.7 ps    0         n/a    5,658
 R20  both, release 1.4, PASS         8433a51         +131.4 ps   0    +12.9 ps    0         0      5,541
+R21  both, release 1.5, 800 PASS     873af40         +140.1 ps   0    +6.8 ps     0         0      5,516
+R21  both, 900 MHz, power open       873af40         +69.1 ps    0    +13.5 ps    0         0      5,493
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
 The RTL is frozen at commit 7b45c4d (record R06, section 3). One change

@@ -9,98 +9,113 @@ requests, completion queue entries with their phase tag, and MSI-X requests.
 Eight hardened slices of 256 queue pairs each (`qce_slice`, three SRAM macros
 apiece) flank a vertical spine in the top level `qce_top`, which also holds
 the doorbell merge buffer, the return network, the APB registers and the
-integrated PLL (`qce_pll`). The core runs at 800 MHz in ASAP7. A 900 MHz
-speed grade is a build option, so far taken through placement and global
-routing only.
+integrated PLL (`qce_pll`). The core runs at 800 MHz in ASAP7, and a
+900 MHz speed grade is built from the same sources.
 
 ![Routed top level with its eight slices](doc/images/qce_top.png)
 
-The routed top of release 1.4 (left, 227.8 x 477.4 um) and the slice
-(94.4 x 91.8 um, in [doc/images/qce_slice.png](doc/images/qce_slice.png))
-from the `make signoff RELEASE=1` run R20 of commit 8433a51, drawn by
+The routed top of release 1.5 at 800 MHz (left, 227.8 x 477.4 um) and the
+slice (94.4 x 91.8 um, in [doc/images/qce_slice.png](doc/images/qce_slice.png))
+from the `make signoff RELEASE=1` run R21 of commit 873af40, drawn by
 `flow/qce_top/picture.tcl` (cells and routing layers M2 to M7) and
-`flow/common/picture.tcl` from the final DEFs.
+`flow/common/picture.tcl` from the final DEFs. The 900 MHz top of the same
+run is in [doc/images/qce_top_g900.png](doc/images/qce_top_g900.png).
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 8433a51, run R20
-([runs/r20_release_1_4.rst](runs/r20_release_1_4.rst)): release 1.3's
-outline, floorplan and limits, with the speed grade as a build parameter,
-the slice's setup margin and the top's hold buffers fixed at their causes.
-The 800 MHz grade is the one laid out and signed off.
+Release 1.5 is commit 873af40, run R21
+([runs/r21_release_1_5.rst](runs/r21_release_1_5.rst)): release 1.4's RTL
+and outline, with the 900 MHz grade laid out beside the 800 MHz grade, each
+in its own build folder (`build`, `build/g900`) with its own sign-off
+configurations (`qce_slice`, `qce_top`, `qce_slice_g900`, `qce_top_g900`)
+and its own hand-off set.
 
-`make signoff RELEASE=1` from a clean checkout of commit 8433a51 built both
-levels and gave SIGNOFF PASS at both with the sign-off command's release
-bars; every own check and its bad case passed (11 steps):
+`make signoff RELEASE=1` from a clean checkout of commit 873af40 built both
+grades (121 min). Every 800 MHz step passed, with SIGNOFF PASS at both
+levels under the release bars:
 
     SIGNOFF PASS qce_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS qce_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
-`make handoff RUN=R20 HANDOFF_RELEASE=1.4` then collected the 1.4 hand-off
-set (Binturong-QCE integration notes, section 6); at commit 8433a51 the
-manifest's release still defaults to 1.3. The commits after 8433a51 change
-only documents, run records and excerpts, the manifest's default release
-and `scripts/hold_classes.py`, which no build step reads.
+At 900 MHz every own check and its bad case passed (flat timing, clock,
+scan, floorplan, spares, SLVT, channels, layers, four-state run), and the
+sign-off command passed every check but those that the locked testbench
+cannot serve, which the release bars count as failed:
 
-Changed since 1.3:
+    SIGNOFF FAIL qce_slice_g900 (not signed off): 27 passed; failed: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL qce_top_g900 (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, rebuilt
 
-- Speed grade. `qce_top` has the parameter `SPEED_GRADE` (800 or 900 MHz,
-  make variable `SPEED_GRADE`, default 800). It sets the highest `FB_DIV`
-  that `PLL_CTRL` accepts (8 or 9), the core period of the functional
-  constraints at both levels (1.25 or 1.111 ns) and the grade field of
-  `ID`, which now reads 0x51CE1408 and gives the part, the release and the
-  grade (interface specification, sections 5.2, 5.5 and 7.1;
-  specification, section 9.5). The testbench reads the grade from the
-  build and checks the highest divider in traffic and the next one refused
-  at both grades. CI runs the design and bench checks at 900 MHz too.
-- Slice setup. The repair after global routing had no setup miss to fix
-  and sized the MSI-X credit adder down to RVT, ending about 16 ps above its
-  10 ps margin. With a margin of 30 ps the slice's setup slack at sign-off
-  is +76.1 ps (1.3: +36.6 ps).
-- Top hold buffers, 2,672 in 1.3, are 1,124. The repairs timed the
-  core-clock inputs 40 ps early for flat timing, where the measured lead is
-  11.5 ps (now 15 ps), and the routed ECO removes hold buffers whose paths
-  keep the margin on extracted wires (specification, section 11.3).
-- Top clock tree and SLVT. The leaf trees are built to 55 ps of skew
-  instead of 25, which took a balancing level of BUFx24 out of the bottom
-  band (315 tree-builder cells, 415 in 1.3), and the repair on the built
-  tree uses no SLVT (top SLVT share 0.2%, 3.0% in 1.3). The clock
-  insertion rose to 592.8 ps (limit 600).
-- The 900 MHz grade was taken through placement and global routing at both
-  levels (run R19, [record](runs/r19_grade_900_trial.rst)). Both met setup
-  there, the slice by +23.6 ps and the top by +12.4 ps, with the top's
-  input ports the tightest class. It is neither routed nor signed off.
-- The design review's section 9 holds the speed grade's review (rows 55 to
-  60).
+Without the release bars both are OPEN on these items of `tb/pending`
+alone, and the IR sum of the 900 MHz grade cannot be formed (18 of 21
+steps passed). The 900 MHz grade is therefore timed and laid out but not
+signed off on power and IR drop; the 800 MHz grade is signed off. `make
+handoff RUN=R21` built the 800 MHz set (61 files). At commit 873af40 `make
+handoff RUN=R21 SPEED_GRADE=900` found every file that sign-off judged
+missing, because it looked for them under `build/g900/build/g900`; commit
+b85607b fixes the path, and the same command there, on the same build,
+built the 900 MHz set (61 files), with the slice's power and IR drop and
+the IR sum carried as open (integration notes, section 6). The commits
+after b85607b change only documents, run records and excerpts.
 
-Listed, with their reasons:
+Changed since 1.4:
 
-- Top DRC is judged on samples of its 1,104 windows of 10 um. The release
-  draw and further draws on the 1.4 GDS, all clean, cover 541 of the 1,104
-  windows (49.0%, at most 50.2% with the unplaced clips) in 7 draws; the
-  others were not run through the deck (R20, section 6).
-- The top's 1,124 hold buffers include 671 on the completion inputs, which
-  take a minimum input delay of 0, and 333 on scan inputs, most on shift
-  paths between clock leaves. A minimum input delay given to the neighbour
-  and stitching the top leaf by leaf would remove most of them; neither is
-  done in 1.4.
-- The clock insertion is 592.8 ps at SS, 7.2 ps under its limit, after the
-  leaf trees' skew bound was raised.
-- Mutants. The top caught 28 of 30 (93.3%) and the slice 30 of 30. The
-  top's survivors 16 (`release_age[1]` stuck at 1) and 17 (bank 0 read of
-  slice 5's pointer memory) are release 1.3's (`make mutant-proofs`).
-- Coverage. The bench changes of 1.4 left one branch of the slice's update
-  unit unreached that 1.3 reached (a fetch scheduler pick that does not
-  fire); line and branch coverage stay above 90% (R20, section 4).
-- The bench's lock phase test now bounds the ports' opening from the
-  specification's lower bound and a time-out, no longer from the RTL's
-  exact cycle count.
-- The 900 MHz grade is not routed or signed off, and the constraints'
-  bounds of one core period stay at 1,250 ps there (design review, row 59).
+- The 900 MHz grade is routed and timed at both levels: setup +40.3 ps in
+  the slice and +69.1 ps at the top at sign-off, +66.5 ps flat; hold
+  +15.0, +13.5 and +9.8 ps. The worst paths by class met at global
+  routing and at sign-off, so no RTL changed (R21, section 4).
+- The constraints' one-period bounds on `rst_n`, `apb_presetn` and the
+  crossings between `apb_clk`, `ref_clk` and `core_clk` follow the grade's
+  period (1,111 ps at 900 MHz), each with its synchronizer's reason
+  (design review, row 59).
+- Clock tree. The slices hang on the row taps without the branch buffer
+  they had since release 1.0, which never delayed them but added 31 to
+  33 ps to every sink. The insertion at SS is 560.2 ps at 800 MHz and
+  556.8 ps at 900 MHz (592.8 ps in 1.4), and the skew 60.5 and 58.9 ps;
+  `make top-clock-segments` gives the insertion by segment
+  (specification, section 9.4).
+- `make signoff` builds and signs off both grades (21 steps), and `make
+  handoff SPEED_GRADE=900` builds the 900 MHz set in `build/g900/handoff`;
+  the manifest names its grade.
+- Top hold buffers at 800 MHz fell from 1,124 to 809 with the clock tree
+  change (R21, section 2).
+- The design review's section 10 holds the release's findings (rows 61 to
+  67).
+
+Open, with their reasons:
+
+- The 900 MHz grade's power and IR drop. The specification's limits judge
+  them on the testbench's workload, which the testbench locked at release
+  1.4 runs at the reset divider of 8 (1.25 ns) at both grades. The sign-off
+  command therefore measures no 900 MHz power for the slice, and the top's
+  900 MHz power (13.8 mW) leaves the slices out. Both verdicts at 900 MHz
+  are OPEN on these items alone (`tb/pending`), and fail under the release
+  bars. Scaled by 9/8 as if all dynamic, the 800 MHz figures bound them at
+  6.0 mW a slice, 63.8 mW for the top and 0.86% of IR drop summed, an
+  estimate and not a check (R21, section 8; design review, row 67).
+- Top DRC is judged on samples of its 1,104 windows of 10 um at each grade.
+- The top's hold at FF is +6.8 ps at 800 MHz (12.9 ps in 1.4): the routed
+  ECO's hold trim took one of three buffers off the reference chain's scan
+  input, which it timed with about 10 ps more margin than sign-off.
+- Hold buffers on `cpl_data` (383 at 800 MHz, 363 at 900 MHz): the
+  specification's limits give the `cpl_` ports a minimum input delay of 0,
+  and no neighbour's hold guarantee is stated. Scan-input hold buffers (317
+  and 346): stitching the top leaf by leaf was tried and removed 10 of 333
+  at a cost of 70 ps of setup, so it was not taken (R21, section 7.1).
+- `ID` reads release 0x14 in 1.5, since the RTL did not change and the
+  locked testbench checks 0x14 (design review, row 64).
+- Coverage. The slice's branch at `qce_slice_update.sv` line 461 (a fetch
+  scheduler pick that does not fire) is not reached: release 1.4's longer
+  error-log wait shifted the bench's shared random stream (R21, section
+  7.2). The lock phase test bounds the ports' opening by the
+  specification's lower bound and a time-out.
+- The bottom band's leaves stand 10 to 20 ps ahead of the balance target,
+  since one delay buffer there overshoots (design review, row 62).
+- Mutants. The top caught 28 of 30 (93.3%) and the slice 30 of 30; the
+  top's survivors 16 and 17 are release 1.3's (`make mutant-proofs`).
 - `SPEED_GRADE` is checked by make and the constraints; the RTL itself
   does not check the value.
-- 2,441 hold buffers remain in each slice, 796 of them on the SRAMs'
-  inputs behind the memory gates and 668 on functional inputs
+- 2,441 hold buffers remain in each 800 MHz slice and 2,574 in each 900 MHz
+  slice, most on scan inputs, SRAM inputs and functional inputs
   (specification, section 11.3).
 - The top's limit of 101.0 mW is 9.9% below release 1.1's 112.2 mW, and
   eight slices at their 11.0 mW limit would give 101.9 mW at the top
@@ -118,8 +133,7 @@ Listed, with their reasons:
 - The top's own registers (stations, egress, merge buffer) are not gated.
 - The spares' reach rests on their distance to the registers and a slew
   estimate; no ECO net has been routed through them.
-- Power recovery after routing stays left out at both levels; it was not
-  measured again on the slice's larger setup margin.
+- Power recovery after routing stays left out at both levels.
 
 ## Rebuilding a release
 
@@ -129,6 +143,7 @@ empty folder. The layouts repeat exactly at the default 8 threads.
 
 | Release | Commit | Run | Commands | What it is |
 |---|---|---|---|---|
+| 1.5 | 873af40 | R21 ([record](runs/r21_release_1_5.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R21`; then at b85607b `make handoff RUN=R21 SPEED_GRADE=900` | both speed grades from one set of sources (900 MHz open on power and IR drop); clock tree without the slices' branch buffers |
 | 1.4 | 8433a51 | R20 ([record](runs/r20_release_1_4.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R20 HANDOFF_RELEASE=1.4` | speed grade parameter (800 MHz built), slice setup margin, top hold buffers and clock tree |
 | 1.3 | f5d99c4 | R18 ([record](runs/r18_release_1_3.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R18` | release 1.2's design in a smaller outline: slice 94.446 x 91.8 um, die 227.772 x 477.36 um |
 | 1.2 | 829c887 | R16 ([record](runs/r16_release_1_2.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R16` | full spin: slice bank clock gates, power recovery, spares by distance |
@@ -137,61 +152,62 @@ empty folder. The layouts repeat exactly at the default 8 threads.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, recorded in
-[runs/runs.rst](runs/runs.rst). R20 is the release 1.4 run: `make signoff
-RELEASE=1` from a clean checkout of commit 8433a51, the layouts of both
-levels, their sign-off with the release bars, and the project's own checks
-on the routed assembly.
+The figures below come from run R21, recorded in
+[runs/runs.rst](runs/runs.rst): `make signoff RELEASE=1` from a clean
+checkout of commit 873af40, the layouts of both levels at both grades, their
+sign-off with the release bars, and the project's own checks on each routed
+assembly. The 900 MHz grade shares every limit of the 800 MHz grade but the
+core period and the `core_clk_out` window.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| slice outline | 8,560 to 8,790 um2 | 8,670 um2, 94.446 x 91.8 um | R20 sign-off |
-| die | 110,000 um2 | 108,730 um2, 227.772 x 477.36 um | R20 sign-off |
-| slice starting utilization | 54%, one point either way | 54.2%; 56.8% placed, 63.5% by sign-off's definition | R20 floorplan check |
-| power on the workload, TT | 11.0 mW slice, 101.0 mW top | 5.36 mW slice, 56.76 mW top (1.3: 5.48, 58.23) | R20 sign-off |
-| core clock, SS, 5% OCV | 800 MHz | setup +131.4 ps top, +76.1 ps slice (1.3: +115.0, +36.6) | R20 sign-off |
-| hold, FF | 0 | +12.9 ps top, +17.7 ps slice | R20 sign-off |
-| flat timing, both levels, SS and FF, func and shift | met | setup +98.2 ps, hold +13.3 ps | R20 flat script |
-| clock insertion from the PLL, flat | 600 ps | 592.8 ps SS, 355.1 ps FF | R20 clock script |
-| clock skew, both levels | 100 ps | 69.1 ps func, 74.9 ps shift (worst of SS and FF) | R20 clock script |
-| core_clk_out after the port registers' mean arrival | 0 to 62.5 ps | 24.7 ps SS, 21.1 ps FF (645 port registers) | R20 clock script |
-| port registers from the mean arrival (sign-off) | 5% of the period | 7.8 ps slice, 19.8 ps top on core_clk, 63.6 ps worst on the 10 ns clocks | R20 sign-off |
-| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.17% slice, 0.59% top, 0.76% sum (VDD) | R20 |
-| SLVT share | 35% | 0.9% slice, 0.2% top | R20 SLVT script |
-| spare inverter, NAND2, NOR2 from any register | 30 um | 20.4 um slice, 22.4 um top | R20 spare script |
-| channels between slices | 12 um | 7.464 um | R20 channel script |
-| routing layers | M1-M6 slice, M1-M7 top | met | R20 layer script |
-| scan chains, flushed in simulation | every chain, 1,000 flops at most | 8 of 8 slice (755), 74 of 74 top (955 at most) | R20 scan targets |
-| doorbell and completion rate | 0.99 per cycle | 1.000 and 1.000 | R20 bench, workload run |
-| fetch and entry latency | 14 cycles | 12 and 11 cycles | R20 bench, latency run |
-| cells, slice and top's own, synthesized | planned 14,500 and 29,000 | 14,547 and 28,849 | R20 |
-| cells, slice and top's own, placed | none (190,000 over the die, planned) | 19,146 and 36,657; 189,825 over the die | R20 SLVT script |
-| completion FIFO depth | 9, at least the credit loop | 9 | R01 |
-| hold buffers, slice and top | none | 2,441 and 1,124 (1.3: 2,442 and 2,672) | R20 hold traces |
-| DRC, LVS | none | clean at both levels; top DRC clean on 541 of 1,104 windows over 7 draws | R20 |
-| mutants caught | 85% | 100% slice (30 of 30), 93.3% top (28 of 30) | R20 sign-off |
-| line and branch coverage | 90% | 100% and 99.6% slice, 99.6% and 99.0% top | R20 sign-off |
-| speed grade 900 MHz, placed and globally routed | none | setup +23.6 ps slice, +12.4 ps top at global route | R19 |
+| Target | Limit | 800 MHz | 900 MHz | Source |
+|---|---|---|---|---|
+| slice outline | 8,560 to 8,790 um2 | 8,670 um2, 94.446 x 91.8 um | same | R21 sign-off |
+| die | 110,000 um2 | 108,730 um2, 227.772 x 477.36 um | same | R21 sign-off |
+| slice starting utilization | 54%, one point either way | 54.2%; 56.8% placed | 54.2%; 56.9% placed | R21 floorplan check |
+| power on the workload, TT | 11.0 mW slice, 101.0 mW top | 5.36 mW slice, 56.69 mW top | open: the workload runs at 800 MHz; top 13.78 mW without the slices | R21 sign-off |
+| core clock, SS, 5% OCV | 1.25 or 1.111 ns | setup +140.1 ps top, +76.1 ps slice | +69.1 ps top, +40.3 ps slice | R21 sign-off |
+| hold, FF | 0 | +6.8 ps top, +17.7 ps slice | +13.5 ps top, +15.0 ps slice | R21 sign-off |
+| flat timing, both levels, SS and FF, func and shift | met | setup +98.2 ps, hold +10.6 ps | setup +66.5 ps, hold +9.8 ps | R21 flat script |
+| clock insertion from the PLL, flat | 600 ps | 560.2 ps SS, 338.3 ps FF | 556.8 ps SS, 328.9 ps FF | R21 clock script |
+| clock skew, both levels | 100 ps | 60.5 ps func, 69.8 ps shift | 58.9 ps func, 71.2 ps shift | R21 clock script |
+| core_clk_out after the port registers' mean arrival | 0 to 5% of the period | 20.3 ps SS, 18.1 ps FF (62.5) | 22.6 ps SS, 18.7 ps FF (55.6) | R21 clock script |
+| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.17% slice, 0.59% top, 0.76% sum (VDD) | open (slice not measured) | R21 |
+| SLVT share | 35% | 0.9% slice, 0.2% top | 1.9% slice, 1.9% top | R21 SLVT script |
+| spare inverter, NAND2, NOR2 from any register | 30 um | 20.4 um slice, 22.4 um top | 21.8 um slice, 22.8 um top | R21 spare script |
+| channels between slices | 12 um | 7.464 um | 7.464 um | R21 channel script |
+| routing layers | M1-M6 slice, M1-M7 top | met | met | R21 layer script |
+| scan chains, flushed in simulation | every chain, 1,000 flops at most | 8 of 8 slice, 74 of 74 top | 8 of 8, 74 of 74 | R21 scan targets |
+| doorbell and completion rate | 0.99 per cycle | 1.000 and 1.000 | same cycles (bench at the reset divider) | R21 bench |
+| fetch and entry latency | 14 cycles | 12 and 11 cycles | same | R21 bench |
+| cells, slice and top's own, synthesized | planned 14,500 and 29,000 | 14,547 and 28,849 | 14,581 and 28,821 | R21 |
+| cells, slice and top's own, placed | none (190,000 over the die, planned) | 19,146 and 36,348 | 19,341 and 36,236 | R21 SLVT script |
+| completion FIFO depth | 9, at least the credit loop | 9 | 9 | R01 |
+| hold buffers, slice and top | none | 2,441 and 809 | 2,574 and 872 | R21 hold traces |
+| DRC, LVS | none | clean at both levels; top DRC clean on the 221 sampled of 1,104 windows | clean at both levels; top DRC clean on the 221 sampled of 1,104 windows | R21 |
+| mutants caught | 85% | 100% slice, 93.3% top | same RTL and bench | R21 sign-off |
+| line and branch coverage | 90% | 100% and 99.6% slice, 99.6% and 99.0% top | 100% and 99.6% slice, 99.6% and 99.0% top | R21 sign-off |
 
 ## Using the repository
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the sign-off
 command's lock, design, bench, mutants and coverage checks at both levels,
-the four-state run of the control outputs, the formal checks of the
+the lock of the 900 MHz configurations and the top's design and bench at
+900 MHz, the four-state run of the control outputs, the formal checks of the
 surviving mutants, the slice flow through global placement with its checks
 and equivalence, the early sign-off of both levels and the floorplan check,
 and ends with a count of passed and failed steps. `make signoff` builds both
-levels to GDS, each ending in the ECO stage on its routed database, and runs
+levels of each grade to GDS, each ending in the ECO stage on its routed database, and runs
 the sign-off command on both levels and the project's own checks on the
 routed assembly (`RELEASE=1` applies the release bars); `make handoff`
-collects the hand-off views in `build/handoff` from that build. Every
+collects the hand-off views in `build/handoff` (`build/g900/handoff` with
+`SPEED_GRADE=900`) from that build. Every
 stage's inputs include the thread count, so `make handoff` must run with
 the `THREADS` of `make signoff` (8 by default), or it rebuilds the layout.
 `make mutant-proofs` runs the formal checks of the surviving mutants. `make
 model` runs the protocol models, outside CI. `SPEED_GRADE=900` on any make
-command builds the 900 MHz grade; every stage's stamp holds the grade, so a
-change of grade in one build folder rebuilds every stage, and a folder of
-its own (`BUILD_DIR`) keeps both.
+command builds, checks or hands off the 900 MHz grade, in `build/g900`;
+`make signoff` builds and signs off both grades (`SIGNOFF_GRADES=800` or
+`900` for one).
 
 `build/` is the only output folder; make it a link to a folder with room
 (the layouts take a few GB).
