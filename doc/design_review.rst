@@ -614,10 +614,11 @@ No.   Failing case                        Severity  Fix                         
       part.                                         checks 0x14 (interface
                                                     specification, section 5.5).
 
-65    ``cpl_data`` carries 671 hold       low       None: the specification's limits  The hold trace by class (R21    open
-      buffers at the top, because its               give the ``cpl_`` ports a         record, section 5).
-      minimum input delay is 0 and the              minimum input delay of 0, and no
-      flops sit beside the pins. A                  neighbour's guarantee is stated.
+65    ``cpl_data`` carries 383 hold       low       None: the specification's limits  The hold trace by class (R21    open
+      buffers at the top at 800 MHz                 give the ``cpl_`` ports a         record, section 2).
+      and 363 at 900 MHz, because its               minimum input delay of 0, and no
+      minimum input delay is 0 and the              neighbour's guarantee is stated.
+      flops sit beside the pins. A
       kinder minimum delay needs the
       neighbour's hold guarantee.
 
