@@ -1305,26 +1305,32 @@ release 1.4, whose doorbell registers stand a median 342 um from their pins
 again. The count by class is as follows (routed top, hold at FF, power at
 the typical corner with the flow's default activity).
 
-=========================================  ============  ============
-Endpoint class                             Release 1.3   Release 1.4
-=========================================  ============  ============
-input port to D, ``cpl_data``              1,233         671
-input port to D, ``db_data``               123           0
-input port to D, ``fd_data``               84            87
-input port to D, other ports               41            13
-D from a slice output                      481           4
-other D                                    121           16
-scan inputs SI                             539           333
-slice inputs and untraced chain heads      50            0
-total                                      2,672         1,124
-power of the buffers                       1.74 mW       0.78 mW
-=========================================  ============  ============
+=========================================  ============  ============  ============  ============
+Endpoint class                             Release 1.3   Release 1.4   1.5, 800 MHz  1.5, 900 MHz
+=========================================  ============  ============  ============  ============
+input port to D, ``cpl_data``              1,233         671           383           363
+input port to D, ``db_data``               123           0             0             85
+input port to D, ``fd_data``               84            87            92            58
+input port to D, other ports               41            13            11            15
+D from a slice output                      481           4             0             0
+other D                                    121           16            6             5
+scan inputs SI                             539           333           317           346
+slice inputs and untraced chain heads      50            0             0             0
+total                                      2,672         1,124         809           872
+power of the buffers                       1.74 mW       0.78 mW       0.26 mW       0.33 mW
+=========================================  ============  ============  ============  ============
 
-The scan inputs' buffers sit mostly on shift paths between the top's clock
-leaves. Stitching by place crosses the leaves that the tree script draws
-later, and such hops have a median skew of about 32 ps at FF against 10 ps
-inside a leaf. Stitching the top leaf by leaf would remove most of them
-and is not done in release 1.4.
+In release 1.5 the completion inputs' buffers fell with the clock tree
+change (section 9.4): at FF the completion registers' late clock lies
+3.4 ps nearer the port registers' mean arrival, from which the minimum
+input delay of 0 counts. The scan inputs' buffers sit mostly on shift paths
+between the top's clock leaves or between different buffers of one leaf.
+Stitching the top's chains leaf region by leaf region was tried in a
+working build of release 1.5: the placement after the stitch moved 16% of
+the flops into other regions, 10 of 333 buffers went, and setup at SS fell
+by 70 ps, so it was not taken (Binturong-QCE runs, R21, section 7.1). The
+900 MHz slice has 2,574 hold buffers (1,228 on scan inputs, 724 on
+functional D pins, 621 on SRAM inputs).
 
 12 Port budgets
 ===============
