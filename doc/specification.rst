@@ -655,7 +655,11 @@ its 5.43 mW, 3.10 of them assumed.
 Release 1.3, in its smaller outline and without power recovery, measured
 5.48 mW in the slice and 58.23 mW at the top (run R18). Release 1.4 measured 5.36 mW
 and 56.76 mW (run R20), with the top's smaller clock tree and fewer hold
-buffers (sections 9.4 and 11.3).
+buffers (sections 9.4 and 11.3). Release 1.5 measured 5.36 mW and 56.69 mW
+at 800 MHz (run R21). At 900 MHz the testbench's workload runs at the
+reset divider, so no 900 MHz power is measured (section 9.5); scaled by
+9/8 as if all dynamic, the 800 MHz figures bound it at 6.03 and 63.8 mW,
+an estimate only.
 
 8.2.1 Power recovery after routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
