@@ -598,7 +598,7 @@ No.   Failing case                        Severity  Fix                         
 62    The bottom band's leaves cannot     low       None: a finer delay at the band   The clock check's skew at both  open
       take one delay buffer without                 leaves' root would need a delay   grades and both modes (R21).
       overshooting the target, so they              cell of about 10 ps on a long
-      stand 10 to 20 ps ahead of the                net. The skew stays within its
+      stand 8 to 20 ps ahead of the                 net. The skew stays within its
       other groups.                                 limit.
 
 63    The slice configuration of the      low       The 900 MHz slice's design        Sign-off's bench at             fixed

@@ -108,7 +108,7 @@ Open, with their reasons:
   error-log wait shifted the bench's shared random stream (R21, section
   7.2). The lock phase test bounds the ports' opening by the
   specification's lower bound and a time-out.
-- The bottom band's leaves stand 10 to 20 ps ahead of the balance target,
+- The bottom band's leaves stand 8 to 20 ps ahead of the balance target,
   since one delay buffer there overshoots (design review, row 62).
 - Mutants. The top caught 28 of 30 (93.3%) and the slice 30 of 30; the
   top's survivors 16 and 17 are release 1.3's (`make mutant-proofs`).
