@@ -892,7 +892,7 @@ latest group sets the target, and every other group is delayed to it by
 buffers at its root, which move all its registers alike. A first buffer
 that would leave a group further from the target is taken out again: on
 the bottom band's long leaf roots one buffer adds about 40 ps, so those
-leaves stay 8 to 20 ps ahead of the target, on placement estimates, (design review, row 62). The reference leaf is counted from the PLL output less the wire to
+leaves stay 8 to 20 ps ahead of the target, on placement estimates (design review, row 62). The reference leaf is counted from the PLL output less the wire to
 the PLL's reference pin and the bypass arc, since in ``shift`` its
 registers share the scan clock with the core. On the placed top of run R10
 at SS the slice view gives an insertion of 180 ps, and the groups stand as
