@@ -31,7 +31,7 @@ configurations (`qce_slice`, `qce_top`, `qce_slice_g900`, `qce_top_g900`)
 and its own hand-off set.
 
 `make signoff RELEASE=1` from a clean checkout of commit 873af40 built both
-grades (121 min). Every 800 MHz step passed, with SIGNOFF PASS at both
+grades (122 min). Every 800 MHz step passed, with SIGNOFF PASS at both
 levels under the release bars:
 
     SIGNOFF PASS qce_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
@@ -45,9 +45,9 @@ cannot serve, which the release bars count as failed:
     SIGNOFF FAIL qce_slice_g900 (not signed off): 27 passed; failed: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF FAIL qce_top_g900 (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, rebuilt
 
-Without the release bars both are OPEN on these items of `tb/pending`
-alone, and the IR sum of the 900 MHz grade cannot be formed (18 of 21
-steps passed). The 900 MHz grade is therefore timed and laid out but not
+In the working builds' runs without the release bars these items showed
+as open, under their rows in `tb/pending`; the IR sum of the 900 MHz grade
+cannot be formed (18 of 21 steps passed). The 900 MHz grade is therefore timed and laid out but not
 signed off on power and IR drop; the 800 MHz grade is signed off. `make
 handoff RUN=R21` built the 800 MHz set (61 files). At commit 873af40 `make
 handoff RUN=R21 SPEED_GRADE=900` found every file that sign-off judged
