@@ -456,16 +456,34 @@ files, which it had not reached).
 11 Further DRC draws
 ====================
 
-Draws of seed 2 on the release GDS of each grade were started after the
-hand-off, each in its own ``--out``. No result of them is recorded in this
-commit.
+After the hand-off, one more draw (seed 2) ran on the release GDS of each
+grade, each in its own ``--out`` of the release build, on 4 cores each
+(``taskset -c 0-3 signoff run signoff/qce_top.toml -j 4 --only drc --seed 2
+--out build/signoff/qce_top_drc_seed2``, and the same with
+``qce_top_g900`` under ``build/g900/signoff``). Both were clean, in 46 and
+45 min. ``scripts/drc_windows.py`` places each draw's clips on the
+23 x 48 grid of windows:
+
+=============  ============================  ==============================
+Grade          release draw, seed 2          distinct windows
+=============  ============================  ==============================
+800 MHz        218 and 219 placed, 86 new    304 of 1,104 (27.5%), at most
+                                             309 with the unplaced clips
+900 MHz        218 and 218 placed, 84 new    302 of 1,104 (27.4%), at most
+                                             308 with the unplaced clips
+=============  ============================  ==============================
+
+The other windows of the release 1.5 GDS were not run through the deck.
+Release 1.4's seven draws covered 541 windows of its own GDS, which differs
+from 1.5's in the clock tree.
 
 12 Open
 =======
 
 - The 900 MHz grade's power and IR drop on a 900 MHz workload (section 8),
   and the 900 MHz sign-off verdicts OPEN, which fail with the release bars.
-- Top DRC is judged on samples of its 1,104 windows at each grade.
+- Top DRC is judged on samples of its 1,104 windows at each grade: 304
+  windows at 800 MHz and 302 at 900 MHz over two draws, all clean.
 - 383 and 363 hold buffers on ``cpl_data`` (minimum input delay 0 in the
   limits), and 317 and 346 on scan inputs (section 7.1).
 - The top's hold at FF is +6.8 ps at 800 MHz (section 2).

@@ -93,6 +93,9 @@ Open, with their reasons:
   6.0 mW a slice, 63.8 mW for the top and 0.86% of IR drop summed, an
   estimate and not a check (R21, section 8; design review, row 67).
 - Top DRC is judged on samples of its 1,104 windows of 10 um at each grade.
+  The release draw and one more draw on each grade's GDS, all clean, cover
+  304 windows at 800 MHz and 302 at 900 MHz (27.5% and 27.4%); the others
+  were not run through the deck (R21, section 11).
 - The top's hold at FF is +6.8 ps at 800 MHz (12.9 ps in 1.4): the routed
   ECO's hold trim took one of three buffers off the reference chain's scan
   input, which it timed with about 10 ps more margin than sign-off.
@@ -183,7 +186,7 @@ core period and the `core_clk_out` window.
 | cells, slice and top's own, placed | none (190,000 over the die, planned) | 19,146 and 36,348 | 19,341 and 36,236 | R21 SLVT script |
 | completion FIFO depth | 9, at least the credit loop | 9 | 9 | R01 |
 | hold buffers, slice and top | none | 2,441 and 809 | 2,574 and 872 | R21 hold traces |
-| DRC, LVS | none | clean at both levels; top DRC clean on the 221 sampled of 1,104 windows | clean at both levels; top DRC clean on the 221 sampled of 1,104 windows | R21 |
+| DRC, LVS | none | clean at both levels; top DRC clean on 304 of 1,104 windows over 2 draws | clean at both levels; top DRC clean on 302 of 1,104 windows over 2 draws | R21 |
 | mutants caught | 85% | 100% slice, 93.3% top | same RTL and bench | R21 sign-off |
 | line and branch coverage | 90% | 100% and 99.6% slice, 99.6% and 99.0% top | 100% and 99.6% slice, 99.6% and 99.0% top | R21 sign-off |
 
