@@ -137,10 +137,11 @@ set_input_delay 0 [get_ports {rst_n apb_presetn}]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 
-# apb_presetn clears the APB and reference reset synchronizers at any time.
-# The bound is one core period of the grade, as for rst_n, since it reaches
-# the same corner of the die and the port reset synchronizer on the core
-# clock takes it two core cycles later.
+# apb_presetn clears only the APB reset synchronizer (apb_pclk) and the PLL
+# control's reference reset synchronizer (ref_clk), at any time. A change
+# must reach both stages of each in the same cycle of that clock, for which
+# their 10 ns period would do. The bound is one core period of the grade, the
+# rule of rst_n, which lies well inside 10 ns at both grades.
 set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] $core_period
 set_false_path -hold -from [get_ports apb_presetn]
 

@@ -608,10 +608,10 @@ No.   Failing case                        Severity  Fix                         
       since it accepts only the                     the 1.111 ns of its timing comes
       reference period or 1.25 ns.                  from the limits.
 
-64    ``ID`` bit field ``RELEASE`` reads  low       The field names the RTL's         ``+test=pll`` and every run's   open by choice
-      0x14 in release 1.5, so firmware              release, which 1.5 does not       ``ID`` read at both grades.
-      cannot tell a 1.5 part from a 1.4             change, and the locked bench
-      part.                                         checks 0x14 (interface
+64    ``ID`` bit field ``RELEASE`` reads  low       None. The bench checks 0x14 and   ``+test=pll`` and every run's   open by choice
+      0x14 in release 1.5, so firmware              changes in 1.5 only by the test   ``ID`` read at both grades.
+      cannot tell a 1.5 part from a 1.4             of row 68, whose repair leaves
+      part.                                         ``ID`` as it is (interface
                                                     specification, section 5.5).
 
 65    ``cpl_data`` carries 383 hold       low       None: the specification's limits  The hold trace by class (R21    open
@@ -640,4 +640,30 @@ No.   Failing case                        Severity  Fix                         
       slice at 900 MHz has no workload
       power, and the top's leaves out
       the slices.
+====  ==================================  ========  ================================  ==============================  ================
+
+11 Completion hold repair
+=========================
+
+A completion to a second full CQ was held behind another CQ's park until a
+parked completion left, so a paused owner of the park stopped every
+completion of the engine. The repair ends each hold also when the held
+completion's own CQ head doorbell or context command passes the update
+(specification, section 4.4). It was worked through cycle by cycle for a
+release in the cycle after the rewind, a doorbell that passes the update
+just ahead of the held completion, a hold that the park's own CQ caused, and
+a release that finds the CQ still full. Row 68 is the fault.
+
+====  ==================================  ========  ================================  ==============================  ================
+No.   Failing case                        Severity  Fix                               Covered by                      Status
+====  ==================================  ========  ================================  ==============================  ================
+68    CQs A and B of one slice, 2         high      The slice keeps the index of the  ``+test=second_full_cq`` at     fixed
+      entries each, are full; A's                   completion held at each rewind,   both grades, and its fault in
+      second completion is parked and               and a CQ head doorbell or         sign-off's faults check. The
+      B's waits behind it. B's own CQ               context command to that queue     protocol models' hold check
+      head doorbell never released it,              pair ends the hold, as a parked   (decision 3).
+      so once the slice's input filled,             completion's leaving does.
+      ``cpl_ready`` stayed low for every
+      queue until A's host wrote its CQ
+      head.
 ====  ==================================  ========  ================================  ==============================  ================

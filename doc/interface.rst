@@ -570,15 +570,30 @@ apply 5, whatever the timing, and log the other two.
 
 A completion to a full CQ is not written. It and every later completion to
 that CQ wait in the slice's park queue, in arrival order, while completions
-to other queues go on. The parked completions are retried in order once a CQ
-head doorbell to that queue pair has been applied. A retried completion that
-finds the CQ still full waits again. A context write to the queue pair drops
-its parked completions, each logged as ``REPLAY_DROP``, and so does a retry
-that finds the queue pair disabled. ``cpl_ready`` falls only while a slice's park queue is full,
-or while a completion to a second full CQ in that slice has to wait behind
-the parked completions of another. CQ head and SQ tail doorbells and
-fetch-done reports never wait for output space, so a full CQ never blocks
-the doorbell that frees it.
+to other queues go on. The park queue holds 8 completions, all of one CQ.
+The parked completions are retried in order once a CQ head doorbell to that
+queue pair has been applied. A retried completion that finds the CQ still
+full waits again. A context write to the queue pair drops its parked
+completions, each logged as ``REPLAY_DROP``, and so does a retry that finds
+the queue pair disabled.
+
+A completion that the park queue cannot take waits at the head of its
+slice's completion input, and every completion to that slice waits behind
+it. A further completion to a CQ that already has 8 completions waiting is
+held until one of them has been written or dropped. A completion to a second
+full CQ of the slice is held until a CQ head doorbell or context command to
+its own queue pair has been applied, or a parked completion has left, and is
+then retried. Completions to other queues of the slice therefore go on only
+while a full CQ has at most 8 completions waiting and no completion to a
+second full CQ is held. Once a held slice's input is full,
+``cpl_ready`` falls for every queue, until the host of the held completion's
+CQ frees room or firmware rewrites that queue pair's context.
+
+``cpl_ready`` also falls while ``cqe_ready`` or ``msix_ready`` is held low,
+and while completions reach one slice faster than it serves them, since the
+slice's input queue then fills. CQ head and SQ tail doorbells and fetch-done
+reports never wait for output space, so a full CQ never blocks the doorbell
+that frees it.
 
 6.6 Order between operations
 ----------------------------
@@ -616,7 +631,8 @@ and fetch-done reports never wait for output space, and each slice serves its
 input queues in turn, so they are applied within a few tens of cycles, while
 a command takes longer than that from one ``CMD`` write to the next at its
 slice. A completion can wait longer, in the skid buffer behind the
-completion port or in the slice's input queue, behind a full park that holds another CQ's completions.
+completion port or in the slice's input queue, behind a completion that the
+park queue cannot take (section 6.5).
 Such a completion counts the context writes to its own queue pair that pass
 it while it waits. A completion that two context writes have passed, such as
 a disable and a re-enable of its queue pair, is dropped and logged as

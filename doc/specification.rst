@@ -230,15 +230,20 @@ queue reaches a queue created in its place. A replayed completion to a queue
 that is now disabled is dropped the same way. The blocked bit is cleared when the last parked
 completion of its CQ has been written or dropped.
 
-The park FIFO holds the completions of one CQ at a time. A squashed
-completion that it cannot take, because it is full or holds another CQ's
-completions, is not parked: the completion input queue is rewound to it, so
-that it stays in the queue with every completion behind it, and the slice
-grants no completion from the queue until the next parked completion has
-left the park. Entries of the input queue are freed only at their update, so
-a rewind loses nothing. The slice's completion credits then run out, so
-``cpl_ready`` falls, as the interface specification, section 6.5 allows. CQ head doorbells keep
-flowing, so the CQ that blocks the others can always be freed.
+The park FIFO has 8 entries and holds the completions of one CQ at a time.
+A squashed completion that it cannot take, because it is full or holds
+another CQ's completions, is not parked. The completion input queue is
+rewound to it, so that it stays in the queue with every completion behind
+it, and the slice holds the queue's grants. The hold ends when a parked
+completion leaves the park, or when a CQ head doorbell or context command to
+the held completion's own queue pair passes the update. The held completion
+is then granted again and is written, parked or held once more as its CQ and
+the park then allow. A completion to a second full CQ therefore waits only
+for its own host. Entries of the input queue are freed only at their update,
+so a rewind loses nothing. While a hold lasts, the slice's completion credits
+can run out, and ``cpl_ready`` then falls as the interface specification,
+section 6.5 gives. CQ head doorbells keep flowing, so the host of the held
+completion's CQ can always end the hold.
 
 A completion held this way can wait through context writes to its own queue
 pair. Each waiting completion therefore counts, up to two, the writes to its

@@ -92,3 +92,8 @@ fails = "bench:run/test=model_cases"
 [[fault]]
 patch = "tests/faults/held_completion_kept.patch"
 fails = "bench:run/test=model_cases"
+
+# Finding 68, a completion held behind another CQ's park after its own CQ has room
+[[fault]]
+patch = "tests/faults/second_full_cq_held.patch"
+fails = "bench:run/test=second_full_cq"

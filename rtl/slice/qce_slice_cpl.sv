@@ -65,7 +65,8 @@ module qce_slice_cpl
 
   // The park holds completions of one CQ at a time (the owner). A
   // completion to a second full CQ rewinds the input queue instead, which
-  // holds the completion input until the park drains.
+  // holds the completion input until a parked completion leaves or the held
+  // completion's own CQ head doorbell or context command passes the update.
   logic [DEPTH-1:0][SL_CPL_PAYLOAD_W-1:0] park;
   logic [SLOT_W-1:0]                      park_wptr;
   logic [SLOT_W-1:0]                      park_rptr;
@@ -74,6 +75,7 @@ module qce_slice_cpl
   logic [CNT_W-1:0]                       unreplayed;
   logic                                   owner_valid;
   logic [IDX_W-1:0]                       owner_index;
+  logic [IDX_W-1:0]                       held_index;
   logic                                   released;
   logic                                   discard;
   logic                                   park_full;
@@ -98,6 +100,7 @@ module qce_slice_cpl
   logic cpl_write;
   logic replay_write;
   logic release_replay;
+  logic release_hold;
 
   assign is_cpl    = u_live & (u_kind == OP_CPL);
   assign is_replay = u_live & (u_kind == OP_REPLAY);
@@ -140,6 +143,10 @@ module qce_slice_cpl
   assign kill_replay    = replay_block;
   assign release_replay = owner_hit & (u_cq_applied | (u_live & (u_kind == OP_CMD)));
 
+  // A hold ends when a parked completion leaves, and also when the held
+  // completion's own host frees room, since the park's owner may never do so
+  assign release_hold = park_pop | ((u_index == held_index) & (u_cq_applied | (u_live & (u_kind == OP_CMD))));
+
   // ==========================================================================
   // Park FIFO and replay pointer
   // ==========================================================================
@@ -172,6 +179,7 @@ module qce_slice_cpl
       parked      <= '0;
       unreplayed  <= '0;
       owner_index <= '0;
+      held_index  <= '0;
       released    <= 1'b0;
       discard     <= 1'b0;
       cpl_hold    <= 1'b0;
@@ -215,8 +223,11 @@ module qce_slice_cpl
       end
 
       if (cplq_rewind) begin
+        held_index <= u_index;
+      end
+      if (cplq_rewind) begin
         cpl_hold <= 1'b1;
-      end else if (park_pop) begin
+      end else if (release_hold) begin
         cpl_hold <= 1'b0;
       end
     end
