@@ -44,11 +44,16 @@ No.   Failing case                            Severity  Fix                     
       created again kept its old pointers.
 
 3     One full CQ stops every completion. A   high      Each slice has a blocked map and a    ``+test=cq_full``, one CQ held
-      paused guest leaves its CQ full, the              park FIFO, so only the full CQ's      full while completions to
-      squash stalls the slice, its                      completions wait.                     every other queue keep their
-      completion credits run out, and the                                                     rate.
-      single completion port then stalls all
-      2,048 queues.
+      paused guest leaves its CQ full, the              park FIFO of 8 entries, so the full   full with two completions
+      squash stalls the slice, its                      CQ's completions wait while every     parked while completions to
+      completion credits run out, and the               other queue keeps its rate, up to 8   every other queue keep their
+      single completion port then stalls all            waiting completions. A further one    rate. The limit of 8 is
+      2,048 queues.                                     holds its slice's completion input,   stated, not tested.
+                                                        and ``cpl_ready`` then falls for
+                                                        every queue until that host writes
+                                                        its CQ head or firmware rewrites the
+                                                        queue pair's context (interface
+                                                        specification, section 6.5).
 
 4     A squashed completion can wait          high      A context write to the queue drops    ``+test=disable``, disable of a
       forever. The host resets a virtual                its parked completions and logs       queue with parked completions.

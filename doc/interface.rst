@@ -242,12 +242,17 @@ Bits      Field
 ===========
 
 Firmware reaches the registers over APB3 with no wait states. ``apb_pready``
-is high in every access phase except during the APB reset and the first three
-``apb_pclk`` cycles after its release, and an access that completes then
-behaves as any other. A read of an
+is high in every access phase except during the APB reset and at the first
+three rising edges of ``apb_pclk`` after ``apb_presetn`` rises. It is high
+from the fourth, or one edge later when the release falls too close to the
+first edge for the synchronizer, and an access that completes then behaves
+as any other. A read returns the register as it stands before the edge that
+ends its setup phase. A read of an
 unmapped address returns 0 with ``apb_pslverr``. A write to a read-only or
 unmapped address has no effect and ends with ``apb_pslverr``. An address with
-bits 1:0 not 0 is unmapped. The register
+bits 1:0 not 0 is unmapped. Bits that no table of this section names read 0
+and are ignored on writes; the reserved bits of the context word are stored
+as written. The register
 map is as follows.
 
 =======  =============  =====  ==========================================================
@@ -256,11 +261,11 @@ Offset   Name           Type   Function
 0x000    ``ID``         RO     part number, release and speed grade (section 5.5)
 0x004    ``STATUS``     RO     engine state (section 5.1)
 0x008    ``PLL_CTRL``   RW     PLL divider and reset (section 5.2)
-0x010    ``CTX0``       RW     context staging word, bits 31:0
-0x014    ``CTX1``       RW     context staging word, bits 63:32
-0x018    ``CTX2``       RW     context staging word, bits 95:64
-0x01C    ``CTX3``       RW     context staging word, bits 127:96
-0x020    ``CMD``        RW     context command (section 5.3)
+0x010    ``CTX0``       RW     context staging word, bits 31:0, reset 0
+0x014    ``CTX1``       RW     context staging word, bits 63:32, reset 0
+0x018    ``CTX2``       RW     context staging word, bits 95:64, reset 0
+0x01C    ``CTX3``       RW     context staging word, bits 127:96, reset 0
+0x020    ``CMD``        RW     context command (section 5.3), reset 0
 0x030    ``RDCTX0``     RO     context word of the last read command, bits 31:0
 0x034    ``RDCTX1``     RO     bits 63:32
 0x038    ``RDCTX2``     RO     bits 95:64
@@ -349,8 +354,9 @@ also drops every parked completion of that queue pair, each logged as
 ``REPLAY_DROP``, before the command is done, so that no completion of a
 deleted queue reaches a queue created in its place (section 6.5). A context read returns the context word in ``RDCTX0`` to ``RDCTX3`` and
 the pointer word in ``RDPTR0`` and ``RDPTR1``, as they stand at the command's
-place in the order of operations of its slice. The pointer word has these
-fields.
+place in the order of operations of its slice. A read command lost to a
+core reset leaves ``RDCTX0`` to ``RDPTR1`` unchanged. The pointer word has
+these fields.
 
 ========  ==================================================================
 Bits      Field
@@ -432,8 +438,10 @@ detected but not yet logged when core reset is asserted is either logged with
 its ``qid`` as usual or lost together with its ``qid``. Which of the two
 happens is free.
 
-From release 1.1, ``ERR_QID`` holds the ``qid`` of the first drop of bits 2 to
-7, so that a burst of drops does not overwrite the one that began it. A drop
+From release 1.1, ``ERR_QID`` keeps the ``qid`` of the first transfer that
+logs a bit from 2 to 7 while those bits are all 0, which is the latest such
+drop that the transfer collected, so that the later transfers of a burst do
+not overwrite it. A drop
 of bits 2 to 7 loads its ``qid`` if every bit from 2 to 7 that was set before
 its cycle is written 1 in that cycle, or if none was set. A drop of the same
 cycle that sets such a bit again does not change this, so a drop logged in the
@@ -452,7 +460,8 @@ several drops of bits 2 to 7 logged in one cycle           if bits 2 to 7 are 0,
                                                            ``ERR_QID`` takes one of them, which one
                                                            is free. Otherwise it keeps its value.
 drop while a bit from 2 to 7 stays set                     ``ERR_QID`` keeps its value, so it holds  ``ERR_QID`` takes the new ``qid``
-                                                           the first drop of a burst
+                                                           the ``qid`` of the first transfer of a
+                                                           burst
 drop at the write that clears every set bit of 2 to 7      the write counts first, so ``ERR_QID``    ``ERR_QID`` takes the new ``qid``. The
                                                            takes the new ``qid``. The new drop's     new drop's bit stays set even where
                                                            bit stays set even where the write        the write clears it.
@@ -499,7 +508,9 @@ at the 900 MHz grade.
 
 Each queue pair has a context word and a pointer word. All arithmetic on an
 index is modulo the queue's size. A doorbell or report is applied only if the
-queue pair is enabled, and is otherwise dropped and logged.
+queue pair is enabled, and is otherwise dropped and logged. A doorbell or
+report to a disabled queue pair whose value or count is also out of range
+logs ``DB_DISABLED`` or ``FD_DISABLED`` alone.
 
 =====================  =====================================================
 Operation              Rule
@@ -556,8 +567,12 @@ write hits a waiting entry holding two values      the write takes a new entry
                                                    only into the newest entry
 write hits an entry leaving in the same cycle      the write takes a new entry
 write misses                                       the write takes a new entry
-buffer full and the write does not merge           ``db_ready`` low
+buffer full and the write does not merge           the write waits at ingress;
+                                                   ``db_ready`` is low while a
+                                                   second write waits behind it
 =================================================  ==============================
+
+``db_ready`` does not depend on the write offered.
 
 At the slice an entry applies its newer value if it is valid and otherwise
 its older value. An invalid value is logged as ``DB_SIZE`` or
@@ -674,18 +689,27 @@ Reset            Minimum     Effect of this reset alone
                              ``fetch_valid``, ``cqe_valid`` and ``msix_valid`` fall at
                              once; every doorbell, report, completion, entry and request
                              inside the engine is lost; a context command in progress is
-                             lost and logged as ``CMD_ABORT``; the applied PLL controls
+                             lost and logged as ``CMD_ABORT``. Every command accepted since
+                             the last APB reset logs exactly one of ``CMD_DONE`` and
+                             ``CMD_ABORT``, and for one that core reset meets, which one is
+                             free. ``STATUS.CORE_READY`` reads 0 up to three ``apb_pclk``
+                             cycles after core reset is asserted. The applied PLL controls
                              return to 8 and running, and the values in ``PLL_CTRL`` are
                              applied again after the reset. The APB registers keep their
                              values.
-``apb_presetn``  10 ns       the APB registers, ``PLL_CTRL`` included, return to their reset
-                             values; ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and
-                             ``apb_irq`` are 0 during the reset; a command that the core
-                             has already taken runs to its end without being reported;
-                             logged events that arrive during the reset may be logged after
-                             it. If ``PLL_CTRL`` held other than its reset values, the PLL
-                             control change of section 5.2 follows; otherwise the core is
-                             not disturbed.
+``apb_presetn``  10 ns       the APB registers, ``PLL_CTRL`` included, return to their
+                             reset values; ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+                             and ``apb_irq`` are 0 during the reset, and ``apb_pready``
+                             stays low at the first three rising edges of ``apb_pclk``
+                             after it (section 5). A command that the core has already
+                             taken runs to its end without being reported. A ``CMD`` write
+                             whose request the core has not yet taken is lost; for a
+                             ``CMD`` write shortly before the reset either may happen
+                             (``CMD_BUSY`` reads 1 while a taken command runs). Logged
+                             events that arrive during the reset may be logged after it. If
+                             ``PLL_CTRL`` held other than its reset values, the PLL control
+                             change of section 5.2 follows; otherwise the core is not
+                             disturbed.
 ===============  ==========  ==============================================================
 
 Core reset is also asserted at once while the raw PLL lock is low, and during

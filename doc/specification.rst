@@ -1078,11 +1078,12 @@ sequencer sees beyond one reference cycle of delay, which its waits for lock
 already allow. The scan-balanced reference tree reaches that flop about
 280 ps after ``lock`` changes at the fast corner, which would otherwise show
 as a hold miss. Inside the core
-domain the synchronized core reset clears the top's port logic
-asynchronously, so that the input readies and output valids fall at once. It
-reaches each slice's ``rst_n`` through registers that core reset sets at once
-and that release in step with the clock, so the slice's synchronous flops see
-the reset for at least two edges of a running clock.
+domain the top's port logic has a synchronous reset. Only the port gate, the
+AND of the port reset synchronizer's output and ``walks_done``, closes the
+input readies and output valids at once. Each station registers core reset
+into its slices' ``rst_n`` with a plain flop, so a slice sees the reset at
+the next running core clock edge, and for at least two edges before its
+release.
 
 10.2 PLL control sequencer
 --------------------------

@@ -181,7 +181,7 @@ core period and the `core_clk_out` window.
 | routing layers | M1-M6 slice, M1-M7 top | met | met | R21 layer script |
 | scan chains, flushed in simulation | every chain, 1,000 flops at most | 8 of 8 slice, 74 of 74 top | 8 of 8, 74 of 74 | R21 scan targets |
 | doorbell and completion rate | 0.99 per cycle | 1.000 and 1.000 | same cycles (bench at the reset divider) | R21 bench |
-| fetch and entry latency | 14 cycles | 12 and 11 cycles | same | R21 bench |
+| fetch and entry latency | 14 cycles | 12 (13 for the second request of a wrapped range) and 12 cycles | same | R21 bench |
 | cells, slice and top's own, synthesized | planned 14,500 and 29,000 | 14,547 and 28,849 | 14,581 and 28,821 | R21 |
 | cells, slice and top's own, placed | none (190,000 over the die, planned) | 19,146 and 36,348 | 19,341 and 36,236 | R21 SLVT script |
 | completion FIFO depth | 9, at least the credit loop | 9 | 9 | R01 |
