@@ -63,6 +63,10 @@ completion input          1
 fetch-done input          1
 ========================  =======  ==========================================
 
+The protocol model makes the full check of a held completion again at every
+step. It therefore reaches the outcomes of decision 3 (section 5)
+without the pipeline's grants and retries.
+
 2 Slice pipeline model
 ======================
 
@@ -84,6 +88,9 @@ The pipeline follows the implementation plan (section 3):
 * The full check and the blocked map are read in the update stage, so a
   completion found full and every later completion of that CQ already in the
   pipeline go to the park queue in order.
+* The completion input keeps each entry until its update. A completion that
+  the park queue cannot take is rewound to the head of the input, and every
+  later completion in the pipeline is squashed and granted again behind it.
 * A CQ head doorbell or context command to a blocked queue pair sets its
   replay request, and the park head is replayed while its queue pair has one.
 * An SQ tail doorbell or scheduled pending queue issues its request when the
@@ -98,8 +105,10 @@ of the model carries only the fields that the operation uses. The write-back
 takes the other fields from the RAM, which holds them unchanged unless a
 forwarded write replaces the whole word.
 
-The pipeline model runs in three configurations, because the full set of
-inputs does not finish within five minutes.
+The pipeline model runs in four configurations. The full set of inputs does
+not finish within five minutes, so three runs divide it. The ``park`` run
+has a park queue of one entry, so that a completion to the queue pair that
+owns the park queue can find it full.
 
 =========  ================================================  ======================
 Run        Traffic                                           Completions in flight
@@ -108,6 +117,7 @@ Run        Traffic                                           Completions in flig
            commands on queue pair 0
 ``cq``     completions, CQ head doorbells, context           2 per CQ
            commands on queue pair 0
+``park``   as ``cq``, with a park queue of one entry         2 per CQ
 ``mixed``  everything, with SQ traffic on queue pair 0 only  1 per CQ
 =========  ================================================  ======================
 
@@ -134,6 +144,15 @@ order          Entries of one CQ leave in completion order, and fetch
 reference      In the pipeline model, the update stage works on the
                reference's pointer word and enable bit, and the RAM equals
                the reference whenever the pipeline is empty.
+hold           In the pipeline model, a completion is held at the head of
+               the completion input only for its own queue pair. The park
+               queue is occupied, and either its CQ is full or the park
+               queue is full of its own queue pair's completions. Otherwise
+               it may be held only while a release is on its way: its own
+               CQ head doorbell or context command, a replay of the park
+               head, or a completion ahead of it in the pipeline. The check
+               is made in every state, so it covers a host that never
+               writes its CQ head doorbell again.
 deadlock       Unless everything is idle, a step other than a new submission
                or a new context command is possible. The host's own steps
                count only where it has an entry to read or a doorbell to ring.
@@ -147,11 +166,12 @@ The runs of ``make model`` gave the following figures on 4 threads.
 ==========================  ===========  ========  ===========
 Run                         States       Time      Result
 ==========================  ===========  ========  ===========
-protocol, ``toggle``        41,689,464   164 s     no error
-protocol, ``merge``         7,421,160    27 s      no error
-pipeline, ``sq``            749,930      11 s      no error
-pipeline, ``cq``            3,213,144    46 s      no error
-pipeline, ``mixed``         10,711,104   162 s     no error
+protocol, ``toggle``        41,689,464   129 s     no error
+protocol, ``merge``         7,421,160    20 s      no error
+pipeline, ``sq``            749,930      10 s      no error
+pipeline, ``cq``            4,767,816    63 s      no error
+pipeline, ``park``          2,952,864    37 s      no error
+pipeline, ``mixed``         10,419,504   133 s     no error
 ==========================  ===========  ========  ===========
 
 The ``toggle`` run has no out-of-range doorbell values. The ``merge`` run
@@ -162,14 +182,20 @@ Each check was seen to fail on a broken model. With the replay request of the
 CQ head doorbell removed, the deadlock check fails in both models. With the
 park of completions to a blocked CQ removed from the pipeline model, the order
 check fails. With one forwarded write instead of two, the reference check
-fails on two completions to one CQ granted two cycles apart.
+fails on two completions to one CQ granted two cycles apart. With a
+completion to a second full CQ parked behind the first CQ's, the hold check
+fails on the second CQ's next completion once its CQ head doorbell has been
+applied. It also fails with a new completion granted only while the park
+queue has room, and with a held completion that the CQ head doorbell or the
+park pop does not release.
 
 The two forwarded writes of the implementation plan are enough, because no
-operation waits between its read edge and its update. Entry credits and park
-room are taken at the grant, the hold register and fetch credits are checked
-in the update stage, and a context command is granted only into an empty
-pipeline. A stall added between the read and the update would need one more
-forwarded write for each cycle that it can last.
+operation waits between its read edge and its update. Entry credits are taken
+at the grant, a completion that cannot be parked leaves the pipeline for the
+input, the hold register and fetch credits are checked in the update stage,
+and a context command is granted only into an empty pipeline. A stall added
+between the read and the update would need one more forwarded write for each
+cycle that it can last.
 
 5 Decisions
 ===========
@@ -184,17 +210,24 @@ No.   Question                                Decision
 1     When is room for a completion taken?    At the grant. A completion, a replayed
                                               completion and a context command's marker
                                               each hold an entry credit from the grant.
-2     How can a squash not overflow the       A new completion is granted only while
-      park queue?                             the park queue has room for it and for
-                                              every new completion in the pipeline.
-                                              The completion input therefore waits up
-                                              to two completions before the park queue
-                                              is full.
-3     What happens to a completion to a       It is parked behind the other queue pair's
-      second full CQ?                         completions and its queue pair is blocked.
-                                              While the park queue holds completions of
-                                              two queue pairs, no new completion is
-                                              granted (specification, section 6.5).
+2     How can a squash not overflow the       A completion that finds the park queue
+      park queue?                             full is not parked. It waits at the head
+                                              of the completion input as in decision 3
+                                              until a parked completion has left.
+3     What happens to a completion to a       The park queue holds the completions of
+      second full CQ?                         one queue pair. A completion that finds
+                                              its CQ full while the park queue holds
+                                              another queue pair's is not parked. It
+                                              stays at the head of the completion input
+                                              with every completion behind it, and its
+                                              entry credit is released. No completion
+                                              is granted from the input until a parked
+                                              completion has left the park queue, or a
+                                              CQ head doorbell or context command to
+                                              its own queue pair has passed the update
+                                              stage. It is then granted again, and it
+                                              waits again while its CQ is full and the
+                                              park queue holds another queue pair's.
 4     How fast is the replay?                 One replayed completion is in the pipeline
                                               at a time. It leaves the park queue when
                                               it passes the update stage. If it finds
@@ -327,9 +360,16 @@ CQ of 2 entries with one unread entry,  The first is squashed at the full check,
 two completions to it back to back.     the second is squashed behind it, both
                                         are parked in order and leave in order
                                         after the CQ head doorbell.
-A second full CQ while the park queue   Its completion is parked behind the first
-holds the first's completions.          CQ's, ``cpl_ready`` falls, and the second
-                                        CQ's entries leave only after the first's.
+A second full CQ while the park queue   Its completion waits at the slice's input
+holds the first's completions.          with the ones behind it, ``cpl_ready`` may
+                                        fall, and it is written once its own CQ
+                                        head doorbell has been applied. The first
+                                        CQ's parked completions keep waiting for
+                                        the first host.
+A park queue full of one CQ's           The completion is written at once. A
+completions, and a completion to        further completion to the first CQ waits
+another CQ that has room.               at the slice's input until a parked
+                                        completion has left.
 SQ of 3 entries, fetch pointer 2, tail  Requests (2, count 1) and (0, count 1)
 written 1 while the fetch queue is      leave in this order, the second from the
 full.                                   pending map or the hold register.
@@ -349,7 +389,13 @@ The models leave out the following.
   commands. The ``merge`` run covers them with one command per queue pair.
 * In the pipeline model, the merge of two doorbell values and out-of-range
   values, which the protocol model covers, and completions to a queue pair
-  that is being disabled.
+  that is being disabled. A context command therefore never ends a hold
+  there.
+* In the pipeline model, a completion that arrives while an earlier one
+  waits for its grant. The input holds three entries, and a new completion
+  enters only behind granted ones.
+* In the runs other than ``park``, a completion to the queue pair that owns
+  a full park queue.
 * In the ``mixed`` pipeline run, SQ traffic on queue pair 1 and a second
   completion in flight per CQ. The ``sq`` and ``cq`` runs cover them apart.
 * The payload of entries and requests other than index, count, phase tag and

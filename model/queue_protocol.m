@@ -559,8 +559,10 @@ begin
   endif;
 end;
 
--- Only a completion waits: for entry room, for park room, or behind the
--- parked completions of another queue pair
+-- Only a completion waits: for entry room, for room in the park that its
+-- queue pair owns, or while its CQ is full and the park holds another queue
+-- pair's completions. The full check is made again at every step, so the
+-- CQ head doorbell that frees its CQ also ends the wait.
 rule "slice applies a completion"
   cpl_count > 0 &
   (!enabled[cpl_queue[0].queue] |

@@ -13,6 +13,7 @@ const
   TAGS          : 3;      -- completion sequence numbers per CQ
   IN_FLIGHT     : 2;      -- completions per CQ accepted and not yet out
   PARK_DEPTH    : 2;
+  CPL_DEPTH     : 3;      -- completion input, granted entries included
   FETCH_DEPTH   : 1;
   CQE_DEPTH     : 2;
   ENGINE_DEPTH  : 2;
@@ -69,7 +70,7 @@ type
     tag    : tag_t;
   end;
 
-  parked_t : record
+  completion_t : record
     queue : queue_t;
     tag   : tag_t;
   end;
@@ -96,8 +97,13 @@ var
   sq_input  : operation_t;
   cq_input  : operation_t;
   fd_input  : operation_t;
-  cpl_input : operation_t;
   cmd_input : operation_t;
+
+  -- completion input, whose entries are freed only at their update
+  cpl_queue   : array [0..CPL_DEPTH-1] of completion_t;
+  cpl_count   : 0..CPL_DEPTH;
+  cpl_granted : 0..CPL_DEPTH;
+  cpl_hold    : boolean;
 
   -- pipeline registers behind the arbitration stage
   read_stage   : operation_t;
@@ -112,7 +118,7 @@ var
   pending    : array [queue_t] of boolean;
   blocked    : array [queue_t] of boolean;
   replay     : array [queue_t] of boolean;
-  park       : array [0..PARK_DEPTH-1] of parked_t;
+  park       : array [0..PARK_DEPTH-1] of completion_t;
   park_count : 0..PARK_DEPTH;
   hold       : fetch_t;
   hold_valid : boolean;
@@ -179,13 +185,9 @@ begin
   return n;
 end;
 
-function new_completions_in_pipeline() : 0..2;
-var n : 0..2;
+function is_new_completion(o : operation_t) : boolean;
 begin
-  n := 0;
-  if read_stage.valid & read_stage.kind = COMPLETION then n := n + 1; endif;
-  if update_stage.valid & update_stage.kind = COMPLETION then n := n + 1; endif;
-  return n;
+  return o.valid & o.kind = COMPLETION;
 end;
 
 function markers_in_pipeline() : 0..1;
@@ -203,13 +205,6 @@ begin
          (update_stage.valid & update_stage.kind = REPLAY);
 end;
 
-function park_holds_two() : boolean;
-begin
-  return exists i : 0..PARK_DEPTH-1 do
-    i < park_count & park[i].queue != park[0].queue
-  endexists;
-end;
-
 function park_holds(q : queue_t) : boolean;
 begin
   return exists i : 0..PARK_DEPTH-1 do
@@ -222,7 +217,9 @@ begin
   return (sq_input.valid & sq_input.queue = q) |
          (cq_input.valid & cq_input.queue = q) |
          (fd_input.valid & fd_input.queue = q) |
-         (cpl_input.valid & cpl_input.queue = q);
+         (exists i : 0..CPL_DEPTH-1 do
+            i < cpl_count & cpl_queue[i].queue = q
+          endexists);
 end;
 
 procedure empty(var o : operation_t);
@@ -263,6 +260,29 @@ begin
     endif;
   endfor;
   park_count := park_count - 1;
+  cpl_hold := false;
+end;
+
+procedure cpl_pop();
+begin
+  for i := 0 to CPL_DEPTH-1 do
+    if i + 1 < cpl_count then
+      cpl_queue[i] := cpl_queue[i+1];
+    else
+      undefine cpl_queue[i];
+    endif;
+  endfor;
+  cpl_count   := cpl_count - 1;
+  cpl_granted := cpl_granted - 1;
+end;
+
+-- A CQ head doorbell or context command to the held completion's own queue
+-- pair ends the hold, whatever its value
+procedure release_hold(q : queue_t);
+begin
+  if cpl_hold & cpl_queue[0].queue = q then
+    cpl_hold := false;
+  endif;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -425,6 +445,7 @@ begin
     en := o.enable;
     p  := initial_pointers();
     if blocked[q] then replay[q] := true; endif;
+    release_hold(q);
     undefine f;
     f.marker := true;
     push_fetch(f);
@@ -449,6 +470,7 @@ begin
       p.cq_head := o.value;
       if blocked[q] then replay[q] := true; endif;
     endif;
+    release_hold(q);
 
   case REPORT:
     if en then
@@ -457,16 +479,26 @@ begin
       p.sq_head := wrap(q, p.sq_head + o.value);
     endif;
 
+  -- The park holds one queue pair's completions. A completion that it
+  -- cannot take stays at the input head, and the input is rewound to it.
   case COMPLETION:
+    assert cpl_granted > 0 & cpl_queue[0].queue = q & cpl_queue[0].tag = o.tag
+      "completion is not the input head";
     if !en then
       error "completion to a disabled queue pair";
-    elsif blocked[q] then
+    elsif blocked[q] & park_count < PARK_DEPTH then
       park_append(q, o.tag);
+      cpl_pop();
+    elsif blocked[q] | (full(q, p) & park_count > 0) then
+      cpl_granted := 0;
+      cpl_hold    := true;
     elsif full(q, p) then
       blocked[q] := true;
       park_append(q, o.tag);
+      cpl_pop();
     else
       wrote_entry := true;
+      cpl_pop();
     endif;
 
   case REPLAY:
@@ -517,25 +549,31 @@ type
   grant_t : enum { NO_GRANT, GRANT_SQ, GRANT_CQ, GRANT_FD, GRANT_CPL,
                    GRANT_CMD, GRANT_REPLAY, GRANT_SCHEDULE_0, GRANT_SCHEDULE_1 };
 
--- Entry credits are taken at the grant, so a completion never waits inside
--- the pipeline. A new completion is granted only when the park can take it
--- and every completion in the pipeline, since any of them may be squashed.
-function can_grant(g : grant_t) : boolean;
-var cmd_in_update : boolean;
-    credits : boolean;
+function command_in_update() : boolean;
 begin
-  cmd_in_update := update_stage.valid & update_stage.kind = COMMAND;
+  return update_stage.valid & update_stage.kind = COMMAND;
+end;
+
+function entry_credit() : boolean;
+begin
+  return cqe_count + completions_in_pipeline() + markers_in_pipeline() < CQE_DEPTH;
+end;
+
+-- Entry credits are taken at the grant, so a completion never waits inside
+-- the pipeline
+function can_grant(g : grant_t) : boolean;
+var credits : boolean;
+begin
   if g = NO_GRANT then return true; endif;
   -- the single-port context RAM is written in this cycle
-  if cmd_in_update then return false; endif;
-  credits := cqe_count + completions_in_pipeline() + markers_in_pipeline() < CQE_DEPTH;
+  if command_in_update() then return false; endif;
+  credits := entry_credit();
   switch g
   case GRANT_SQ:  return sq_input.valid;
   case GRANT_CQ:  return cq_input.valid;
   case GRANT_FD:  return fd_input.valid;
   case GRANT_CPL:
-    return cpl_input.valid & credits & !park_holds_two() &
-           park_count + new_completions_in_pipeline() < PARK_DEPTH;
+    return cpl_granted < cpl_count & !cpl_hold & credits;
   case GRANT_REPLAY:
     return park_count > 0 & replay[park[0].queue] & !replay_in_pipeline() &
            credits;
@@ -567,7 +605,12 @@ ruleset g : grant_t; fetch_ready : boolean; cqe_ready : boolean do
     case GRANT_SQ:  granted := sq_input;  empty(sq_input);
     case GRANT_CQ:  granted := cq_input;  empty(cq_input);
     case GRANT_FD:  granted := fd_input;  empty(fd_input);
-    case GRANT_CPL: granted := cpl_input; empty(cpl_input);
+    case GRANT_CPL:
+      granted.valid := true;
+      granted.kind  := COMPLETION;
+      granted.queue := cpl_queue[cpl_granted].queue;
+      granted.tag   := cpl_queue[cpl_granted].tag;
+      cpl_granted   := cpl_granted + 1;
     case GRANT_CMD: granted := cmd_input; empty(cmd_input);
     case GRANT_REPLAY:
       granted.valid := true;
@@ -605,6 +648,13 @@ ruleset g : grant_t; fetch_ready : boolean; cqe_ready : boolean do
     if update_stage.valid then
       update(update_stage, fetch_room);
     endif;
+
+    -- a rewind squashes every later completion from the input
+    if cpl_hold then
+      if is_new_completion(read_stage) then empty(read_stage); endif;
+      if is_new_completion(granted) then empty(granted); endif;
+    endif;
+
     age := FORWARD_DEPTH;
     while age > 1 do
       forward[age] := forward[age-1];
@@ -732,14 +782,16 @@ ruleset q : queue_t do
     engine_count[q] := engine_count[q] - 1;
   end;
 
+  -- A new completion enters only behind granted ones, as into a single input
+  -- register, which keeps the state count down
   rule "back end sends a completion"
-    CQ_TRAFFIC & host[q].life = LIVE & !cpl_input.valid & host[q].in_flight < IN_FLIGHT
+    CQ_TRAFFIC & host[q].life = LIVE & cpl_granted = cpl_count &
+    cpl_count < CPL_DEPTH & host[q].in_flight < IN_FLIGHT
   ==>
   begin
-    cpl_input.valid := true;
-    cpl_input.kind  := COMPLETION;
-    cpl_input.queue := q;
-    cpl_input.tag   := host[q].next_tag;
+    cpl_queue[cpl_count].queue := q;
+    cpl_queue[cpl_count].tag   := host[q].next_tag;
+    cpl_count := cpl_count + 1;
     host[q].next_tag  := (host[q].next_tag + 1) % TAGS;
     host[q].in_flight := host[q].in_flight + 1;
   end;
@@ -813,8 +865,11 @@ begin
   empty(sq_input);
   empty(cq_input);
   empty(fd_input);
-  empty(cpl_input);
   empty(cmd_input);
+  undefine cpl_queue;
+  cpl_count   := 0;
+  cpl_granted := 0;
+  cpl_hold    := false;
   empty(read_stage);
   empty(update_stage);
   for d : 1..FORWARD_DEPTH do
@@ -859,12 +914,49 @@ invariant "parked completions belong to blocked queue pairs"
     i >= park_count | blocked[park[i].queue]
   endforall;
 
+invariant "one queue pair in the park at a time"
+  forall i : 0..PARK_DEPTH-1 do
+    i >= park_count | park[i].queue = park[0].queue
+  endforall;
+
+-- A completion is held at the input head only for its own queue pair, and
+-- only while the park is occupied: for room in its own CQ, or in the park
+-- that its queue pair owns. Entry room, a context command's write and a
+-- release already on its way end the hold without any host.
+function release_coming(q : queue_t) : boolean;
+begin
+  return (cq_input.valid & cq_input.queue = q) |
+         (cmd_input.valid & cmd_input.queue = q) |
+         (read_stage.valid & read_stage.queue = q &
+          (read_stage.kind = CQ_DOORBELL | read_stage.kind = COMMAND)) |
+         (update_stage.valid & update_stage.queue = q &
+          (update_stage.kind = CQ_DOORBELL | update_stage.kind = COMMAND)) |
+         is_new_completion(read_stage) | is_new_completion(update_stage) |
+         replay_in_pipeline() | (park_count > 0 & replay[park[0].queue]);
+end;
+
+function input_held_for_own_queue() : boolean;
+var q : queue_t;
+begin
+  if cpl_granted = cpl_count | can_grant(GRANT_CPL) | !entry_credit() |
+     command_in_update() then
+    return true;
+  endif;
+  q := cpl_queue[cpl_granted].queue;
+  return release_coming(q) |
+         (park_count > 0 &
+          (full(q, reference[q]) | (park_count = PARK_DEPTH & park[0].queue = q)));
+end;
+
+invariant "completion input is held only for its own queue pair"
+  input_held_for_own_queue();
+
 -- Deadlock freedom. Unless everything is idle, an operation can be granted,
 -- one is in the pipeline or an output, or the host has a doorbell to ring.
 function all_idle() : boolean;
 begin
   return !sq_input.valid & !cq_input.valid & !fd_input.valid &
-         !cpl_input.valid & !cmd_input.valid & !command_busy &
+         cpl_count = 0 & !cmd_input.valid & !command_busy &
          !read_stage.valid & !update_stage.valid & park_count = 0 &
          !hold_valid & fetch_count = 0 & cqe_count = 0 &
          forall q : queue_t do
