@@ -39,7 +39,6 @@
       "+test=workload",
       "+test=latency",
       "+test=cq_full",
-      "+test=second_full_cq",
       "+test=disable",
       "+test=pll",
       "+test=merge",

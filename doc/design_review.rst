@@ -662,12 +662,12 @@ a release that finds the CQ still full. Row 68 is the fault.
 ====  ==================================  ========  ================================  ==============================  ================
 No.   Failing case                        Severity  Fix                               Covered by                      Status
 ====  ==================================  ========  ================================  ==============================  ================
-68    CQs A and B of one slice, 2         high      The slice keeps the index of the  ``+test=second_full_cq`` at     fixed
-      entries each, are full; A's                   completion held at each rewind,   both grades, and its fault in
-      second completion is parked and               and a CQ head doorbell or         sign-off's faults check. The
-      B's waits behind it. B's own CQ               context command to that queue     protocol models' hold check
-      head doorbell never released it,              pair ends the hold, as a parked   (decision 3).
-      so once the slice's input filled,             completion's leaving does.
+68    CQs A and B of one slice, 2         high      The slice keeps the index of the  The second full CQ test in      fixed
+      entries each, are full; A's                   completion held at each rewind,   ``+test=model_cases`` at both
+      second completion is parked and               and a CQ head doorbell or         grades, its fault in the
+      B's waits behind it. B's own CQ               context command to that queue     sign-off's faults check, and
+      head doorbell never released it,              pair ends the hold, as a parked   the protocol models' hold
+      so once the slice's input filled,             completion's leaving does.        check (decision 3).
       ``cpl_ready`` stayed low for every
       queue until A's host wrote its CQ
       head.

@@ -96,4 +96,4 @@ fails = "bench:run/test=model_cases"
 # Finding 68, a completion held behind another CQ's park after its own CQ has room
 [[fault]]
 patch = "tests/faults/second_full_cq_held.patch"
-fails = "bench:run/test=second_full_cq"
+fails = "bench:run/test=model_cases"
