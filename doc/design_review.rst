@@ -627,24 +627,24 @@ No.   Failing case                        Severity  Fix                         
       kinder minimum delay needs the
       neighbour's hold guarantee.
 
-66    The slice's fetch scheduler pick    low       None: the bench is locked. The    Coverage at both levels and     open, listed
-      that does not fire                            branch is reached by seeds 1, 2,  grades (line 461 of
-      (``qce_slice_update.sv`` line                 4, 9, 11, 12 and 13 of the        ``qce_slice_update.sv``
-      461) is no longer reached. The                random test, which the run list   uncovered).
-      1.4 bench's longer error-log wait             does not hold, and no directed
-      shifted its shared random stream,             test reaches it.
-      and the two random runs that met
+66    The slice's fetch scheduler pick    low       None: in 1.5 the bench changes    Coverage at both levels and     open, listed
+      that does not fire                            only by the test of row 68. The   grades (line 461 of
+      (``qce_slice_update.sv`` line                 branch is reached by seeds 1, 2,  ``qce_slice_update.sv``
+      461) is no longer reached. The                4, 9, 11, 12 and 13 of the        uncovered, R21 and R22).
+      1.4 bench's longer error-log wait             random test, which the run list
+      shifted its shared random stream,             does not hold, and no directed
+      and the two random runs that met              test reaches it.
       the two-cycle race in 1.3 no
       longer do.
 
 67    The specification's limits judge    medium    None in release 1.5: the bench    Sign-off's power and ir checks  open, listed
-      power and IR drop on the workload             is locked. The 800 MHz            at ``qce_slice_g900`` (R21),
-      run, which the locked testbench               workload's figures, scaled by     which fail on the period; the
-      runs at the reset divider of 8                9/8 for the dynamic part, stand   top's are judged at 1.25 ns.
-      (1.25 ns) at both grades. The                 in as an estimate (R21 record).
-      slice at 900 MHz has no workload
-      power, and the top's leaves out
-      the slices.
+      power and IR drop on the workload             changes only by the test of row   at ``qce_slice_g900`` (R21 and
+      run, which the testbench runs at              68. The 800 MHz workload's        R22), which fail on the
+      the reset divider of 8 (1.25 ns)              figures, scaled by 9/8 for the    period; the top's are judged
+      at both grades. The slice at                  dynamic part, stand in as an      at 1.25 ns.
+      900 MHz has no workload power,                estimate (R21 and R22 records).
+      and the top's leaves out the
+      slices.
 ====  ==================================  ========  ================================  ==============================  ================
 
 11 Completion hold repair

@@ -661,10 +661,11 @@ Release 1.3, in its smaller outline and without power recovery, measured
 5.48 mW in the slice and 58.23 mW at the top (run R18). Release 1.4 measured 5.36 mW
 and 56.76 mW (run R20), with the top's smaller clock tree and fewer hold
 buffers (sections 9.4 and 11.3). Release 1.5 measured 5.36 mW and 56.69 mW
-at 800 MHz (run R21). At 900 MHz the testbench's workload runs at the
-reset divider, so no 900 MHz power is measured (section 9.5); scaled by
-9/8 as if all dynamic, the 800 MHz figures bound it at 6.03 and 63.8 mW,
-an estimate only.
+at 800 MHz (run R21), and 5.54 mW and 58.11 mW with the completion hold
+repair (run R22). At 900 MHz the testbench's workload runs at the reset
+divider, so no 900 MHz power is measured (section 9.5); scaled by 9/8 as if
+all dynamic, R22's 800 MHz figures bound it at 6.24 and 65.4 mW, an
+estimate only.
 
 8.2.1 Power recovery after routing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -917,16 +918,17 @@ The insertion and skew are measured flat on both levels' routed netlists
 with extracted parasitics, by the project's own script. The limits and the
 results of runs R10 (release 1.0's tree), R16 (release 1.2, with the
 slice's bank clock gates), R18 (release 1.3, on the narrower die), R20
-(release 1.4, with the leaf trees' skew bound of 55 ps) and R21 (release
-1.5, without the slices' branch buffers, at both grades) are as follows.
+(release 1.4, with the leaf trees' skew bound of 55 ps), R21 (release
+1.5, without the slices' branch buffers, at both grades) and R22 (release
+1.5 with the completion hold repair) are as follows.
 
-==================================================================  ======  ===========  ===========  ===========  ===========  ===========  ===========
-Quantity                                                            Limit   R10 SS, FF   R16 SS, FF   R18 SS, FF   R20 SS, FF   R21 800 MHz  R21 900 MHz
-==================================================================  ======  ===========  ===========  ===========  ===========  ===========  ===========
-insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579, 336 ps  576, 347 ps  580, 349 ps  593, 355 ps  560, 338 ps  557, 329 ps
-skew across both levels, ``func``                                   100 ps  60, 28 ps    62, 39 ps    54, 33 ps    69, 45 ps    61, 41 ps    59, 33 ps
-skew across both levels, ``shift``                                  100 ps  76, 55 ps    62, 66 ps    81, 58 ps    75, 64 ps    70, 63 ps    71, 70 ps
-==================================================================  ======  ===========  ===========  ===========  ===========  ===========  ===========
+==================================================================  ======  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+Quantity                                                            Limit   R10 SS, FF   R16 SS, FF   R18 SS, FF   R20 SS, FF   R21 800 MHz  R21 900 MHz  R22 800 MHz  R22 900 MHz
+==================================================================  ======  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
+insertion from ``u_pll/clk_out`` to every flop and macro clock pin  600 ps  579, 336 ps  576, 347 ps  580, 349 ps  593, 355 ps  560, 338 ps  557, 329 ps  562, 334 ps  560, 339 ps
+skew across both levels, ``func``                                   100 ps  60, 28 ps    62, 39 ps    54, 33 ps    69, 45 ps    61, 41 ps    59, 33 ps    63, 36 ps    60, 36 ps
+skew across both levels, ``shift``                                  100 ps  76, 55 ps    62, 66 ps    81, 58 ps    75, 64 ps    70, 63 ps    71, 70 ps    87, 59 ps    69, 71 ps
+==================================================================  ======  ===========  ===========  ===========  ===========  ===========  ===========  ===========  ===========
 
 The insertion by segment at SS in ``func`` (``make top-clock-segments``,
 ``scripts/clock_segments.tcl``) on the 800 MHz assembly of R20 and R21 is
@@ -1013,22 +1015,23 @@ constraints' bounds of one core period, on ``rst_n``, ``apb_presetn`` and
 the crossings between ``apb_clk``, ``ref_clk`` and ``core_clk``, follow the
 grade's period (1,111 ps at 900 MHz). No RTL changed for the grade: the
 worst paths by class met setup at global routing and at sign-off, so none
-of the changes that R19 priced was taken. The 900 MHz grade's figures in
-run R21, measured on the working builds and repeated by the release run,
-are as follows.
+of the changes that R19 priced was taken. The grades' figures in run R22,
+release 1.5 with the completion hold repair (section 4.4), measured on the
+working builds and repeated by the release run, are as follows.
 
 =================================================  ==================  ==================
 Figure                                             800 MHz             900 MHz
 =================================================  ==================  ==================
-slice setup at SS, hold at FF (sign-off)           +76.1, +17.7 ps     +40.3, +15.0 ps
-top setup at SS, hold at FF (sign-off)             +140.1, +6.8 ps     +69.1, +13.5 ps
-flat setup, ``func``, SS; flat hold, FF            +98.2, +10.6 ps     +66.5, +9.8 ps
-clock insertion at SS and FF, limit 600 ps         560.2, 338.3 ps     556.8, 328.9 ps
-clock skew at SS, ``func`` and ``shift``           60.5, 69.8 ps       58.9, 71.2 ps
-``core_clk_out`` offset at SS, window              20.3 ps, 62.5 ps    22.6 ps, 55.6 ps
+slice setup at SS, hold at FF (sign-off)           +78.0, +15.9 ps     +46.8, +14.9 ps
+top setup at SS, hold at FF (sign-off)             +87.6, +13.4 ps     +24.8, +12.6 ps
+flat setup, ``func``, SS; flat hold, FF            +76.1, +14.2 ps     +51.3, +13.5 ps
+clock insertion at SS and FF, limit 600 ps         562.4, 333.8 ps     560.3, 339.3 ps
+clock skew at SS, ``func`` and ``shift``           62.8, 87.2 ps       60.1, 69.0 ps
+``core_clk_out`` offset at SS, window              9.1 ps, 62.5 ps     28.6 ps, 55.6 ps
 =================================================  ==================  ==================
 
-The testbench is the one of release 1.4 at both grades. It runs its
+The testbench is the one of release 1.4 at both grades, with the second
+full CQ test added. It runs its
 workload at the reset divider of 8, so the core runs at 1.25 ns in the
 workload at both grades, and at 1.111 ns only in the ``pll`` run's traffic
 at divider 9. The sign-off command therefore has no workload power of the
@@ -1140,7 +1143,7 @@ Chains                          Bits    Flops per chain
 top core, ``u_pll/clk_out``     7:0     954 to 955
 top APB, ``apb_pclk``           8       419
 top reference, ``ref_clk``      9       35
-slices, 8 per slice             73:10   755
+slices, 8 per slice             73:10   756
 ==============================  ======  =====================
 
 Clock gates are ASAP7 ICG cells behind the wrapper ``qce_clock_gate``, with

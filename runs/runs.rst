@@ -35,12 +35,16 @@ R19  both, 900 MHz, global route     a3b3ebb         +12.4 ps    0    +14.7 ps  
 R20  both, release 1.4, PASS         8433a51         +131.4 ps   0    +12.9 ps    0         0      5,541
 R21  both, release 1.5, 800 PASS     873af40         +140.1 ps   0    +6.8 ps     0         0      5,516
 R21  both, 900 MHz, power open       873af40         +69.1 ps    0    +13.5 ps    0         0      5,493
+R22  both, release 1.5, 800 PASS     bf9dc55         +87.6 ps    0    +13.4 ps    0         0      5,506
+R22  both, 900 MHz, power open       bf9dc55         +24.8 ps    0    +12.6 ps    0         0      5,499
 ===  ==============================  ==============  ==========  ===  ==========  ========  =====  ==========
 
-The RTL is frozen at commit 7b45c4d (record R06, section 3). One change
-followed the freeze, for the failing held-completion case of R12 (section
-1): the count of context writes that a waiting completion has passed
-(commits 20e23c9 and 89bf968). R13 is release 1.0, made with the
+The RTL is frozen at commit 7b45c4d (record R06, section 3). Two changes
+followed the freeze: for the failing held-completion case of R12 (section
+1), the count of context writes that a waiting completion has passed
+(commits 20e23c9 and 89bf968), and in release 1.5 the release of a
+completion held behind another CQ's park by its own CQ head doorbell or
+context command (commit c2c7be8, record R22). R13 is release 1.0, made with the
 sign-off command's release bars from a clean checkout of commit 9f793bc.
 R14 is release 1.1: the slice and the 1.0 top rebuilt equal to R13, and
 the ECO on the routed 1.0 top that makes ``ERR_QID`` keep the first drop,
@@ -62,4 +66,9 @@ neither routed in detail nor signed off. Both met setup there (slice
 the least margin. R20 is release 1.4, with the speed grade as a build
 parameter, the slice's larger setup margin and the top's hold buffers and
 clock tree fixed at their causes, signed off with the release bars from a
-clean checkout of commit 8433a51.
+clean checkout of commit 8433a51. R21 is release 1.5 as first built from commit 873af40, both
+grades laid out and the 800 MHz grade signed off with the release bars,
+the 900 MHz grade open on its power and IR drop. R22 is release 1.5 with the
+slice's completion hold repaired, both grades laid out again and signed off
+with the release bars from a clean checkout of commit bf9dc55, with the
+same verdicts as R21.

@@ -16,108 +16,128 @@ integrated PLL (`qce_pll`). The core runs at 800 MHz in ASAP7, and a
 
 The routed top of release 1.5 at 800 MHz (left, 227.8 x 477.4 um) and the
 slice (94.4 x 91.8 um, in [doc/images/qce_slice.png](doc/images/qce_slice.png))
-from the `make signoff RELEASE=1` run R21 of commit 873af40, drawn by
+from the `make signoff RELEASE=1` run R22 of commit bf9dc55, drawn by
 `flow/qce_top/picture.tcl` (cells and routing layers M2 to M7) and
 `flow/common/picture.tcl` from the final DEFs. The 900 MHz top of the same
 run is in [doc/images/qce_top_g900.png](doc/images/qce_top_g900.png).
 
 ## Release 1.5
 
-Release 1.5 is commit 873af40, run R21
-([runs/r21_release_1_5.rst](runs/r21_release_1_5.rst)): release 1.4's RTL
-and outline, with the 900 MHz grade laid out beside the 800 MHz grade, each
-in its own build folder (`build`, `build/g900`) with its own sign-off
+Release 1.5 is commit bf9dc55, run R22
+([runs/r22_release_1_5_repair.rst](runs/r22_release_1_5_repair.rst)). It is
+the release 1.5 of run R21 (commit 873af40) with the slice's completion hold
+repaired and both grades laid out again from the one set of sources, each in
+its own build folder (`build`, `build/g900`) with its own sign-off
 configurations (`qce_slice`, `qce_top`, `qce_slice_g900`, `qce_top_g900`)
 and its own hand-off set.
 
-`make signoff RELEASE=1` from a clean checkout of commit 873af40 built both
-grades (122 min). Every 800 MHz step passed, with SIGNOFF PASS at both
-levels under the release bars:
+A completion to a second full CQ of a slice was held at the slice's
+completion input until a parked completion of another CQ had left, so a
+paused guest whose CQ owned the park stopped every completion of the engine
+once that input had filled. The hold now also ends when the held
+completion's own CQ head doorbell or context command passes the update
+(specification, section 4.4; interface specification, section 6.5; design
+review, row 68). The directed test of the fault runs at the end of the
+`model_cases` run and failed on the RTL of 873af40 at both grades; the
+unrepaired RTL stays as a sign-off fault that must fail it.
+
+`make signoff RELEASE=1` from a clean checkout of commit bf9dc55 built both
+grades (98 min). Every 800 MHz step passed, with SIGNOFF PASS at both levels
+under the release bars:
 
     SIGNOFF PASS qce_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS qce_top: 31 passed; not applicable: frozen, antenna, rebuilt
 
 At 900 MHz every own check and its bad case passed (flat timing, clock,
 scan, floorplan, spares, SLVT, channels, layers, four-state run), and the
-sign-off command passed every check but those that the locked testbench
+sign-off command passed every check but those that the testbench's workload
 cannot serve, which the release bars count as failed:
 
     SIGNOFF FAIL qce_slice_g900 (not signed off): 27 passed; failed: power, ir, goals; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF FAIL qce_top_g900 (not signed off): 30 passed; failed: levels; not applicable: frozen, antenna, rebuilt
 
-In the working builds' runs without the release bars these items showed
-as open, under their rows in `tb/pending`; the IR sum of the 900 MHz grade
-cannot be formed (18 of 21 steps passed). The 900 MHz grade is therefore timed and laid out but not
-signed off on power and IR drop; the 800 MHz grade is signed off. `make
-handoff RUN=R21` built the 800 MHz set (61 files). At commit 873af40 `make
-handoff RUN=R21 SPEED_GRADE=900` found every file that sign-off judged
-missing, because it looked for them under `build/g900/build/g900`; commit
-b85607b fixes the path, and the same command there, on the same build,
-built the 900 MHz set (61 files), with the slice's power and IR drop and
-the IR sum carried as open (integration notes, section 6). The commits
-after b85607b change only documents, run records and excerpts.
+The IR sum of the 900 MHz grade cannot be formed (18 of 21 steps passed).
+The 900 MHz grade is therefore timed and laid out but not signed off on
+power and IR drop; the 800 MHz grade is signed off. `make handoff RUN=R22`
+and `make handoff RUN=R22 SPEED_GRADE=900` built both sets (61 files each),
+the 900 MHz set with the slice's power and IR drop and the IR sum carried
+as open (integration notes, section 6). The routed DEFs are byte-equal to
+those of the working builds from which `runs/signoff.csv` was recorded.
 
-Changed since 1.4:
+Changed since R21:
 
-- The 900 MHz grade is routed and timed at both levels: setup +40.3 ps in
-  the slice and +69.1 ps at the top at sign-off, +66.5 ps flat; hold
-  +15.0, +13.5 and +9.8 ps. The worst paths by class met at global
-  routing and at sign-off, so no RTL changed (R21, section 4).
-- The constraints' one-period bounds on `rst_n`, `apb_presetn` and the
-  crossings between `apb_clk`, `ref_clk` and `core_clk` follow the grade's
-  period (1,111 ps at 900 MHz), each with its synchronizer's reason
-  (design review, row 59).
-- Clock tree. The slices hang on the row taps without the branch buffer
-  they had since release 1.0, which never delayed them but added 31 to
-  33 ps to every sink. The insertion at SS is 560.2 ps at 800 MHz and
-  556.8 ps at 900 MHz (592.8 ps in 1.4), and the skew 60.5 and 58.9 ps;
-  `make top-clock-segments` gives the insertion by segment
-  (specification, section 9.4).
-- `make signoff` builds and signs off both grades (21 steps), and `make
-  handoff SPEED_GRADE=900` builds the 900 MHz set in `build/g900/handoff`;
-  the manifest names its grade.
-- Top hold buffers at 800 MHz fell from 1,124 to 809 with the clock tree
-  change (R21, section 2).
-- The design review's section 10 holds the release's findings (rows 61 to
-  67).
+- RTL: the slice's completion path keeps the index of the held completion
+  and releases the hold on its own queue pair's CQ head doorbell or context
+  command (commit c2c7be8). No other RTL changed, so `ID` still reads
+  release 0x14.
+- Testbench: the second full CQ test, with rounds for the three mutants of
+  the slice's input queue that survived the repaired RTL's draw (R22,
+  section 2). The bench keeps twelve runs, the sign-off command's limit.
+- Protocol models: decisions 2 and 3 take the repaired hold, and a hold
+  check fails on the old rule (protocol models, sections 3 to 5).
+- Constraints: the reason of the `apb_presetn` bound names the two
+  synchronizers it reaches; its value is unchanged.
+- Documents: the interface specification and the integration notes state
+  what the ports and registers do where they were wrong or silent (ready
+  of the doorbell skid buffer, the park's 8 entries, the outputs at a core
+  reset, read timing, reset values, `ERR_QID`, the resets' effects).
+- 800 MHz against R21: top setup +87.6 ps (+140.1), flat +76.1 ps (+98.2),
+  hold +13.4 ps (+6.8) at the top; slice +78.0 and +15.9 ps (+76.1 and
+  +17.7); power 5.544 mW a slice and 58.114 mW for the top (5.362 and
+  56.691). The top's own logic did not change; its synthesis and placement
+  follow the slice's new timing views, and its worst path is now in the
+  merge buffer (R22, section 3).
+- 900 MHz against R21: top setup +24.8 ps (+69.1), flat +51.3 ps (+66.5);
+  slice +46.8 ps (+40.3). The top's worst path is a `cpl_data` input
+  through four hold buffers (R22, section 3).
+
+No ECO or metal change of an earlier release is needed by this layout; the
+last one, release 1.1's ECO on the routed 1.0 top (`eco/`), runs at commit
+1e9e9c8.
 
 Open, with their reasons:
 
 - The 900 MHz grade's power and IR drop. The specification's limits judge
-  them on the testbench's workload, which the testbench locked at release
-  1.4 runs at the reset divider of 8 (1.25 ns) at both grades. The sign-off
-  command therefore measures no 900 MHz power for the slice, and the top's
-  900 MHz power (13.8 mW) leaves the slices out. Both verdicts at 900 MHz
-  are OPEN on these items alone (`tb/pending`), and fail under the release
-  bars. Scaled by 9/8 as if all dynamic, the 800 MHz figures bound them at
-  6.0 mW a slice, 63.8 mW for the top and 0.86% of IR drop summed, an
-  estimate and not a check (R21, section 8; design review, row 67).
-- Top DRC is judged on samples of its 1,104 windows of 10 um at each grade.
-  The release draw and one more draw on each grade's GDS, all clean, cover
-  304 windows at 800 MHz and 302 at 900 MHz (27.5% and 27.4%); the others
-  were not run through the deck (R21, section 11).
-- The top's hold at FF is +6.8 ps at 800 MHz (12.9 ps in 1.4): the routed
-  ECO's hold trim took one of three buffers off the reference chain's scan
-  input, which it timed with about 10 ps more margin than sign-off.
-- Hold buffers on `cpl_data` (383 at 800 MHz, 363 at 900 MHz): the
+  them on the testbench's workload, which the testbench runs at the reset
+  divider of 8 (1.25 ns) at both grades; in this release the bench changed
+  only by the second full CQ test. The sign-off command therefore measures
+  no 900 MHz power for the slice, and the top's 900 MHz power (13.74 mW)
+  leaves the slices out. Both verdicts at 900 MHz are OPEN on these items
+  alone (`tb/pending`) and fail under the release bars. Scaled by 9/8 as if
+  all dynamic, the 800 MHz figures bound them at 6.2 mW a slice, 65.4 mW
+  for the top and 0.90% of IR drop summed, an estimate and not a check
+  (design review, row 67).
+- Top DRC is judged on samples of its 1,104 windows of 10 um at each grade:
+  the release run's draw, clean at both grades, placed 218 windows at each
+  (19.7%). The other windows were not run through the deck.
+- Hold buffers on `cpl_data` (353 at 800 MHz, 436 at 900 MHz): the
   specification's limits give the `cpl_` ports a minimum input delay of 0,
-  and no neighbour's hold guarantee is stated. Scan-input hold buffers (317
-  and 346): stitching the top leaf by leaf was tried and removed 10 of 333
-  at a cost of 70 ps of setup, so it was not taken (R21, section 7.1).
-- `ID` reads release 0x14 in 1.5, since the RTL did not change and the
-  locked testbench checks 0x14 (design review, row 64).
+  and no neighbour's hold guarantee is stated. At 900 MHz four of them stand
+  on the top's worst setup path. Scan-input hold buffers: 349 and 282.
+- `ID` reads release 0x14 in 1.5, since the bench checks that value and
+  changes in this release only by the second full CQ test (design review,
+  row 64).
 - Coverage. The slice's branch at `qce_slice_update.sv` line 461 (a fetch
   scheduler pick that does not fire) is not reached: release 1.4's longer
   error-log wait shifted the bench's shared random stream (R21, section
   7.2). The lock phase test bounds the ports' opening by the
   specification's lower bound and a time-out.
-- The bottom band's leaves stand 8 to 20 ps ahead of the balance target,
-  since one delay buffer there overshoots (design review, row 62).
-- Mutants. The top caught 28 of 30 (93.3%) and the slice 30 of 30; the
-  top's survivors 16 and 17 are release 1.3's (`make mutant-proofs`).
+- The second full CQ test sees its cases at the ports only: that a
+  completion waits at the ingress rather than inside the slice is inferred,
+  its timing is the same at every seed and both grades, and the slot sweep
+  runs in slice 1 alone (R22, section 5).
+- The park queue holds 8 completions; a CQ whose host stops consuming while
+  more arrive stops `cpl_ready` for every queue pair (integration notes,
+  section 7). The limit is stated, not tested.
+- The protocol models never end a hold by a context command, since their
+  firmware disables a queue pair only when no completion is in flight.
+- Mutants. The top caught 28 of 30 (93.3%) and the slice all 50; the top's
+  survivors 16 and 17 are release 1.3's (`make mutant-proofs`).
+- The bottom band's leaves stand ahead of the balance target, since one
+  delay buffer there overshoots (design review, row 62).
 - `SPEED_GRADE` is checked by make and the constraints; the RTL itself
   does not check the value.
-- 2,441 hold buffers remain in each 800 MHz slice and 2,574 in each 900 MHz
+- 2,345 hold buffers remain in each 800 MHz slice and 2,555 in each 900 MHz
   slice, most on scan inputs, SRAM inputs and functional inputs
   (specification, section 11.3).
 - The top's limit of 101.0 mW is 9.9% below release 1.1's 112.2 mW, and
@@ -146,7 +166,8 @@ empty folder. The layouts repeat exactly at the default 8 threads.
 
 | Release | Commit | Run | Commands | What it is |
 |---|---|---|---|---|
-| 1.5 | 873af40 | R21 ([record](runs/r21_release_1_5.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R21`; then at b85607b `make handoff RUN=R21 SPEED_GRADE=900` | both speed grades from one set of sources (900 MHz open on power and IR drop); clock tree without the slices' branch buffers |
+| 1.5 | bf9dc55 | R22 ([record](runs/r22_release_1_5_repair.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R22`, `make handoff RUN=R22 SPEED_GRADE=900` | release 1.5 with the slice's completion hold repaired, both grades laid out again (900 MHz open on power and IR drop) |
+| 1.5, first build | 873af40 | R21 ([record](runs/r21_release_1_5.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R21`; then at b85607b `make handoff RUN=R21 SPEED_GRADE=900` | both speed grades from one set of sources (900 MHz open on power and IR drop); clock tree without the slices' branch buffers |
 | 1.4 | 8433a51 | R20 ([record](runs/r20_release_1_4.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R20 HANDOFF_RELEASE=1.4` | speed grade parameter (800 MHz built), slice setup margin, top hold buffers and clock tree |
 | 1.3 | f5d99c4 | R18 ([record](runs/r18_release_1_3.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R18` | release 1.2's design in a smaller outline: slice 94.446 x 91.8 um, die 227.772 x 477.36 um |
 | 1.2 | 829c887 | R16 ([record](runs/r16_release_1_2.rst)) | `make signoff RELEASE=1`, `make handoff RUN=R16` | full spin: slice bank clock gates, power recovery, spares by distance |
@@ -155,40 +176,42 @@ empty folder. The layouts repeat exactly at the default 8 threads.
 
 ## Targets and results
 
-The figures below come from run R21, recorded in
+The figures below come from run R22, recorded in
 [runs/runs.rst](runs/runs.rst): `make signoff RELEASE=1` from a clean
-checkout of commit 873af40, the layouts of both levels at both grades, their
+checkout of commit bf9dc55, the layouts of both levels at both grades, their
 sign-off with the release bars, and the project's own checks on each routed
-assembly. The 900 MHz grade shares every limit of the 800 MHz grade but the
-core period and the `core_clk_out` window.
+assembly. The hold buffer counts come from `make slice-hold-trace` and
+`make top-hold-trace` on working builds whose DEFs are byte-equal to the
+release run's. The 900 MHz grade shares every limit of the 800 MHz grade
+but the core period and the `core_clk_out` window.
 
 | Target | Limit | 800 MHz | 900 MHz | Source |
 |---|---|---|---|---|
-| slice outline | 8,560 to 8,790 um2 | 8,670 um2, 94.446 x 91.8 um | same | R21 sign-off |
-| die | 110,000 um2 | 108,730 um2, 227.772 x 477.36 um | same | R21 sign-off |
-| slice starting utilization | 54%, one point either way | 54.2%; 56.8% placed | 54.2%; 56.9% placed | R21 floorplan check |
-| power on the workload, TT | 11.0 mW slice, 101.0 mW top | 5.36 mW slice, 56.69 mW top | open: the workload runs at 800 MHz; top 13.78 mW without the slices | R21 sign-off |
-| core clock, SS, 5% OCV | 1.25 or 1.111 ns | setup +140.1 ps top, +76.1 ps slice | +69.1 ps top, +40.3 ps slice | R21 sign-off |
-| hold, FF | 0 | +6.8 ps top, +17.7 ps slice | +13.5 ps top, +15.0 ps slice | R21 sign-off |
-| flat timing, both levels, SS and FF, func and shift | met | setup +98.2 ps, hold +10.6 ps | setup +66.5 ps, hold +9.8 ps | R21 flat script |
-| clock insertion from the PLL, flat | 600 ps | 560.2 ps SS, 338.3 ps FF | 556.8 ps SS, 328.9 ps FF | R21 clock script |
-| clock skew, both levels | 100 ps | 60.5 ps func, 69.8 ps shift | 58.9 ps func, 71.2 ps shift | R21 clock script |
-| core_clk_out after the port registers' mean arrival | 0 to 5% of the period | 20.3 ps SS, 18.1 ps FF (62.5) | 22.6 ps SS, 18.7 ps FF (55.6) | R21 clock script |
-| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.17% slice, 0.59% top, 0.76% sum (VDD) | open (slice not measured) | R21 |
-| SLVT share | 35% | 0.9% slice, 0.2% top | 1.9% slice, 1.9% top | R21 SLVT script |
-| spare inverter, NAND2, NOR2 from any register | 30 um | 20.4 um slice, 22.4 um top | 21.8 um slice, 22.8 um top | R21 spare script |
-| channels between slices | 12 um | 7.464 um | 7.464 um | R21 channel script |
-| routing layers | M1-M6 slice, M1-M7 top | met | met | R21 layer script |
-| scan chains, flushed in simulation | every chain, 1,000 flops at most | 8 of 8 slice, 74 of 74 top | 8 of 8, 74 of 74 | R21 scan targets |
-| doorbell and completion rate | 0.99 per cycle | 1.000 and 1.000 | same cycles (bench at the reset divider) | R21 bench |
-| fetch and entry latency | 14 cycles | 12 (13 for the second request of a wrapped range) and 12 cycles | same | R21 bench |
-| cells, slice and top's own, synthesized | planned 14,500 and 29,000 | 14,547 and 28,849 | 14,581 and 28,821 | R21 |
-| cells, slice and top's own, placed | none (190,000 over the die, planned) | 19,146 and 36,348 | 19,341 and 36,236 | R21 SLVT script |
+| slice outline | 8,560 to 8,790 um2 | 8,670 um2, 94.446 x 91.8 um | same | R22 sign-off |
+| die | 110,000 um2 | 108,730 um2, 227.772 x 477.36 um | same | R22 sign-off |
+| slice starting utilization | 54%, one point either way | 54.0%; 56.6% placed | 54.2%; 56.9% placed | R22 floorplan check |
+| power on the workload, TT | 11.0 mW slice, 101.0 mW top | 5.54 mW slice, 58.11 mW top | open: the workload runs at 800 MHz; top 13.74 mW without the slices | R22 sign-off |
+| core clock, SS, 5% OCV | 1.25 or 1.111 ns | setup +87.6 ps top, +78.0 ps slice | +24.8 ps top, +46.8 ps slice | R22 sign-off |
+| hold, FF | 0 | +13.4 ps top, +15.9 ps slice | +12.6 ps top, +14.9 ps slice | R22 sign-off |
+| flat timing, both levels, SS and FF, func and shift | met | setup +76.1 ps, hold +14.2 ps | setup +51.3 ps, hold +13.5 ps | R22 flat script |
+| clock insertion from the PLL, flat | 600 ps | 562.4 ps SS, 333.8 ps FF | 560.3 ps SS, 339.3 ps FF | R22 clock script |
+| clock skew, both levels | 100 ps | 62.8 ps func, 87.2 ps shift | 60.1 ps func, 69.0 ps shift | R22 clock script |
+| core_clk_out after the port registers' mean arrival | 0 to 5% of the period | 9.1 ps SS, 11.0 ps FF (62.5) | 28.6 ps SS, 20.2 ps FF (55.6) | R22 clock script |
+| static IR drop per rail | 0.6% slice, 1.4% top, 2% sum | 0.20% slice, 0.61% top, 0.80% sum (VDD) | open (slice not measured) | R22 |
+| SLVT share | 35% | 1.3% slice, 0.3% top | 1.8% slice, 1.3% top | R22 SLVT script |
+| spare inverter, NAND2, NOR2 from any register | 30 um | 23.2 um slice, 26.0 um top | 21.9 um slice, 25.6 um top | R22 spare script |
+| channels between slices | 12 um | 7.464 um | 7.464 um | R22 channel script |
+| routing layers | M1-M6 slice, M1-M7 top | met | met | R22 layer script |
+| scan chains, flushed in simulation | every chain, 1,000 flops at most | 8 of 8 slice, 74 of 74 top | 8 of 8, 74 of 74 | R22 scan targets |
+| doorbell and completion rate | 0.99 per cycle | 1.000 and 1.000 | same cycles (bench at the reset divider) | R22 bench |
+| fetch and entry latency | 14 cycles | 12 (13 for the second request of a wrapped range) and 12 cycles | same | specification, section 5.1 |
+| cells, slice and top's own, synthesized | planned 14,500 and 29,000 | 14,492 and 28,921 | 14,563 and 27,961 | R22 |
+| cells, slice and top's own, placed | none (190,000 over the die, planned) | 19,119 and 36,437 | 19,443 and 35,370 | R22 SLVT script |
 | completion FIFO depth | 9, at least the credit loop | 9 | 9 | R01 |
-| hold buffers, slice and top | none | 2,441 and 809 | 2,574 and 872 | R21 hold traces |
-| DRC, LVS | none | clean at both levels; top DRC clean on 304 of 1,104 windows over 2 draws | clean at both levels; top DRC clean on 302 of 1,104 windows over 2 draws | R21 |
-| mutants caught | 85% | 100% slice, 93.3% top | same RTL and bench | R21 sign-off |
-| line and branch coverage | 90% | 100% and 99.6% slice, 99.6% and 99.0% top | 100% and 99.6% slice, 99.6% and 99.0% top | R21 sign-off |
+| hold buffers, slice and top | none | 2,345 and 804 | 2,555 and 817 | R22 hold traces |
+| DRC, LVS | none | clean at both levels; top DRC clean on 218 of 1,104 windows (release draw) | clean at both levels; top DRC clean on 218 of 1,104 windows (release draw) | R22 |
+| mutants caught | 85% | 100% slice, 93.3% top | same RTL and bench | R22 sign-off |
+| line and branch coverage | 90% | 100% and 99.6% slice, 99.6% and 99.0% top | 100% and 99.6% slice, 99.6% and 99.0% top | R22 sign-off |
 
 ## Using the repository
 
