@@ -221,7 +221,13 @@ top's timing model matched flat timing within 20.5 ps at SS, 10.0 ps at TT
 and 4.3 ps at FF at 800 MHz, and 11.9, 5.3 and 3.9 ps at 900 MHz, against a
 tolerance of 25 ps or 3%.
 
-CI (``.ci/run``) was run on a clean clone of commit @CICOMMIT@ (@CIRESULT@).
+A second DRC draw with seed 2 was run on each grade's release GDS
+(``signoff run ... --only drc --seed 2``), both clean. With the release
+draw it covers 304 of the top's 1,104 windows at 800 MHz and 303 at
+900 MHz (``scripts/drc_windows.py``).
+
+CI (``.ci/run``) passed on a clean clone of commit a14162f, which holds this
+record's figures (8 of 8 steps, 13 min, on cores 0 to 6).
 
 5 Open and not checked
 ======================
@@ -232,7 +238,7 @@ The following stay open or were not checked in this run.
   a check, the 800 MHz figures scaled by 9/8 as if all dynamic bound the
   900 MHz grade at 6.24 mW a slice, 65.38 mW for the top and 0.90% of IR
   drop summed.
-- Top DRC is judged on samples of its 1,104 windows (the release run's draw, clean at both grades, placed 218 windows at each; a second draw with seed 2 on each grade's release GDS is recorded in section 4 where it was run). The other
+- Top DRC is judged on samples of its 1,104 windows (the release run's draw and one with seed 2 on each grade, all clean, covered 304 windows at 800 MHz and 303 at 900 MHz). The other
   windows were not run through the deck.
 - The second full CQ test sees its cases at the ports only. That D and C of
   the third case wait at the ingress, and that a completion is held rather

@@ -108,8 +108,9 @@ Open, with their reasons:
   for the top and 0.90% of IR drop summed, an estimate and not a check
   (design review, row 67).
 - Top DRC is judged on samples of its 1,104 windows of 10 um at each grade:
-  the release run's draw, clean at both grades, placed 218 windows at each
-  (19.7%). The other windows were not run through the deck.
+  the release run's draw and one more draw with seed 2 on each grade's GDS,
+  all clean, cover 304 windows at 800 MHz and 303 at 900 MHz (27.5% and
+  27.4%). The other windows were not run through the deck.
 - Hold buffers on `cpl_data` (353 at 800 MHz, 436 at 900 MHz): the
   specification's limits give the `cpl_` ports a minimum input delay of 0,
   and no neighbour's hold guarantee is stated. At 900 MHz four of them stand
@@ -209,7 +210,7 @@ but the core period and the `core_clk_out` window.
 | cells, slice and top's own, placed | none (190,000 over the die, planned) | 19,119 and 36,437 | 19,443 and 35,370 | R22 SLVT script |
 | completion FIFO depth | 9, at least the credit loop | 9 | 9 | R01 |
 | hold buffers, slice and top | none | 2,345 and 804 | 2,555 and 817 | R22 hold traces |
-| DRC, LVS | none | clean at both levels; top DRC clean on 218 of 1,104 windows (release draw) | clean at both levels; top DRC clean on 218 of 1,104 windows (release draw) | R22 |
+| DRC, LVS | none | clean at both levels; top DRC clean on 304 of 1,104 windows over 2 draws | clean at both levels; top DRC clean on 303 of 1,104 windows over 2 draws | R22 |
 | mutants caught | 85% | 100% slice, 93.3% top | same RTL and bench | R22 sign-off |
 | line and branch coverage | 90% | 100% and 99.6% slice, 99.6% and 99.0% top | 100% and 99.6% slice, 99.6% and 99.0% top | R22 sign-off |
 
